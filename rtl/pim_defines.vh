@@ -1,0 +1,1 @@
+`define PIM_MAC_UNITS 1

@@ -1,0 +1,143 @@
+module rank (
+  input clk,
+  input rst_n,
+  input [7:0] res_valid,
+  input [47:0] res_tag,
+  input [255:0] res_energy,
+  input [31:0] alarm_threshold,
+  output reg worst_valid,
+  output reg [4:0] worst_chain,
+  output reg [3:0] worst_term,
+  output reg [31:0] worst_energy,
+  output reg alarm_event,
+  input [5:0] read_select,
+  output [31:0] read_data
+);
+
+  // one burst tracker a partition
+  wire [7:0] write_valid;
+  wire [15:0] write_chain;
+  wire [31:0] write_term;
+  wire [255:0] write_energy;
+
+  genvar part;
+  generate
+    for (part = 0; part < 8; part = part + 1) begin : g_tracker
+      rank_tracker u_tracker (
+        .clk(clk),
+        .rst_n(rst_n),
+        .res_valid(res_valid[part]),
+        .res_tag(res_tag[6 * part +: 6]),
+        .res_energy(res_energy[32 * part +: 32]),
+        .write_valid(write_valid[part]),
+        .write_chain(write_chain[2 * part +: 2]),
+        .write_term(write_term[4 * part +: 4]),
+        .write_energy(write_energy[32 * part +: 32])
+      );
+    end
+  endgenerate
+
+  // CHAIN_WORST and CHAIN_ENERGY, chain g = 4p + chain written only by tracker p
+  reg [31:0] chain_valid;
+  reg [3:0] chain_term [0:31];
+  reg [31:0] chain_energy [0:31];
+  integer chain;
+
+  // only the valid bits are reset, an entry reads 0 until it is written
+  always @(posedge clk) begin
+    for (chain = 0; chain < 32; chain = chain + 1) begin
+      if (write_valid[chain / 4] && write_chain[2 * (chain / 4) +: 2] == chain[1:0]) begin
+        chain_term[chain] <= write_term[4 * (chain / 4) +: 4];
+        chain_energy[chain] <= write_energy[32 * (chain / 4) +: 32];
+      end
+      if (!rst_n)
+        chain_valid[chain] <= 1'b0;
+      else if (write_valid[chain / 4] && write_chain[2 * (chain / 4) +: 2] == chain[1:0])
+        chain_valid[chain] <= 1'b1;
+    end
+  end
+
+  // register read port
+  wire [4:0] read_chain = read_select[4:0];
+  wire read_valid = chain_valid[read_chain];
+
+  assign read_data = !read_valid ? 32'd0 :
+                     read_select[5] ? chain_energy[read_chain] : {1'b1, 27'd0, chain_term[read_chain]};
+
+  // sweep: read one chain a cycle
+  reg [4:0] sweep_index;
+  reg visit_first;
+  reg visit_last;
+  reg [4:0] visit_chain;
+  reg visit_valid;
+  reg [3:0] visit_term;
+  reg [31:0] visit_energy;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      sweep_index <= 5'd0;
+      visit_first <= 1'b0;
+      visit_last <= 1'b0;
+      visit_valid <= 1'b0;
+    end else begin
+      sweep_index <= sweep_index + 5'd1;
+      visit_first <= sweep_index == 5'd0;
+      visit_last <= sweep_index == 5'd31;
+      visit_valid <= chain_valid[sweep_index];
+    end
+    visit_chain <= sweep_index;
+    visit_term <= chain_term[sweep_index];
+    visit_energy <= chain_energy[sweep_index];
+  end
+
+  // largest energy of the sweep, lowest chain on a tie, valid chains only
+  reg best_valid;
+  reg [4:0] best_chain;
+  reg [3:0] best_term;
+  reg [31:0] best_energy;
+  wire take = visit_valid && (visit_first || !best_valid || visit_energy > best_energy);
+  wire next_valid = take || (!visit_first && best_valid);
+  wire [4:0] next_chain = take ? visit_chain : best_chain;
+  wire [3:0] next_term = take ? visit_term : best_term;
+  wire [31:0] next_energy = take ? visit_energy : best_energy;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      best_valid <= 1'b0;
+    else
+      best_valid <= next_valid;
+    best_chain <= next_chain;
+    best_term <= next_term;
+    best_energy <= next_energy;
+  end
+
+  // publish at the end of each sweep
+  reg published;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      published <= 1'b0;
+      worst_valid <= 1'b0;
+      worst_chain <= 5'd0;
+      worst_term <= 4'd0;
+      worst_energy <= 32'd0;
+    end else begin
+      published <= visit_last;
+      if (visit_last) begin
+        worst_valid <= next_valid;
+        worst_chain <= next_valid ? next_chain : 5'd0;
+        worst_term <= next_valid ? next_term : 4'd0;
+        worst_energy <= next_valid ? next_energy : 32'd0;
+      end
+    end
+  end
+
+  // ALARM, compared one cycle after publishing
+  always @(posedge clk) begin
+    if (!rst_n)
+      alarm_event <= 1'b0;
+    else
+      alarm_event <= published && worst_valid && worst_energy >= alarm_threshold;
+  end
+
+endmodule

@@ -1,0 +1,19 @@
+include = "signoff/cavally_pim.limits.toml"
+design = "designs/cavally_pim.json"
+
+[files]
+synth = "build/flow/results/asap7/cavally_pim/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/cavally_pim/base/6_final.odb"
+gds = "build/flow/results/asap7/cavally_pim/base/6_final.gds"
+
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["tb/models/fakeram7_2048x39.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.v"]
