@@ -131,6 +131,11 @@ are released through a two-stage reset synchronizer in each clock domain that th
 partition for ``core_rst_n`` and ``smp_rst_n``). Registers behind the synchronizers use synchronous reset.
 In test mode (``test_mode`` = 1) each synchronized reset follows its reset pin directly.
 
+While ``smp_rst_n`` is low each sample-clock mux passes ``smp_w`` (from the fourth ``smp_w`` edge of the
+reset on, after the ``smp_d`` leg has stopped), so that the sample domain is reset from any power-up
+state. After the release the mux switches to the clock that ``smp_sel`` names, by the sequence above. Both
+sample clocks must run whenever ``smp_rst_n`` is released or ``smp_sel`` changes.
+
 Every reset must be held low for at least 64 ns. This covers the 16 edges of ``smp_d`` (43.4 ns) that the
 sample-clock mux and the sample-domain synchronizers need when the mux restarts, and the two-stage
 synchronizers of the FIFO resets in the slowest domain.
@@ -410,11 +415,13 @@ for the write pipeline to drain before pass 1 of the chain that was updated last
 Throughput
 ~~~~~~~~~~
 
-With two MAC units, pass 1 takes 128 cycles (two products a word) and pass 2 128 cycles (one write a
-word), so a chain update takes 256 cycles plus fill. With one MAC unit pass 1 takes 256 cycles. The fill
-covers the error, alpha, the reciprocal, the gain, the coefficient and energy updates and the pipeline
-latency, and must not exceed 96 cycles. The testbench measures the update length under sustained load as
-the interval between the first results of consecutive chains of one partition.
+A chain update must take at most 512 / MAC_UNITS + 96 core cycles: 352 with two MAC units and 608 with
+one. With two MAC units, pass 1 takes 128 cycles (two products a word) and pass 2 128 cycles (one write a
+word), so the fill (the error, alpha, the reciprocal, the gain, the coefficient and energy updates and the
+pipeline latency) has 96 cycles. With one MAC unit, pass 1 takes 256 cycles and pass 2 about 136 (a
+diagonal word needs two products), so an update takes about 392 cycles plus fill. The testbenches measure
+the update length under sustained load: the partition testbench as the interval between the first results
+of consecutive chains, the top-level testbench as core cycles per round divided by four.
 
 Memories and hold
 -----------------

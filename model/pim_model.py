@@ -1,15 +1,10 @@
-"""Bit-exact reference model of Cavally-PIM, written from the specification.
-
-Complex values are (I, Q) tuples of Python integers.
-"""
+"""Bit-exact reference model of Cavally-PIM. Complex values are (I, Q) tuples of integers."""
 
 TERMS = 16
 CHAINS = 4
 P_WORDS = 128
 INDEX_RANGE = 1 << 16
 DITHER_RESET = 0xACE1
-ACC_MIN = -(1 << 39)
-ACC_MAX = (1 << 39) - 1
 
 TERM_PAIRS = [
     (0, 0), (1, 1), (2, 2), (3, 3),
@@ -34,14 +29,6 @@ def sat(value):
         return 32767
     if value < -32767:
         return -32767
-    return value
-
-
-def sat40(value):
-    if value > ACC_MAX:
-        return ACC_MAX
-    if value < ACC_MIN:
-        return ACC_MIN
     return value
 
 

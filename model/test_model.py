@@ -296,7 +296,7 @@ def test_soak_hermitian_bounded(kind):
     if kind == "rank1":
         # the dithered growth of the 15 unexcited directions leaves rounding noise there, which
         # takes the smallest eigenvalue slightly negative (-102 with this seed) without touching alpha
-        assert smallest > -pmax_default() / 100
+        assert smallest > -24576 / 100
     else:
         assert smallest > 0
     diagonal = [partition.p_matrix(0)[i][i][0] for i in range(16)]
@@ -306,10 +306,6 @@ def test_soak_hermitian_bounded(kind):
         assert max(diagonal[i] for i in [0, 1, 2, 4, 5, 7, 8, 10, 11]) < 24576
     if kind == "rank1":
         assert sorted(diagonal)[-8] >= 24576
-
-
-def pmax_default():
-    return 24576
 
 
 # case 2: forgetting growth below 512 LSB survives through the dither

@@ -26,6 +26,7 @@ module clk_mux_leg #(
   reg  [1:0] stop_count;
   reg  [3:0] run_count;
   reg        settled;
+  reg  [2:0] reset_wait;
 
   rst_sync u_rst_sync (
     .clk       (clk),
@@ -65,9 +66,20 @@ module clk_mux_leg #(
     end
   end
 
+  // in reset the owner leg passes its clock, so the sample domain is reset from any
+  // power-up state; it waits four edges so that the other leg has stopped first, in
+  // a shift register so that four-state simulation also leaves an unknown state
+  always @(posedge clk) begin
+    if (rst_hold) begin
+      reset_wait <= 3'b000;
+    end else begin
+      reset_wait <= {reset_wait[1:0], 1'b1};
+    end
+  end
+
   always @(posedge clk) begin
     if (!rst_hold) begin
-      en <= 1'b0;
+      en <= RESET_OWNER && reset_wait[2];
     end else if (rst_n) begin
       en <= en_next;
     end

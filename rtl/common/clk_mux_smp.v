@@ -17,7 +17,7 @@ module clk_mux_smp (
   wire steady_w;
   wire steady_d;
 
-  // smp_w leg holds the choice in reset and decides first after it
+  // the smp_w leg owns the output in reset and decides first after it
   clk_mux_leg #(
     .SEL_VALUE   (1'b0),
     .RESET_OWNER (1'b1)

@@ -53,7 +53,7 @@ module stream_ingress (
   );
 
   // accept
-  assign push = tvalid && tready_reg;
+  assign push = tvalid && tready;
 
   always @(posedge smp_clk) begin
     if (!smp_side_rst_n) begin
@@ -63,8 +63,8 @@ module stream_ingress (
     end
   end
 
-  // the synchronized reset asserts at once, so no beat is taken at the edge
-  // after an asynchronous reset
+  // gated by the synchronized reset, which asserts at once, so that no beat
+  // is taken at the first edge after a reset asserts
   assign tready = tready_reg && smp_side_rst_n;
 
   async_fifo #(
