@@ -105,6 +105,7 @@ module basis_rx (
       reg [15:0]  p0;
       reg         skip;
       reg [511:0] terms;
+      integer     slot;
 
       always @(posedge clk) begin
         if (take_header && write_ptr == b) begin
@@ -115,8 +116,10 @@ module basis_rx (
           pmax    <= port_data[47:32];
           p0      <= port_data[63:48];
         end
-        if (take_term && target == b) begin
-          terms[64*beat_count[2:0] +: 64] <= port_data;
+        for (slot = 0; slot < 8; slot = slot + 1) begin
+          if (take_term && target == b && beat_count[2:0] == slot) begin
+            terms[64*slot +: 64] <= port_data;
+          end
         end
         if (take_trailer && target == b) begin
           skip <= port_data[0];
