@@ -19,6 +19,8 @@
   "rtl/part/recip.v",
   "rtl/part/res_tx.v",
   "rtl/part/rls_seq.v",
+  "rtl/part/round_sat.v",
+  "rtl/part/sat_add40.v",
   "rtl/top/basis_gen.v",
   "rtl/top/basis_multiplier.v",
   "rtl/top/basis_stage.v",
@@ -102,7 +104,7 @@
    "+test=axil",
    "+test=mode_switch",
    "+test=r4_lead",
-   "+test=r5_delay",
+   "+test=r5_delay +ram_flip0=1000:39:1 +ram_flip1=1100:12:1:0 +ram_flip2=1104:12:6:1 +ram_flip3=1200:9:20021",
    "+test=r6_silence",
    "+test=r7_wrap"
   ]

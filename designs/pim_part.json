@@ -17,7 +17,9 @@
   "rtl/part/pim_part.v",
   "rtl/part/recip.v",
   "rtl/part/res_tx.v",
-  "rtl/part/rls_seq.v"
+  "rtl/part/rls_seq.v",
+  "rtl/part/round_sat.v",
+  "rtl/part/sat_add40.v"
  ],
  "inc": [
   "rtl"

@@ -199,8 +199,10 @@ Partition ports
      - short edge
      - test
 
-Every partition output leaves from a register. Every top-level output leaves from a register, except
-``scan_out``, which comes from the last flip-flop of a chain, and ``rxN_tready``, which is partition N's
+Every partition output leaves from a register, except ``rx_tready``, which is a register ANDed with the
+synchronized reset of the stream's sample side, so that it falls as soon as a reset asserts. Every
+top-level output leaves from a register, except ``scan_out``, which comes from the last flip-flop of a
+chain, ``tx_tready``, which is built as ``rx_tready``, and ``rxN_tready``, which is partition N's
 ``rx_tready``.
 
 Streams

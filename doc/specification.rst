@@ -131,7 +131,7 @@ are released through a two-stage reset synchronizer in each clock domain that th
 partition for ``core_rst_n`` and ``smp_rst_n``). Registers behind the synchronizers use synchronous reset.
 In test mode (``test_mode`` = 1) each synchronized reset follows its reset pin directly.
 
-While ``smp_rst_n`` is low each sample-clock mux passes ``smp_w`` (from the fourth ``smp_w`` edge of the
+While ``smp_rst_n`` is low each sample-clock mux passes ``smp_w`` (from the sixth ``smp_w`` edge of the
 reset on, after the ``smp_d`` leg has stopped), so that the sample domain is reset from any power-up
 state. After the release the mux switches to the clock that ``smp_sel`` names, by the sequence above. Both
 sample clocks must run whenever ``smp_rst_n`` is released or ``smp_sel`` changes.

@@ -53,6 +53,8 @@ module cavally_pim_tb;
   localparam int OP_CHECK_RECORD = 30;
   localparam int OP_READ_RANGE = 31;
   localparam int OP_HOLD_RESET = 32;
+  localparam int OP_TEST_MODE = 33;
+  localparam int OP_CHECK_FLIP = 34;
   localparam int OP_END = 255;
 
   // stream configuration fields
@@ -182,6 +184,9 @@ module cavally_pim_tb;
     .irq            (irq)
   );
 
+  // AXI4-Lite runs on scan_clk in test mode
+  logic axi_clk = 1'b0;
+
   // outputs are sampled 1 ps before each rising edge, so the bench never races the design's derived clocks
   logic pre_awready;
   logic pre_wready;
@@ -194,30 +199,46 @@ module cavally_pim_tb;
   logic pre_irq;
   logic [STREAMS-1:0] pre_tready_w;
   logic [STREAMS-1:0] pre_tready_d;
+  logic [STREAMS-1:0] pre_tready_s;
 
   longint unsigned core_cycles = 0;
   longint unsigned cfg_cycles = 0;
 
-  // core_clk, and cfg_clk divided from it with rising edges aligned
+  task automatic sample_axi();
+    pre_awready = s_axil_awready;
+    pre_wready = s_axil_wready;
+    pre_bvalid = s_axil_bvalid;
+    pre_bresp = s_axil_bresp;
+    pre_arready = s_axil_arready;
+    pre_rvalid = s_axil_rvalid;
+    pre_rdata = s_axil_rdata;
+    pre_rresp = s_axil_rresp;
+    pre_irq = irq;
+  endtask
+
+  // core_clk, and cfg_clk divided from it with rising edges aligned; both stop in test mode, where the bench
+  // still counts core cycles for its time-outs
+  logic cfg_phase = 1'b0;
+  event core_tick;
+
   initial begin
     forever begin
       #(CORE_LOW - SAMPLE_AHEAD);
-      pre_awready = s_axil_awready;
-      pre_wready = s_axil_wready;
-      pre_bvalid = s_axil_bvalid;
-      pre_bresp = s_axil_bresp;
-      pre_arready = s_axil_arready;
-      pre_rvalid = s_axil_rvalid;
-      pre_rdata = s_axil_rdata;
-      pre_rresp = s_axil_rresp;
-      pre_irq = irq;
+      if (!test_mode) begin
+        sample_axi();
+      end
       #(SAMPLE_AHEAD);
-      core_clk = 1'b1;
-      cfg_clk = !cfg_clk;
+      cfg_phase = !cfg_phase;
+      if (!test_mode) begin
+        core_clk = 1'b1;
+        cfg_clk = cfg_phase;
+        axi_clk = cfg_phase;
+      end
       core_cycles = core_cycles + 1;
-      if (cfg_clk) begin
+      if (cfg_phase) begin
         cfg_cycles = cfg_cycles + 1;
       end
+      -> core_tick;
       #(CORE_HIGH);
       core_clk = 1'b0;
     end
@@ -249,8 +270,21 @@ module cavally_pim_tb;
 
   initial begin
     forever begin
+      #(5.0 - SAMPLE_AHEAD);
+      if (test_mode) begin
+        sample_axi();
+      end
+      pre_tready_s = stream_tready;
+      #(SAMPLE_AHEAD);
+      scan_clk = 1'b1;
+      if (test_mode) begin
+        axi_clk = 1'b1;
+      end
       #5.0;
-      scan_clk = !scan_clk;
+      scan_clk = 1'b0;
+      if (test_mode) begin
+        axi_clk = 1'b0;
+      end
     end
   end
 
@@ -260,6 +294,10 @@ module cavally_pim_tb;
   string test_name = "";
 
   task automatic finish_bench();
+    if (switch_returns > 0) begin
+      $display("switch: %0d tready returns, the earliest %0d new-clock edges after the fall", switch_returns,
+               switch_fewest);
+    end
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -390,13 +428,17 @@ module cavally_pim_tb;
   endtask
 
   for (genvar s = 0; s < STREAMS; s++) begin : source
-    assign source_clk[s] = (smp_w & neighbour_w[s]) | (smp_d & neighbour_d[s]);
+    assign source_clk[s] = test_mode ? scan_clk : (smp_w & neighbour_w[s]) | (smp_d & neighbour_d[s]);
 
     always @(posedge source_clk[s]) begin
       logic ready;
       bit in_reset;
       bit taken;
-      ready = neighbour_w[s] ? pre_tready_w[s] : pre_tready_d[s];
+      if (test_mode) begin
+        ready = pre_tready_s[s];
+      end else begin
+        ready = neighbour_w[s] ? pre_tready_w[s] : pre_tready_d[s];
+      end
       in_reset = stream_in_reset();
       // tready is registered, so the first edge after an assertion may still see it high; from a random
       // start the power-on reset needs its minimum length to act
@@ -423,10 +465,94 @@ module cavally_pim_tb;
     end
   end
 
+  // sample-clock switch at the ports. E0 is the first old-clock edge after smp_sel changes, and tready must be
+  // low by E4. It may rise only at the edge after 12 passed edges of the new clock, which the mux passes from
+  // the edge after its two-stage synchronizer, so it is seen high no earlier than the 16th new-clock edge
+  // after it fell.
+  localparam int SWITCH_LOW_BY = 5;
+  localparam int SWITCH_NEW_EDGES = 16;
+  localparam int SWITCH_IDLE = 0;
+  localparam int SWITCH_FALL = 1;
+  localparam int SWITCH_RETURN = 2;
+
+  int switch_state [STREAMS];
+  logic switch_select [STREAMS];
+  int unsigned switch_old_edges [STREAMS];
+  int unsigned since_fall_w [STREAMS];
+  int unsigned since_fall_d [STREAMS];
+  int unsigned switch_fewest = 0;
+  int unsigned switch_returns = 0;
+
+  initial begin
+    for (int s = 0; s < STREAMS; s++) begin
+      switch_state[s] = SWITCH_IDLE;
+      switch_select[s] = 1'b0;
+      switch_old_edges[s] = 0;
+      since_fall_w[s] = 0;
+      since_fall_d[s] = 0;
+    end
+  end
+
+  task automatic switch_old_edge(input int s, input logic ready);
+    switch_old_edges[s] = switch_old_edges[s] + 1;
+    if (switch_old_edges[s] == SWITCH_LOW_BY && ready) begin
+      fail($sformatf("stream %0d: tready still high at edge E4 of the old clock after smp_sel changed", s));
+      switch_state[s] = SWITCH_IDLE;
+    end
+  endtask
+
+  task automatic switch_new_edge(input int s, input logic ready, input int unsigned edges);
+    if (ready) begin
+      if (edges < SWITCH_NEW_EDGES) begin
+        fail($sformatf("stream %0d: tready high again %0d new-clock edges after it fell for a switch, %0d needed",
+                       s, edges, SWITCH_NEW_EDGES));
+      end
+      if (switch_returns == 0 || edges < switch_fewest) begin
+        switch_fewest = edges;
+      end
+      switch_returns = switch_returns + 1;
+      switch_state[s] = SWITCH_IDLE;
+    end
+  endtask
+
+  for (genvar s = 0; s < STREAMS; s++) begin : switch_watch
+    always @(negedge stream_tready[s]) begin
+      since_fall_w[s] = 0;
+      since_fall_d[s] = 0;
+      if (switch_state[s] == SWITCH_FALL) begin
+        switch_state[s] = SWITCH_RETURN;
+      end
+    end
+
+    always @(posedge smp_w) begin
+      if (!test_mode) begin
+        since_fall_w[s] = since_fall_w[s] + 1;
+        if (switch_state[s] == SWITCH_FALL && switch_select[s]) begin
+          switch_old_edge(s, pre_tready_w[s]);
+        end
+        if (switch_state[s] == SWITCH_RETURN && !switch_select[s]) begin
+          switch_new_edge(s, pre_tready_w[s], since_fall_w[s]);
+        end
+      end
+    end
+
+    always @(posedge smp_d) begin
+      if (!test_mode) begin
+        since_fall_d[s] = since_fall_d[s] + 1;
+        if (switch_state[s] == SWITCH_FALL && !switch_select[s]) begin
+          switch_old_edge(s, pre_tready_d[s]);
+        end
+        if (switch_state[s] == SWITCH_RETURN && switch_select[s]) begin
+          switch_new_edge(s, pre_tready_d[s], since_fall_d[s]);
+        end
+      end
+    end
+  end
+
   // AXI4-Lite ready and response checks during a configuration reset, from its second edge as for tready
   bit cfg_reset_seen = 1'b0;
 
-  always @(posedge cfg_clk) begin
+  always @(posedge axi_clk) begin
     if (!cfg_rst_n && cfg_reset_seen && $realtime >= 64.0) begin
       if (pre_awready || pre_wready || pre_arready) begin
         fail("AXI4-Lite ready high during cfg_rst_n");
@@ -449,7 +575,7 @@ module cavally_pim_tb;
   end
 
   task automatic cfg_drive_point();
-    @(posedge cfg_clk);
+    @(posedge axi_clk);
     #(AXI_DRIVE);
   endtask
 
@@ -516,7 +642,7 @@ module cavally_pim_tb;
     s_axil_bready = 1'b1;
     waited = 0;
     forever begin
-      @(posedge cfg_clk);
+      @(posedge axi_clk);
       if (!cfg_rst_n) begin
         aborted = 1'b1;
         s_axil_awvalid = 1'b0;
@@ -546,7 +672,7 @@ module cavally_pim_tb;
     #(AXI_DRIVE);
     s_axil_awvalid = 1'b0;
     s_axil_wvalid = 1'b0;
-    @(posedge cfg_clk);
+    @(posedge axi_clk);
     if (!cfg_rst_n) begin
       aborted = 1'b1;
       write_busy = 1'b0;
@@ -556,7 +682,7 @@ module cavally_pim_tb;
       fail($sformatf("write %s: bvalid did not follow in the next cycle", reg_name(address)));
       waited = 0;
       while (!pre_bvalid && waited < 64) begin
-        @(posedge cfg_clk);
+        @(posedge axi_clk);
         waited = waited + 1;
       end
     end
@@ -590,7 +716,7 @@ module cavally_pim_tb;
     s_axil_rready = 1'b1;
     waited = 0;
     forever begin
-      @(posedge cfg_clk);
+      @(posedge axi_clk);
       if (!cfg_rst_n) begin
         aborted = 1'b1;
         s_axil_arvalid = 1'b0;
@@ -614,7 +740,7 @@ module cavally_pim_tb;
     end
     #(AXI_DRIVE);
     s_axil_arvalid = 1'b0;
-    @(posedge cfg_clk);
+    @(posedge axi_clk);
     if (!cfg_rst_n) begin
       aborted = 1'b1;
       read_busy = 1'b0;
@@ -624,7 +750,7 @@ module cavally_pim_tb;
       fail($sformatf("read %s: rvalid did not follow in the next cycle", reg_name(address)));
       waited = 0;
       while (!pre_rvalid && waited < 64) begin
-        @(posedge cfg_clk);
+        @(posedge axi_clk);
         waited = waited + 1;
       end
     end
@@ -700,7 +826,7 @@ module cavally_pim_tb;
     read_cycle = 0;
     waited = 0;
     while (!(write_done && read_done) && waited < 64) begin
-      @(posedge cfg_clk);
+      @(posedge axi_clk);
       waited = waited + 1;
       if (!write_done && pre_awready && pre_wready) begin
         write_done = 1'b1;
@@ -724,7 +850,7 @@ module cavally_pim_tb;
     end else if (write_cycle != read_cycle) begin
       fail($sformatf("write and read together: accepted in cfg cycles %0d and %0d", write_cycle, read_cycle));
     end
-    @(posedge cfg_clk);
+    @(posedge axi_clk);
     if (!pre_bvalid || !pre_rvalid) begin
       fail("write and read together: responses did not follow in the next cycle");
     end
@@ -752,7 +878,7 @@ module cavally_pim_tb;
     s_axil_wvalid = 1'b1;
     waited = 0;
     do begin
-      @(posedge cfg_clk);
+      @(posedge axi_clk);
       waited = waited + 1;
     end while (!(pre_awready && pre_wready) && waited < 64);
     if (!(pre_awready && pre_wready)) begin
@@ -760,13 +886,13 @@ module cavally_pim_tb;
     end
 
     // second write stays presented while the response is held
-    @(posedge cfg_clk);
+    @(posedge axi_clk);
     if (!pre_bvalid) begin
       fail("held write: bvalid did not follow in the next cycle");
     end
     response = pre_bresp;
     for (int cycle = 0; cycle < hold; cycle++) begin
-      @(posedge cfg_clk);
+      @(posedge axi_clk);
       if (!pre_bvalid || pre_bresp != response) begin
         fail("held write: response not held while bready is low");
       end
@@ -787,7 +913,7 @@ module cavally_pim_tb;
         end
       end
       begin
-        repeat (4) @(posedge cfg_clk);
+        repeat (4) @(posedge axi_clk);
         if (pre_awready && pre_wready) begin
           fail("held write: second write accepted before the response was taken");
         end
@@ -798,7 +924,7 @@ module cavally_pim_tb;
     // release the response, then the second write goes through
     #(AXI_DRIVE);
     s_axil_bready = 1'b1;
-    @(posedge cfg_clk);
+    @(posedge axi_clk);
     if (!pre_bvalid) begin
       fail("held write: response lost");
     end
@@ -807,7 +933,7 @@ module cavally_pim_tb;
     end
     waited = 0;
     do begin
-      @(posedge cfg_clk);
+      @(posedge axi_clk);
       waited = waited + 1;
     end while (!(pre_awready && pre_wready) && waited < 64);
     if (!(pre_awready && pre_wready)) begin
@@ -816,7 +942,7 @@ module cavally_pim_tb;
     #(AXI_DRIVE);
     s_axil_awvalid = 1'b0;
     s_axil_wvalid = 1'b0;
-    @(posedge cfg_clk);
+    @(posedge axi_clk);
     if (!pre_bvalid || pre_bresp != response) begin
       fail("held write: second response missing or different");
     end
@@ -835,20 +961,20 @@ module cavally_pim_tb;
     s_axil_arvalid = 1'b1;
     waited = 0;
     do begin
-      @(posedge cfg_clk);
+      @(posedge axi_clk);
       waited = waited + 1;
     end while (!pre_arready && waited < 64);
     if (!pre_arready) begin
       fail("held read: first read not accepted");
     end
-    @(posedge cfg_clk);
+    @(posedge axi_clk);
     if (!pre_rvalid) begin
       fail("held read: rvalid did not follow in the next cycle");
     end
     held_data = pre_rdata;
     response = pre_rresp;
     for (int cycle = 0; cycle < hold; cycle++) begin
-      @(posedge cfg_clk);
+      @(posedge axi_clk);
       if (!pre_rvalid || pre_rdata != held_data || pre_rresp != response) begin
         fail("held read: response not held while rready is low");
       end
@@ -867,7 +993,7 @@ module cavally_pim_tb;
         end
       end
       begin
-        repeat (4) @(posedge cfg_clk);
+        repeat (4) @(posedge axi_clk);
         if (pre_arready) begin
           fail("held read: second read accepted before the response was taken");
         end
@@ -876,7 +1002,7 @@ module cavally_pim_tb;
     read_busy = 1'b1;
     #(AXI_DRIVE);
     s_axil_rready = 1'b1;
-    @(posedge cfg_clk);
+    @(posedge axi_clk);
     if (!pre_rvalid) begin
       fail("held read: response lost");
     end
@@ -885,7 +1011,7 @@ module cavally_pim_tb;
     end
     waited = 0;
     do begin
-      @(posedge cfg_clk);
+      @(posedge axi_clk);
       waited = waited + 1;
     end while (!pre_arready && waited < 64);
     if (!pre_arready) begin
@@ -893,7 +1019,7 @@ module cavally_pim_tb;
     end
     #(AXI_DRIVE);
     s_axil_arvalid = 1'b0;
-    @(posedge cfg_clk);
+    @(posedge axi_clk);
     if (!pre_rvalid || pre_rdata != held_data) begin
       fail("held read: second response missing or different");
     end
@@ -944,7 +1070,7 @@ module cavally_pim_tb;
         fail("streams did not reach their limits");
         break;
       end
-      @(posedge core_clk);
+      @(core_tick);
     end
   endtask
 
@@ -1041,6 +1167,9 @@ module cavally_pim_tb;
   end
 
   task automatic assert_resets(input logic [2:0] mask);
+    for (int s = 0; s < STREAMS; s++) begin
+      switch_state[s] = SWITCH_IDLE;
+    end
     if (mask[0]) begin
       core_rst_n = 1'b0;
     end
@@ -1081,6 +1210,39 @@ module cavally_pim_tb;
     end
   endtask
 
+  // the memory model's error injection must be the one that the case was generated for
+  task automatic check_flip(input int region, input int select, input logic [38:0] mask, input int address,
+                            input int count);
+    string text;
+    string expect_text;
+    bit given;
+    case (region)
+      0: given = $value$plusargs("ram_flip0=%s", text);
+      1: given = $value$plusargs("ram_flip1=%s", text);
+      2: given = $value$plusargs("ram_flip2=%s", text);
+      3: given = $value$plusargs("ram_flip3=%s", text);
+      default: begin
+        fail("unknown error injection region (script error)");
+        return;
+      end
+    endcase
+    if (count == 0) begin
+      if (given) begin
+        fail($sformatf("+ram_flip%0d=%s given, the case expects none", region, text));
+      end
+      return;
+    end
+    expect_text = $sformatf("%0d:%0d:%0x", address, count, mask);
+    if (select != 0) begin
+      expect_text = $sformatf("%s:%0d", expect_text, select - 1);
+    end
+    if (!given) begin
+      fail($sformatf("the run needs +ram_flip%0d=%s", region, expect_text));
+    end else if (text != expect_text) begin
+      fail($sformatf("+ram_flip%0d=%s, the case expects %s", region, text, expect_text));
+    end
+  endtask
+
   task automatic run_script();
     logic [127:0] line;
     int unsigned op;
@@ -1109,6 +1271,11 @@ module cavally_pim_tb;
           if (async_write_busy) begin
             wait (!async_write_busy);
           end
+          for (int s = 0; s < STREAMS; s++) begin
+            if (switch_state[s] != SWITCH_IDLE) begin
+              fail($sformatf("stream %0d: tready did not return after the last switch", s));
+            end
+          end
           return;
         end
         OP_WRITE: begin
@@ -1132,7 +1299,7 @@ module cavally_pim_tb;
           end
         end
         OP_WAIT_CORE: begin
-          repeat (a) @(posedge core_clk);
+          repeat (a) @(core_tick);
         end
         OP_WAIT_PS: begin
           #(real'(a) / 1000.0);
@@ -1189,6 +1356,11 @@ module cavally_pim_tb;
           assert_resets(a[2:0]);
         end
         OP_RELEASE: begin
+          // in test mode the pins reset the registers directly, so they are released away from a scan_clk edge
+          if (test_mode) begin
+            @(negedge scan_clk);
+          end
+
           // the new strobe beat replaces a beat held through the reset, so it goes first
           #(real'(c) / 1000.0);
           restrobe(a[16:8], b);
@@ -1217,6 +1389,12 @@ module cavally_pim_tb;
           smp_sel = a[0];
           for (int s = 0; s < STREAMS; s++) begin
             stream_quiet[s] = 0;
+            if (switch_state[s] != SWITCH_IDLE) begin
+              fail($sformatf("stream %0d: the previous switch has not finished", s));
+            end
+            switch_state[s] = SWITCH_FALL;
+            switch_select[s] = a[0];
+            switch_old_edges[s] = 0;
           end
           $display("%0.3f ns: smp_sel %0d", $realtime, smp_sel);
         end
@@ -1249,7 +1427,7 @@ module cavally_pim_tb;
           end
         end
         OP_CHECK_IRQ: begin
-          @(posedge cfg_clk);
+          @(posedge axi_clk);
           if (pre_irq !== a[0]) begin
             fail($sformatf("irq %0d, expected %0d", pre_irq, a[0]));
           end
@@ -1308,7 +1486,7 @@ module cavally_pim_tb;
           // rounds must stop once ENABLE is clear and the block is idle
           logic [31:0] rounds_before;
           read_value(REG_ROUNDS, rounds_before);
-          repeat (a) @(posedge core_clk);
+          repeat (a) @(core_tick);
           read_value(REG_ROUNDS, value);
           if (value != rounds_before) begin
             fail($sformatf("ROUNDS moved from %0d to %0d with ENABLE clear", rounds_before, value));
@@ -1348,6 +1526,18 @@ module cavally_pim_tb;
           if (value < b || value > c) begin
             fail($sformatf("read %s: %0d outside [%0d, %0d]", reg_name(a[11:0]), value, b, c));
           end
+        end
+        OP_TEST_MODE: begin
+          if (reset_held != 3'b111) begin
+            fail("test_mode changed outside reset (script error)");
+          end
+          test_mode = a[0];
+          cfg_clk = 1'b0;
+          axi_clk = 1'b0;
+          $display("%0.3f ns: test_mode %0d", $realtime, test_mode);
+        end
+        OP_CHECK_FLIP: begin
+          check_flip(a[7:0], a[15:8], {a[22:16], c}, b[15:0], b[31:16]);
         end
         OP_HOLD_RESET: begin
           for (int r = 0; r < 3; r++) begin

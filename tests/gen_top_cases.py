@@ -87,6 +87,8 @@ OP_RECORD = 29
 OP_CHECK_RECORD = 30
 OP_READ_RANGE = 31
 OP_HOLD_RESET = 32
+OP_TEST_MODE = 33
+OP_CHECK_FLIP = 34
 OP_END = 255
 
 FIELD_PERIOD = 0
@@ -130,6 +132,11 @@ def mix32(value):
 
 def signed16(value):
     return model.to_signed(value, 16)
+
+
+def rotate39(mask, places):
+    places %= 39
+    return ((mask << places) | (mask >> (39 - places))) & ((1 << 39) - 1)
 
 
 def stream_bit(stream):
@@ -238,6 +245,8 @@ class Case:
         self.state = State()
         self.step = 0
         self.tables = {}
+        self.flips = []
+        self.settle_cycles = 200
 
     # script lines
 
@@ -382,6 +391,35 @@ class Case:
     def tx_newest(self):
         return self.streams[0].index - 1
 
+    # window memory model, as the error injection of the run's plusargs leaves it
+
+    def stored_word(self, address, data):
+        word = model.hsiao_encode(data)
+        for start, count, mask, select in self.flips:
+            offset = address - start
+            if 0 <= offset < count and (select is None or (data >> select) & 1):
+                word ^= rotate39(mask, offset)
+        return word
+
+    def flip_plusargs(self):
+        texts = []
+        for region, (start, count, mask, select) in enumerate(self.flips):
+            text = "+ram_flip%d=%d:%d:%x" % (region, start, count, mask)
+            if select is not None:
+                text += ":%d" % select
+            texts.append(text)
+        return " ".join(texts)
+
+    def check_flips(self):
+        for region in range(4):
+            if region < len(self.flips):
+                start, count, mask, select = self.flips[region]
+            else:
+                start, count, mask, select = 0, 0, 0, None
+            selected = 0 if select is None else select + 1
+            self.op(OP_CHECK_FLIP, region | (selected << 8) | ((mask >> 32) << 16), start | (count << 16),
+                    mask & 0xFFFFFFFF)
+
     # start of every case
 
     def power_on(self, watchdog_us, limit=1):
@@ -467,15 +505,23 @@ class Case:
         assert len(valid) == 1, "round validity depends on timing"
         plan.valid = valid.pop()
         plan.target_bench = target_bench
+        plan.corrected = 0
+        plan.uncorrectable = 0
         if plan.valid:
-            plan.samples = tx.lanes(target_bench)
+            plan.samples = []
+            for sample in tx.lanes(target_bench):
+                word = self.stored_word(target & 0x7FF, model.pack_sample(sample))
+                data, verdict = model.hsiao_decode(word)
+                plan.samples.append(model.unpack_sample(data))
+                plan.corrected += 1 if verdict == "corr" else 0
+                plan.uncorrectable += 1 if verdict == "uncorr" else 0
             plan.terms = model.basis_terms(plan.samples)
             plan.energy = model.basis_energy(plan.terms)
         else:
             plan.samples = None
             plan.terms = [(0, 0)] * 16
             plan.energy = 0
-        plan.skip = (not plan.valid) or plan.energy < config[EXCITE]
+        plan.skip = (not plan.valid) or plan.uncorrectable > 0 or plan.energy < config[EXCITE]
         plan.missed = []
         plan.d4 = []
         plan.rx_limits = {}
@@ -505,6 +551,10 @@ class Case:
         state.bump(ROUNDS)
         if plan.skip:
             state.bump(SKIPS)
+        state.bump(ECC_CORR, plan.corrected)
+        state.bump(ECC_UNCORR, plan.uncorrectable)
+        if plan.uncorrectable:
+            state.status |= 1 << 2
         for partition in range(8):
             results, events = state.partitions[partition].process_round(header, plan.terms, plan.skip,
                                                                         plan.missed[partition], plan.d4[partition])
@@ -560,7 +610,7 @@ class Case:
         if mask:
             self.wait_streams(mask)
         self.poll(STATE, 1)
-        self.wait_core(200)
+        self.wait_core(self.settle_cycles)
         self.apply_round(state, plan, carried)
         if check:
             self.op(OP_CHECK_TX_INDEX)
@@ -704,8 +754,51 @@ def build_normal():
         case.write(DELAY, case.random.choice([0, 5, 63, 64, 500, 1500, 2000]))
         case.write(LEAD, case.random.choice([16, 64, 200]))
         case.step_round("random configuration %d" % number, restart=number == 3, tx_extra=case.random.randrange(4))
+
+    case.write(DELAY, 300)
+    case.write(LEAD, 64)
+    case.write(FORGET, 8)
+    case.write(PMAX, 24576)
+    case.write(P0, 16384)
+    case.settle_streams()
+    back_to_back_rounds(case, "a restart with P0 16384, then P0 700", {P0: 700})
+    case.settle_streams()
+    case.step_round("the restarted chains go on from the first round's P0")
     case.finish()
     return case
+
+
+def back_to_back_rounds(case, comment, second_config):
+    """Two STEP rounds in flight together, the first with a restart, the second with its own header values."""
+    case.mark("two rounds in flight: " + comment)
+    state = case.state
+    tx = case.streams[0]
+    case.poll(TX_INDEX, 0x80000000 | (case.tx_newest() & 0xFFFF))
+    first = case.plan_round(state, 0, [0] * 8)
+    assert first.tx_limit is None and not first.skip
+    case.op(OP_WRITE, CTRL, STEP_BIT | RESTART_BIT, 0xF)
+    case.poll(CTRL, 0, STEP_BIT)
+
+    # the second header names a later index, and takes the values written after the first one was sent
+    case.advance({0: tx.index + 8})
+    for address, value in second_config.items():
+        case.write(address, value)
+    case.poll(TX_INDEX, 0x80000000 | (case.tx_newest() & 0xFFFF))
+    second = case.plan_round(state)
+    assert second.tx_limit is None and not second.skip and not any(second.missed)
+    case.op(OP_WRITE, CTRL, STEP_BIT, 0xF)
+    case.poll(CTRL, 0, STEP_BIT)
+
+    # both captures pass in one stretch of the RX streams, so the partitions run the rounds back to back
+    for stream, value in first.rx_limits.items():
+        assert second.rx_limits[stream] > value
+    case.advance(second.rx_limits)
+    case.poll(STATE, 1)
+    case.wait_core(case.settle_cycles)
+    case.apply_round(state, first, True)
+    case.apply_round(state, second, False)
+    case.op(OP_CHECK_TX_INDEX)
+    case.expect_all(state)
 
 
 def workload_data(case, delay):
@@ -774,7 +867,7 @@ def build_workload():
 
 def build_reset_core():
     case = Case("reset_core", 303)
-    case.power_on(60, limit=0)
+    case.power_on(120, limit=0)
     default_streams(case)
     case.mark("random traffic with ENABLE")
     random_config(case)
@@ -813,8 +906,58 @@ def build_reset_core():
     for number in range(4):
         case.step_round("after the core reset %d" % number, restart=number == 2)
         case.settle_streams()
+    test_mode_rounds(case)
     case.finish()
     return case
+
+
+def test_mode_rounds(case):
+    """Functional logic on scan_clk with the resets taken from the pins, then back to the functional clocks."""
+    case.mark("test mode entered under reset")
+    case.op(OP_ASSERT, RESET_ALL, 0, 0)
+    case.op(OP_TEST_MODE, 1)
+    case.op(OP_HOLD_RESET, MINIMUM_RESET_PS)
+
+    # a round takes about ten times as long on scan_clk, and so does the rank sweep
+    case.op(OP_TIMEOUT, 400000)
+    case.settle_cycles = 2000
+    case.op(OP_RELEASE, RESET_ALL | (ALL << 8), 1, 0)
+    case.state.core_reset()
+    case.state.cfg_reset()
+    case.restrobe_state(ALL, 1)
+    case.read(ID, ID_VALUE, ID_MASK, immediate=True)
+    case.wait_streams(ALL)
+    case.expect_reset_values()
+
+    case.mark("registers and a round on scan_clk")
+    case.write(DELAY, 50)
+    case.write(LEAD, 40)
+    case.write(FORGET, 6)
+    case.write(P0, 9000)
+    case.write(LEAK, 2)
+    case.write(IRQ_ENABLE, 0x00FFFF0F)
+    case.expect_config(case.state)
+    case.advance({0: 200})
+    case.settle_streams(tx_gap=1)
+    case.step_round("test mode, every partition updates its four chains", restart=True)
+
+    case.mark("back to the functional clocks")
+    case.op(OP_ASSERT, RESET_ALL, 0, 0)
+    case.op(OP_TEST_MODE, 0)
+    case.op(OP_HOLD_RESET, MINIMUM_RESET_PS)
+    case.op(OP_RELEASE, RESET_ALL | (ALL << 8), 1, 0)
+    case.op(OP_TIMEOUT, 20000)
+    case.settle_cycles = 200
+    case.state.core_reset()
+    case.state.cfg_reset()
+    case.restrobe_state(ALL, 1)
+    case.read(ID, ID_VALUE, ID_MASK, immediate=True)
+    case.wait_streams(ALL)
+    case.expect_reset_values()
+    case.write(DELAY, 50)
+    case.advance({0: 200})
+    case.settle_streams(tx_gap=1)
+    case.step_round("functional mode again")
 
 
 def build_reset_smp():
@@ -1382,9 +1525,20 @@ def build_r4_lead():
     return case
 
 
+# window error injection of the r5_delay run: (first address, count, mask, data bit that selects the word)
+ECC_REGIONS = [
+    (1000, 39, 0x1, None),
+    (1100, 12, 0x1, 0),
+    (1104, 12, 0x6, 1),
+    (1200, 9, 0x20021, None),
+]
+
+
 def build_r5_delay():
     case = Case("r5_delay", 1010)
-    case.power_on(60, limit=0)
+    case.flips = list(ECC_REGIONS)
+    case.power_on(200, limit=0)
+    case.check_flips()
     default_streams(case)
 
     case.mark("a round in the first cycles after reset: STEP before TX alignment, DELAY 2047")
@@ -1429,8 +1583,56 @@ def build_r5_delay():
     case.write(LEAD, 64)
     case.settle_streams()
     case.step_round("DELAY 2047, LEAD 64")
+    window_errors(case)
     case.finish()
     return case
+
+
+def window_errors(case):
+    """Rounds that read the words that the memory model stores with flipped bits."""
+    case.mark("window SECDED: single flips of every bit, selected single and double flips, triple flips")
+    lead = 64
+    case.write(LEAD, lead)
+    addresses = sorted(set(start + offset for start, count, mask, select in case.flips for offset in range(count)))
+    tx = case.streams[0]
+    corrected = set()
+    uncorrectable = set()
+    outcomes = set()
+    for number, address in enumerate(addresses):
+        # the streams move on at least a few samples a round, so DELAY follows to keep the target
+        case.settle_streams(tx_gap=1)
+        newest = tx.index - 1
+        age = (newest - address) % 2048
+        if age < 100 or age > 1000:
+            case.settle_streams(tx_gap=(address + 100 - newest) % 2048)
+            newest = tx.index - 1
+            age = (newest - address) % 2048
+        case.write(DELAY, age + lead)
+
+        # the single flips of every bit check the corrected data through the updates; the selected flips
+        # check only the counts, so their rounds skip by EXCITE and run no update
+        selected = any(start <= address < start + count and select is not None
+                       for start, count, mask, select in case.flips)
+        excite = 0xFFFFFFFF if selected else 0
+        if case.state.config[EXCITE] != excite:
+            case.write(EXCITE, excite)
+        plan = case.step_round("window address %d" % address, rx_extra=[0] * 8,
+                               chains=number % 10 == 9 or number == len(addresses) - 1)
+        assert plan.valid and plan.target & 0x7FF == address
+        if not selected:
+            assert plan.corrected + plan.uncorrectable == 4, (address, plan.corrected, plan.uncorrectable)
+        corrected.add(plan.corrected)
+        uncorrectable.add(plan.uncorrectable)
+        outcomes.add((plan.corrected, plan.uncorrectable))
+    assert {1, 2, 3, 4} <= corrected and {1, 2, 3} <= uncorrectable, (corrected, uncorrectable)
+    assert any(c and u for c, u in outcomes), outcomes
+
+    case.mark("STATUS.ECC_UNCORR and the ECC counters clear")
+    assert case.state.status & (1 << 2)
+    case.write(STATUS, 1 << 2)
+    case.write(ECC_CORR, 0)
+    case.write(ECC_UNCORR, 0)
+    case.expect_all(case.state, chains=False)
 
 
 def build_r6_silence():
@@ -1551,6 +1753,8 @@ def main(names):
         case = BUILDERS[name]()
         write_case(case)
         print("%s: %d script lines" % (name, sum(1 for line in case.lines if not line.startswith("//"))))
+        if case.flips:
+            print("  run with +test=%s %s" % (name, case.flip_plusargs()))
 
 
 if __name__ == "__main__":

@@ -117,7 +117,7 @@ module basis_rx (
           p0      <= port_data[63:48];
         end
         for (slot = 0; slot < 8; slot = slot + 1) begin
-          if (take_term && target == b && beat_count[2:0] == slot) begin
+          if (take_term && target == b && beat_count[2:0] == slot[2:0]) begin
             terms[64*slot +: 64] <= port_data;
           end
         end

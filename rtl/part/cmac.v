@@ -7,6 +7,8 @@ module cmac (
   input  [15:0] b_im,
   input  [39:0] acc_re,
   input  [39:0] acc_im,
+  input         acc_own,
+  input         acc_enable,
   output [32:0] product_re,
   output [32:0] product_im,
   output [39:0] sum_re,
@@ -23,9 +25,16 @@ module cmac (
   reg  [15:0] op_b_im;
   reg  [1:0]  op_mode;
   reg  [1:0]  partial_mode;
-  reg  [1:0]  real_mode;
+  reg         real_conj;
+  reg         real_swap;
   reg  [32:0] combine_re;
   reg  [32:0] combine_im;
+  reg  [32:0] addend_re;
+  reg  [32:0] addend_im;
+  wire [32:0] combine_next_re;
+  wire [32:0] combine_next_im;
+  reg  [39:0] accumulator_re;
+  reg  [39:0] accumulator_im;
   wire [63:0] factor_x;
   wire [63:0] factor_y;
   wire [127:0] real_product;
@@ -35,8 +44,6 @@ module cmac (
   wire [32:0] ir;
   wire [32:0] im_first;
   wire [32:0] im_second;
-  wire [40:0] total_re;
-  wire [40:0] total_im;
 
   // operand registers
   always @(posedge clk) begin
@@ -65,9 +72,11 @@ module cmac (
       reg  signed [16:0] pp_cross_y;
       reg         [15:0] pp_low;
       reg         [31:0] product;
-      wire        [31:0] term_high;
-      wire        [31:0] term_cross;
-      wire        [31:0] term_low;
+      wire        [31:0] term_outer;
+      wire        [31:0] term_cross_x;
+      wire        [31:0] term_cross_y;
+      wire        [31:0] save_sum;
+      wire        [31:0] save_carry;
 
       // 8x8 partial products
       always @(posedge clk) begin
@@ -77,22 +86,28 @@ module cmac (
         pp_low     <= x_low * y_low;
       end
 
-      // sum of the partial products
-      assign term_high  = {pp_high, 16'b0};
-      assign term_cross = {{7{pp_cross_x[16]}}, pp_cross_x, 8'b0} + {{7{pp_cross_y[16]}}, pp_cross_y, 8'b0};
-      assign term_low   = {16'b0, pp_low};
+      // high and low products do not overlap, so three terms go through one carry-save row
+      assign term_outer   = {pp_high, pp_low};
+      assign term_cross_x = {{7{pp_cross_x[16]}}, pp_cross_x, 8'b0};
+      assign term_cross_y = {{7{pp_cross_y[16]}}, pp_cross_y, 8'b0};
+      assign save_sum     = term_outer ^ term_cross_x ^ term_cross_y;
+      assign save_carry   = {(term_outer[30:0] & term_cross_x[30:0]) |
+                             (term_outer[30:0] & term_cross_y[30:0]) |
+                             (term_cross_x[30:0] & term_cross_y[30:0]), 1'b0};
 
       always @(posedge clk) begin
-        product <= term_high + term_cross + term_low;
+        product <= save_sum + save_carry;
       end
 
       assign real_product[32*p+31:32*p] = product;
     end
   endgenerate
 
+  // mode decoded one stage ahead of the combine
   always @(posedge clk) begin
     partial_mode <= op_mode;
-    real_mode    <= partial_mode;
+    real_conj    <= partial_mode == MODE_CONJ_A || partial_mode == MODE_CONJ_B;
+    real_swap    <= partial_mode == MODE_CONJ_B;
   end
 
   // complex combine
@@ -101,27 +116,41 @@ module cmac (
   assign ri = {real_product[95], real_product[95:64]};
   assign ir = {real_product[127], real_product[127:96]};
 
-  assign im_first  = real_mode == MODE_CONJ_B ? ir : ri;
-  assign im_second = real_mode == MODE_CONJ_B ? ri : ir;
+  assign im_first  = real_swap ? ir : ri;
+  assign im_second = real_swap ? ri : ir;
+
+  assign combine_next_re = real_conj ? rr + ii : rr - ii;
+  assign combine_next_im = real_conj ? im_first - im_second : im_first + im_second;
 
   always @(posedge clk) begin
-    if (real_mode == MODE_CONJ_A || real_mode == MODE_CONJ_B) begin
-      combine_re <= rr + ii;
-      combine_im <= im_first - im_second;
-    end else begin
-      combine_re <= rr - ii;
-      combine_im <= im_first + im_second;
-    end
+    combine_re <= combine_next_re;
+    combine_im <= combine_next_im;
   end
 
   assign product_re = combine_re;
   assign product_im = combine_im;
 
-  // saturating accumulate, closed through the caller's accumulator register
-  assign total_re = {acc_re[39], acc_re} + {{8{combine_re[32]}}, combine_re};
-  assign total_im = {acc_im[39], acc_im} + {{8{combine_im[32]}}, combine_im};
+  // accumulator operands, loaded with the combine; acc_own takes this unit's own sum back. The addend
+  // is the product again, zero for operations that do not accumulate, so that the adders have their
+  // own register apart from the product outputs.
+  always @(posedge clk) begin
+    accumulator_re <= acc_own ? sum_re : acc_re;
+    accumulator_im <= acc_own ? sum_im : acc_im;
+    addend_re      <= acc_enable ? combine_next_re : 33'd0;
+    addend_im      <= acc_enable ? combine_next_im : 33'd0;
+  end
 
-  assign sum_re = total_re[40] == total_re[39] ? total_re[39:0] : {total_re[40], {39{~total_re[40]}}};
-  assign sum_im = total_im[40] == total_im[39] ? total_im[39:0] : {total_im[40], {39{~total_im[40]}}};
+  // saturating accumulate
+  sat_add40 u_sat_re (
+    .a   (accumulator_re),
+    .b   (addend_re),
+    .sum (sum_re)
+  );
+
+  sat_add40 u_sat_im (
+    .a   (accumulator_im),
+    .b   (addend_im),
+    .sum (sum_im)
+  );
 
 endmodule

@@ -32,6 +32,7 @@ module pim_part #(
 );
 
   wire         clk;
+  wire         scan_unused;
   wire         smp_clk_mux;
   wire         smp_clk;
   wire         switching;
@@ -279,7 +280,8 @@ module pim_part #(
     .sts_reinit     (sts_reinit)
   );
 
-  // the scan flow replaces these
-  assign scan_out = 4'd0;
+  // the scan flow stitches the chains to these ports
+  assign scan_out    = 4'd0;
+  assign scan_unused = scan_en | (|scan_in);
 
 endmodule

@@ -19,10 +19,14 @@ module recip (
   wire [40:0] doubled;
   wire [41:0] difference;
   wire        fits;
+  wire        difference_unused;
 
   assign doubled    = {remainder, 1'b0};
   assign difference = {1'b0, doubled} - {2'b0, divisor};
   assign fits       = !difference[41];
+
+  // a difference that fits is below the divisor, so bit 40 is zero
+  assign difference_unused = difference[40];
 
   always @(posedge clk) begin
     if (!rst_n) begin

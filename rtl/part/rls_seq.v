@@ -68,25 +68,20 @@ module rls_seq #(
 
   localparam [4:0] AE_LAST   = MAC_UNITS == 2 ? 5'd15 : 5'd31;
   localparam [4:0] GAIN_LAST = MAC_UNITS == 2 ? 5'd7 : 5'd15;
-  localparam [5:0] WE_LAST   = 6'd35;
+  localparam [5:0] WE_LAST   = 6'd37;
 
-  // arithmetic helpers on 48-bit two's complement values
-  function [47:0] round_shift;
-    input [47:0] value;
-    input [4:0]  shift;
-    reg   [47:0] biased;
-    begin
-      biased      = value + (48'd1 << (shift - 5'd1)) - {47'd0, value[47]};
-      round_shift = $signed(biased) >>> shift;
-    end
-  endfunction
-
+  // clamp of a 48-bit value to [-32767, 32767], tested on the high bits so that no comparator follows
+  // the adders
   function [15:0] sat16;
     input [47:0] value;
+    reg          high_zeros;
+    reg          high_ones;
     begin
-      if ($signed(value) > 48'sd32767) begin
+      high_zeros = ~|value[47:15];
+      high_ones  = &value[47:15];
+      if (!value[47] && !high_zeros) begin
         sat16 = 16'h7FFF;
-      end else if ($signed(value) < -48'sd32767) begin
+      end else if (value[47] && (!high_ones || value[14:0] == 15'd0)) begin
         sat16 = 16'h8001;
       end else begin
         sat16 = value[15:0];
@@ -94,24 +89,15 @@ module rls_seq #(
     end
   endfunction
 
-  function [47:0] ext16;
-    input [15:0] value;
+  // w + rnd(v, 13) as one add, the rounding bias filling the bits below w and the carry in placed
+  // below an extra low bit
+  function [48:0] coefficient_step;
+    input [15:0] w;
+    input [32:0] v;
+    reg   [48:0] biased;
     begin
-      ext16 = {{32{value[15]}}, value};
-    end
-  endfunction
-
-  function [47:0] ext33;
-    input [32:0] value;
-    begin
-      ext33 = {{15{value[32]}}, value};
-    end
-  endfunction
-
-  function [47:0] ext40;
-    input [39:0] value;
-    begin
-      ext40 = {{8{value[39]}}, value};
+      biased           = {{19{w[15]}}, w, 13'h0FFF, 1'b1} + {{15{v[32]}}, v, ~v[32]};
+      coefficient_step = $signed(biased) >>> 14;
     end
   endfunction
 
@@ -144,9 +130,15 @@ module rls_seq #(
   wire         recip_done;
   wire [14:0]  recip_value;
   wire [26:0]  forget_offset;
-  wire [31:0]  sample;
-  reg  [47:0]  err_round_re;
-  reg  [47:0]  err_round_im;
+  reg  [31:0]  sample;
+  reg  [15:0]  pmax;
+  reg  [27:0]  err_round_re;
+  reg  [27:0]  err_round_im;
+  wire [27:0]  err_rounded_re;
+  wire [27:0]  err_rounded_im;
+  reg  [27:0]  err_diff_re;
+  reg  [27:0]  err_diff_im;
+  reg          err_diff_ready;
   wire         p1_advance;
   wire         p2_advance;
   wire         mac_busy;
@@ -163,6 +155,10 @@ module rls_seq #(
   reg  [1:0]   p2_chain;
   reg          p2_fresh;
   reg  [4:0]   p2_step;
+  (* keep *) reg [4:0] shift_first_re;
+  (* keep *) reg [4:0] shift_first_im;
+  (* keep *) reg [4:0] shift_second_re;
+  (* keep *) reg [4:0] shift_second_im;
   reg  [15:0]  p2_p0;
 
   // issue bundle
@@ -187,9 +183,15 @@ module rls_seq #(
   wire [SLOTS-1:0]    slot_diag_check;
   wire [4*SLOTS-1:0]  slot_diag_index;
   wire [16*SLOTS-1:0] slot_diag_value;
+  reg  [SLOTS-1:0]    check_valid;
+  reg  [4*SLOTS-1:0]  check_index;
+  reg  [16*SLOTS-1:0] check_value;
   wire                we_c1_read;
   wire [3:0]          we_c1_index;
   wire                hold_c4;
+  wire [SLOTS-1:0]    slot_m2_valid;
+  wire [3*SLOTS-1:0]  slot_m2_kind;
+  wire [4*SLOTS-1:0]  slot_m2_dindex;
   wire [SLOTS-1:0]    slot_c4_valid;
   wire [3*SLOTS-1:0]  slot_c4_kind;
   wire [4*SLOTS-1:0]  slot_c4_dindex;
@@ -204,8 +206,11 @@ module rls_seq #(
   wire [639:0] acc_im_flat;
   reg  [15:0]  acc_valid;
   reg  [31:0]  acc_write;
+  reg  [SLOTS-1:0] alpha_write;
+  reg  [SLOTS-1:0] err_write;
   wire [511:0] k_flat;
   reg  [31:0]  k_write;
+  reg  [32*SLOTS-1:0] gain_value;
 
   // pass 1 read data
   wire [63:0]  p1_rdata;
@@ -217,12 +222,21 @@ module rls_seq #(
 
   // coefficient and energy datapath
   reg  [63:0]  w_data;
+  reg          wc_valid;
+  reg  [3:0]   wc_index;
+  reg  [21:0]  wc_sum_re;
+  reg  [21:0]  wc_sum_im;
+  reg  [31:0]  wc_eold;
   reg          we_a_valid;
   reg  [3:0]   we_a_index;
   reg  [31:0]  we_wnew;
   reg  [31:0]  we_eold;
   reg          we_b_valid;
   reg  [3:0]   we_b_index;
+  reg          we_c_valid;
+  reg  [3:0]   we_c_index;
+  reg  [31:0]  we_c_energy;
+  reg  [31:0]  we_c_w;
   reg  [33:0]  we_diff;
   reg  [31:0]  we_b_eold;
   reg  [31:0]  we_b_w;
@@ -230,10 +244,10 @@ module rls_seq #(
   wire [32:0]  we_product_im;
   wire [31:0]  we_w_old;
   wire [31:0]  we_e_old;
-  wire [15:0]  we_w_re;
-  wire [15:0]  we_w_im;
-  wire signed [33:0] we_energy_step_size;
+  wire [48:0]  we_w_re;
+  wire [48:0]  we_w_im;
   wire [33:0]  we_energy_sum;
+  wire [33:0]  we_difference;
 
   // pass 2 word pipeline
   reg  [5:0]   pw_valid;
@@ -284,6 +298,7 @@ module rls_seq #(
   wire [33:0]  pf2_next_im;
   wire [33:0]  pr_sum_re;
   wire [33:0]  pr_sum_im;
+  wire         datapath_unused;
   wire [15:0]  pw_sat_re;
   wire [15:0]  pw_sat_im;
   wire [15:0]  pw_clamp_re;
@@ -419,42 +434,49 @@ module rls_seq #(
       end
     endcase
 
-    // coefficient updates at even steps, energies five steps behind at odd steps
+    // coefficient updates at even steps, energies seven steps behind at odd steps
     if (we_run) begin
       if (!we_step[0] && !we_step[5]) begin
         iss_valid[WE_SLOT]          = 1'b1;
         iss_kind[3*WE_SLOT +: 3]    = OP_WUPD;
         iss_kindex[4*WE_SLOT +: 4]  = we_step[4:1];
         iss_dindex[4*WE_SLOT +: 4]  = we_step[4:1];
-      end else if (we_step[0] && we_step >= 6'd5) begin
+      end else if (we_step[0] && we_step >= 6'd7) begin
         iss_valid[WE_SLOT]          = 1'b1;
         iss_kind[3*WE_SLOT +: 3]    = OP_ENERGY;
-        iss_dindex[4*WE_SLOT +: 4]  = we_step[4:1] - 4'd2;
+        iss_dindex[4*WE_SLOT +: 4]  = we_step[4:1] - 4'd3;
       end
     end
   end
 
   // sequencer
   assign forget_offset = 27'h400_0000 - (27'h400_0000 >> upd_shift);
-  assign sample        = head_samples[32*chain +: 32];
   assign mac_busy      = |slot_busy;
-  assign we_busy       = we_run || slot_busy[WE_SLOT] || we_a_valid || we_b_valid;
+  assign we_busy       = we_run || slot_busy[WE_SLOT] || wc_valid || we_a_valid || we_b_valid || we_c_valid;
   assign buffer_free   = state == ST_FREE;
+
+  // the chain's RX sample and PMAX are stable for the whole round and are registered ahead of use
+  always @(posedge clk) begin
+    sample <= head_samples[32*chain +: 32];
+    pmax   <= head_pmax;
+  end
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      state        <= ST_IDLE;
-      chain        <= 2'd0;
-      pend_restart <= 4'hF;
-      pend_reload  <= 4'h0;
-      recip_start  <= 1'b0;
-      missed       <= 1'b0;
-      reinit       <= 1'b0;
-      we_run       <= 1'b0;
+      state          <= ST_IDLE;
+      chain          <= 2'd0;
+      pend_restart   <= 4'hF;
+      pend_reload    <= 4'h0;
+      recip_start    <= 1'b0;
+      err_diff_ready <= 1'b0;
+      missed         <= 1'b0;
+      reinit         <= 1'b0;
+      we_run         <= 1'b0;
     end else begin
-      recip_start <= 1'b0;
-      missed      <= 1'b0;
-      reinit      <= 1'b0;
+      recip_start    <= 1'b0;
+      err_diff_ready <= recip_start;
+      missed         <= 1'b0;
+      reinit         <= 1'b0;
 
       case (state)
         ST_IDLE: begin
@@ -534,8 +556,8 @@ module rls_seq #(
             pend_restart[chain] <= 1'b0;
             pend_reload[chain]  <= 1'b0;
             denominator         <= alpha_acc + {13'd0, forget_offset};
-            err_round_re        <= round_shift(ext40(err_acc_re), 5'd13);
-            err_round_im        <= round_shift(ext40(err_acc_im), 5'd13);
+            err_round_re        <= err_rounded_re;
+            err_round_im        <= err_rounded_im;
             recip_start         <= 1'b1;
             state               <= ST_RECIP;
           end
@@ -543,8 +565,12 @@ module rls_seq #(
 
         ST_RECIP: begin
           if (recip_start) begin
-            e_re <= sat16(ext16(sample[15:0]) - err_round_re);
-            e_im <= sat16(ext16(sample[31:16]) - err_round_im);
+            err_diff_re <= {{12{sample[15]}}, sample[15:0]} - err_round_re;
+            err_diff_im <= {{12{sample[31]}}, sample[31:16]} - err_round_im;
+          end
+          if (err_diff_ready) begin
+            e_re <= sat16({{20{err_diff_re[27]}}, err_diff_re});
+            e_im <= sat16({{20{err_diff_im[27]}}, err_diff_im});
           end
           if (recip_done) begin
             step  <= 5'd0;
@@ -616,15 +642,47 @@ module rls_seq #(
     end
   end
 
-  // diagonal checks of pass 1
+  // error accumulators rounded to the scale of d
+  round_sat #(
+    .WIDTH (40),
+    .SHIFT (13),
+    .CLAMP (0)
+  ) u_err_re (
+    .value  (err_acc_re),
+    .result (err_rounded_re)
+  );
+
+  round_sat #(
+    .WIDTH (40),
+    .SHIFT (13),
+    .CLAMP (0)
+  ) u_err_im (
+    .value  (err_acc_im),
+    .result (err_rounded_im)
+  );
+
+  // diagonal checks of pass 1, one stage after the read data
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      check_valid <= {SLOTS{1'b0}};
+    end else begin
+      check_valid <= slot_diag_check;
+    end
+  end
+
+  always @(posedge clk) begin
+    check_index <= slot_diag_index;
+    check_value <= slot_diag_value;
+  end
+
   always @(posedge clk) begin
     if (state == ST_START) begin
       p_bad <= 1'b0;
     end else begin
       for (check_slot = 0; check_slot < SLOTS; check_slot = check_slot + 1) begin
-        if (slot_diag_check[check_slot]) begin
-          forget[slot_diag_index[4*check_slot +: 4]] <= $signed(slot_diag_value[16*check_slot +: 16]) < $signed(head_pmax);
-          if ($signed(slot_diag_value[16*check_slot +: 16]) <= 16'sd0) begin
+        if (check_valid[check_slot]) begin
+          forget[check_index[4*check_slot +: 4]] <= $signed(check_value[16*check_slot +: 16]) < $signed(pmax);
+          if ($signed(check_value[16*check_slot +: 16]) <= 16'sd0) begin
             p_bad <= 1'b1;
           end
         end
@@ -640,6 +698,7 @@ module rls_seq #(
 
   // slots
   genvar u;
+  genvar v;
   generate
     for (u = 0; u < SLOTS; u = u + 1) begin : gen_slot
       if (u < MAC_UNITS) begin : gen_mac
@@ -647,7 +706,6 @@ module rls_seq #(
         reg  [2:0]   s1_kind;
         reg  [3:0]   s1_dindex;
         reg  [3:0]   s1_xindex;
-        reg  [3:0]   s1_pindex;
         reg  [3:0]   s1_kindex;
         reg          s1_first;
         reg          s1_half;
@@ -664,21 +722,32 @@ module rls_seq #(
         reg  [3:0]   c_valid;
         reg  [11:0]  c_kind;
         reg  [15:0]  c_dindex;
-        reg  [2:0]   c_first;
-        reg  [15:0]  c4_select;
-        reg          c4_alpha;
-        reg          c4_err;
+        reg  [1:0]   c_first;
+        reg  [15:0]  read_select;
+        reg          read_alpha;
+        reg          read_err;
+        reg          read_own;
+        reg          read_other;
+        reg          read_enable;
         reg  [31:0]  op_a;
         reg  [31:0]  op_b;
         reg  [1:0]   op_mode;
         reg  [39:0]  acc_in_re;
         reg  [39:0]  acc_in_im;
-        wire [39:0]  pi_acc_re;
-        wire [39:0]  pi_acc_im;
+        reg  [39:0]  s1_pi_re;
+        reg  [39:0]  s1_pi_im;
+        wire         m1_p1;
+        wire         m1_alpha;
+        wire         m1_err;
+        wire [SLOTS-1:0] m1_hit;
         wire [32:0]  product_re;
         wire [32:0]  product_im;
         wire [39:0]  sum_re;
         wire [39:0]  sum_im;
+        wire [15:0]  gain_re;
+        wire [15:0]  gain_im;
+        wire [15:0]  pi_re;
+        wire [15:0]  pi_im;
         integer      entry;
 
         always @(posedge clk) begin
@@ -698,15 +767,34 @@ module rls_seq #(
           s1_kind   <= iss_kind[3*u +: 3];
           s1_dindex <= iss_dindex[4*u +: 4];
           s1_xindex <= iss_xindex[4*u +: 4];
-          s1_pindex <= iss_pindex[4*u +: 4];
           s1_kindex <= iss_kindex[4*u +: 4];
           s1_first  <= iss_first[u];
           s1_half   <= iss_half[u];
           s1_diag   <= diag;
         end
 
-        assign pi_acc_re = acc_re_flat[40*s1_pindex +: 40];
-        assign pi_acc_im = acc_im_flat[40*s1_pindex +: 40];
+        // pi is read at issue so that its rounding has stage 1 to itself. Only pass 1 writes the file,
+        // and its last write retires at least one cycle before the first pi read of the update.
+        always @(posedge clk) begin
+          s1_pi_re <= acc_re_flat[40*iss_pindex[4*u +: 4] +: 40];
+          s1_pi_im <= acc_im_flat[40*iss_pindex[4*u +: 4] +: 40];
+        end
+
+        round_sat #(
+          .WIDTH (40),
+          .SHIFT (15)
+        ) u_pi_re (
+          .value  (s1_pi_re),
+          .result (pi_re)
+        );
+
+        round_sat #(
+          .WIDTH (40),
+          .SHIFT (15)
+        ) u_pi_im (
+          .value  (s1_pi_im),
+          .result (pi_im)
+        );
 
         always @(posedge clk) begin
           s2_kind   <= s1_kind;
@@ -715,7 +803,7 @@ module rls_seq #(
           s2_half   <= s1_half;
           s2_diag   <= s1_diag;
           s2_x      <= head_terms[32*s1_xindex +: 32];
-          s2_pi     <= {sat16(round_shift(ext40(pi_acc_im), 5'd15)), sat16(round_shift(ext40(pi_acc_re), 5'd15))};
+          s2_pi     <= {pi_im, pi_re};
           s2_k      <= k_flat[32*s1_kindex +: 32];
         end
 
@@ -775,34 +863,50 @@ module rls_seq #(
         always @(posedge clk) begin
           c_kind      <= {c_kind[8:0], s2_kind};
           c_dindex    <= {c_dindex[11:0], s2_dindex};
-          c_first     <= {c_first[1:0], s2_first};
+          c_first     <= {c_first[0], s2_first};
         end
 
-        // accumulator selects, decoded one stage ahead
+        // accumulator operand, read from the file while the product is formed. An entry that the
+        // previous operation writes at the same edge is taken from that operation's sum instead.
+        assign m1_p1    = c_kind[5:3] == OP_P1;
+        assign m1_alpha = c_kind[5:3] == OP_ALPHA && !c_first[1];
+        assign m1_err   = c_kind[5:3] == OP_ERR && !c_first[1];
+
+        for (v = 0; v < SLOTS; v = v + 1) begin : gen_hit
+          assign m1_hit[v] = slot_m2_valid[v] &&
+                             ((m1_p1 && slot_m2_kind[3*v +: 3] == OP_P1 && slot_m2_dindex[4*v +: 4] == c_dindex[7:4]) ||
+                              (m1_alpha && slot_m2_kind[3*v +: 3] == OP_ALPHA) ||
+                              (m1_err && slot_m2_kind[3*v +: 3] == OP_ERR));
+        end
+
         always @(posedge clk) begin
-          c4_select <= 16'd0;
-          if (c_kind[8:6] == OP_P1) begin
-            c4_select[c_dindex[11:8]] <= 1'b1;
-          end
-          c4_alpha <= c_kind[8:6] == OP_ALPHA && !c_first[2];
-          c4_err   <= c_kind[8:6] == OP_ERR && !c_first[2];
+          read_select <= m1_p1 ? 16'd1 << c_dindex[7:4] : 16'd0;
+          read_alpha  <= m1_alpha;
+          read_err    <= m1_err;
+          read_own    <= m1_hit[u];
+          read_enable <= m1_p1 || c_kind[5:3] == OP_ALPHA || c_kind[5:3] == OP_ERR;
+          read_other  <= m1_hit[1-u];
         end
 
         always @(*) begin
           acc_in_re = 40'd0;
           acc_in_im = 40'd0;
           for (entry = 0; entry < 16; entry = entry + 1) begin
-            if (c4_select[entry] && acc_valid[entry]) begin
+            if (read_select[entry] && acc_valid[entry]) begin
               acc_in_re = acc_in_re | acc_re_flat[40*entry +: 40];
               acc_in_im = acc_in_im | acc_im_flat[40*entry +: 40];
             end
           end
-          if (c4_alpha) begin
+          if (read_alpha) begin
             acc_in_re = alpha_acc;
           end
-          if (c4_err) begin
+          if (read_err) begin
             acc_in_re = err_acc_re;
             acc_in_im = err_acc_im;
+          end
+          if (read_other) begin
+            acc_in_re = slot_sum_re[40*(1-u) +: 40];
+            acc_in_im = slot_sum_im[40*(1-u) +: 40];
           end
         end
 
@@ -815,10 +919,29 @@ module rls_seq #(
           .b_im       (op_b[31:16]),
           .acc_re     (acc_in_re),
           .acc_im     (acc_in_im),
+          .acc_own    (read_own),
+          .acc_enable (read_enable),
           .product_re (product_re),
           .product_im (product_im),
           .sum_re     (sum_re),
           .sum_im     (sum_im)
+        );
+
+        // gains
+        round_sat #(
+          .WIDTH (33),
+          .SHIFT (14)
+        ) u_gain_re (
+          .value  (product_re),
+          .result (gain_re)
+        );
+
+        round_sat #(
+          .WIDTH (33),
+          .SHIFT (14)
+        ) u_gain_im (
+          .value  (product_im),
+          .result (gain_im)
         );
 
         assign slot_busy[u]              = s1_valid || s2_valid || (|c_valid);
@@ -836,6 +959,9 @@ module rls_seq #(
 
           assign hold_c4 = c_valid[3] && hold[5];
         end
+        assign slot_m2_valid[u]          = c_valid[2];
+        assign slot_m2_kind[3*u +: 3]    = c_kind[8:6];
+        assign slot_m2_dindex[4*u +: 4]  = c_dindex[11:8];
         assign slot_c4_valid[u]          = c_valid[3];
         assign slot_c4_kind[3*u +: 3]    = c_kind[11:9];
         assign slot_c4_dindex[4*u +: 4]  = c_dindex[15:12];
@@ -843,13 +969,22 @@ module rls_seq #(
         assign slot_product_im[33*u +: 33] = product_im;
         assign slot_sum_re[40*u +: 40]   = sum_re;
         assign slot_sum_im[40*u +: 40]   = sum_im;
-        assign slot_gain[32*u +: 32]     = {sat16(round_shift(ext33(product_im), 5'd14)),
-                                            sat16(round_shift(ext33(product_re), 5'd14))};
+        assign slot_gain[32*u +: 32]     = {gain_im, gain_re};
       end else begin : gen_none
+        wire slot_unused;
+
+        // a slot without a MAC unit reads none of its issue fields
+        assign slot_unused = |{iss_valid[u], iss_kind[3*u +: 3], iss_dindex[4*u +: 4], iss_xindex[4*u +: 4],
+                               iss_pindex[4*u +: 4], iss_kindex[4*u +: 4], iss_first[u], iss_half[u],
+                               slot_product_re[33*u +: 33], slot_product_im[33*u +: 33]};
+
         assign slot_busy[u]              = 1'b0;
         assign slot_diag_check[u]        = 1'b0;
         assign slot_diag_index[4*u +: 4] = 4'd0;
         assign slot_diag_value[16*u +: 16] = 16'd0;
+        assign slot_m2_valid[u]          = 1'b0;
+        assign slot_m2_kind[3*u +: 3]    = 3'd0;
+        assign slot_m2_dindex[4*u +: 4]  = 4'd0;
         assign slot_c4_valid[u]          = 1'b0;
         assign slot_c4_kind[3*u +: 3]    = 3'd0;
         assign slot_c4_dindex[4*u +: 4]  = 4'd0;
@@ -865,16 +1000,22 @@ module rls_seq #(
   assign p1_lo = p1_rdata[31:0];
   assign p1_hi = p1_rdata[63:32];
 
-  // accumulator file of pass 1, the alpha and error accumulators
-  always @(*) begin
-    acc_write = 32'd0;
-    k_write   = 32'd0;
-    for (write_slot = 0; write_slot < SLOTS; write_slot = write_slot + 1) begin
-      if (slot_c4_valid[write_slot] && slot_c4_kind[3*write_slot +: 3] == OP_P1) begin
-        acc_write[16*write_slot +: 16] = 16'd1 << slot_c4_dindex[4*write_slot +: 4];
-      end
-      if (slot_c4_valid[write_slot] && slot_c4_kind[3*write_slot +: 3] == OP_GAIN) begin
-        k_write[16*write_slot +: 16] = 16'd1 << slot_c4_dindex[4*write_slot +: 4];
+  // accumulator file of pass 1, the alpha and error accumulators; write enables decoded one stage ahead
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      acc_write   <= 32'd0;
+      alpha_write <= 2'd0;
+      err_write   <= 2'd0;
+    end else begin
+      acc_write   <= 32'd0;
+      alpha_write <= 2'd0;
+      err_write   <= 2'd0;
+      for (write_slot = 0; write_slot < SLOTS; write_slot = write_slot + 1) begin
+        if (slot_m2_valid[write_slot] && slot_m2_kind[3*write_slot +: 3] == OP_P1) begin
+          acc_write[16*write_slot +: 16] <= 16'd1 << slot_m2_dindex[4*write_slot +: 4];
+        end
+        alpha_write[write_slot] <= slot_m2_valid[write_slot] && slot_m2_kind[3*write_slot +: 3] == OP_ALPHA;
+        err_write[write_slot]   <= slot_m2_valid[write_slot] && slot_m2_kind[3*write_slot +: 3] == OP_ERR;
       end
     end
   end
@@ -885,6 +1026,24 @@ module rls_seq #(
     end else begin
       acc_valid <= acc_valid | acc_write[15:0] | acc_write[31:16];
     end
+  end
+
+  // gains are registered before they are written to their file
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      k_write <= 32'd0;
+    end else begin
+      k_write <= 32'd0;
+      for (write_slot = 0; write_slot < SLOTS; write_slot = write_slot + 1) begin
+        if (slot_c4_valid[write_slot] && slot_c4_kind[3*write_slot +: 3] == OP_GAIN) begin
+          k_write[16*write_slot +: 16] <= 16'd1 << slot_c4_dindex[4*write_slot +: 4];
+        end
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    gain_value <= slot_gain;
   end
 
   genvar m;
@@ -906,9 +1065,9 @@ module rls_seq #(
 
       always @(posedge clk) begin
         if (k_write[m]) begin
-          gain <= slot_gain[31:0];
+          gain <= gain_value[31:0];
         end else if (k_write[16 + m]) begin
-          gain <= slot_gain[63:32];
+          gain <= gain_value[63:32];
         end
       end
 
@@ -920,10 +1079,10 @@ module rls_seq #(
 
   always @(posedge clk) begin
     for (acc_slot = 0; acc_slot < SLOTS; acc_slot = acc_slot + 1) begin
-      if (slot_c4_valid[acc_slot] && slot_c4_kind[3*acc_slot +: 3] == OP_ALPHA) begin
+      if (alpha_write[acc_slot]) begin
         alpha_acc <= slot_sum_re[40*acc_slot +: 40];
       end
-      if (slot_c4_valid[acc_slot] && slot_c4_kind[3*acc_slot +: 3] == OP_ERR) begin
+      if (err_write[acc_slot]) begin
         err_acc_re <= slot_sum_re[40*acc_slot +: 40];
         err_acc_im <= slot_sum_im[40*acc_slot +: 40];
       end
@@ -939,37 +1098,56 @@ module rls_seq #(
     .quotient    (recip_value)
   );
 
-  // coefficient update: w = sat(w + rnd(k conj(e), 13)), written back with the old energy
+  // coefficient update: w = sat(w + rnd(k conj(e), 13)), written back with the old energy. The sum
+  // and its saturation take a stage each, which the energy step, seven steps behind, allows for.
   assign we_product_re = slot_product_re[33*WE_SLOT +: 33];
   assign we_product_im = slot_product_im[33*WE_SLOT +: 33];
   assign we_w_old      = we_restart ? 32'd0 : w_data[31:0];
   assign we_e_old      = we_restart ? 32'd0 : w_data[63:32];
-  assign we_w_re       = sat16(ext16(we_w_old[15:0]) + round_shift(ext33(we_product_re), 5'd13));
-  assign we_w_im       = sat16(ext16(we_w_old[31:16]) + round_shift(ext33(we_product_im), 5'd13));
+  assign we_w_re       = coefficient_step(we_w_old[15:0], we_product_re);
+  assign we_w_im       = coefficient_step(we_w_old[31:16], we_product_im);
 
   always @(posedge clk) begin
     if (!rst_n) begin
+      wc_valid   <= 1'b0;
       we_a_valid <= 1'b0;
       we_b_valid <= 1'b0;
+      we_c_valid <= 1'b0;
     end else begin
-      we_a_valid <= slot_c4_valid[WE_SLOT] && slot_c4_kind[3*WE_SLOT +: 3] == OP_WUPD;
+      wc_valid   <= slot_c4_valid[WE_SLOT] && slot_c4_kind[3*WE_SLOT +: 3] == OP_WUPD;
+      we_a_valid <= wc_valid;
       we_b_valid <= slot_c4_valid[WE_SLOT] && slot_c4_kind[3*WE_SLOT +: 3] == OP_ENERGY;
+      we_c_valid <= we_b_valid;
     end
   end
 
+  assign we_difference = {we_product_re[32], we_product_re} - {2'b00, w_data[63:32]};
+
   always @(posedge clk) begin
-    we_a_index <= slot_c4_dindex[4*WE_SLOT +: 4];
-    we_wnew    <= {we_w_im, we_w_re};
-    we_eold    <= we_e_old;
-    we_b_index <= slot_c4_dindex[4*WE_SLOT +: 4];
-    we_diff    <= {we_product_re[32], we_product_re} - {2'b00, w_data[63:32]};
-    we_b_eold  <= w_data[63:32];
-    we_b_w     <= w_data[31:0];
+    wc_index    <= slot_c4_dindex[4*WE_SLOT +: 4];
+    wc_sum_re   <= we_w_re[21:0];
+    wc_sum_im   <= we_w_im[21:0];
+    wc_eold     <= we_e_old;
+    we_a_index  <= wc_index;
+    we_eold     <= wc_eold;
+    we_b_index  <= slot_c4_dindex[4*WE_SLOT +: 4];
+    we_diff     <= $signed(we_difference) >>> we_leak;
+    we_b_eold   <= w_data[63:32];
+    we_b_w      <= w_data[31:0];
+    we_c_index  <= we_b_index;
+    we_c_energy <= we_energy_sum[31:0];
+    we_c_w      <= we_b_w;
   end
 
-  // energy: E + ((|w|^2 - E) >>> L)
-  assign we_energy_step_size = $signed(we_diff) >>> we_leak;
-  assign we_energy_sum       = {2'b00, we_b_eold} + we_energy_step_size;
+  // the new coefficient is held until the next one, for the energy step two cycles on
+  always @(posedge clk) begin
+    if (wc_valid) begin
+      we_wnew <= {sat16({{26{wc_sum_im[21]}}, wc_sum_im}), sat16({{26{wc_sum_re[21]}}, wc_sum_re})};
+    end
+  end
+
+  // energy: E + ((|w|^2 - E) >>> L), the shift taken with the difference
+  assign we_energy_sum = {2'b00, we_b_eold} + we_diff;
 
   // the update thread registers its read data before use
   always @(posedge clk) begin
@@ -984,8 +1162,8 @@ module rls_seq #(
       result_valid <= 1'b0;
     end else begin
       w_ren        <= iss_err_read || we_c1_read;
-      w_wen        <= we_a_valid || we_b_valid;
-      result_valid <= we_b_valid;
+      w_wen        <= we_a_valid || we_c_valid;
+      result_valid <= we_c_valid;
     end
   end
 
@@ -995,15 +1173,15 @@ module rls_seq #(
     end else begin
       w_raddr <= {we_chain, we_c1_index};
     end
-    if (we_b_valid) begin
-      w_waddr <= {we_chain, we_b_index};
-      w_wdata <= {we_energy_sum[31:0], we_b_w};
+    if (we_c_valid) begin
+      w_waddr <= {we_chain, we_c_index};
+      w_wdata <= {we_c_energy, we_c_w};
     end else begin
       w_waddr <= {we_chain, we_a_index};
       w_wdata <= {we_eold, we_wnew};
     end
-    result_tag    <= {we_chain, we_b_index};
-    result_energy <= we_energy_sum[31:0];
+    result_tag    <= {we_chain, we_c_index};
+    result_energy <= we_c_energy;
   end
 
   // pass 2 word descriptors follow the multiplier stages
@@ -1070,11 +1248,20 @@ module rls_seq #(
   assign pu_next_re = {{7{pq_re[15]}}, pq_re, 11'd0} - {p2_product_re[32], p2_product_re};
   assign pu_next_im = {{7{pq_im[15]}}, pq_im, 11'd0} - {p2_product_im[32], p2_product_im};
 
+  // each shifter has its own copy of the step. The copies load one from the next, so that synthesis
+  // keeps them apart, and settle within four cycles of the step, long before the first word arrives.
+  always @(posedge clk) begin
+    shift_first_re  <= p2_step;
+    shift_first_im  <= shift_first_re;
+    shift_second_re <= shift_first_im;
+    shift_second_im <= shift_second_re;
+  end
+
   // forgetting, u = u + (u >>> (s+1)) once for each set flag
-  assign pu_step_re  = $signed(pu_re) >>> p2_step;
-  assign pu_step_im  = $signed(pu_im) >>> p2_step;
-  assign pf1_step_re = $signed(pf1_re) >>> p2_step;
-  assign pf1_step_im = $signed(pf1_im) >>> p2_step;
+  assign pu_step_re  = $signed(pu_re) >>> shift_first_re;
+  assign pu_step_im  = $signed(pu_im) >>> shift_first_im;
+  assign pf1_step_re = $signed(pf1_re) >>> shift_second_re;
+  assign pf1_step_im = $signed(pf1_im) >>> shift_second_im;
   assign pf1_next_re = pu_g_re != 2'd0 ? pu_re + pu_step_re : pu_re;
   assign pf1_next_im = pu_g_im != 2'd0 ? pu_im + pu_step_im : pu_im;
   assign pf2_next_re = pf1_g_re == 2'd2 ? pf1_re + pf1_step_re : pf1_re;
@@ -1083,6 +1270,9 @@ module rls_seq #(
   // dither of up to 255/256 LSB before the floor
   assign pr_sum_re = pf2_re + {23'd0, dither[7:0], 3'd0};
   assign pr_sum_im = pf2_im + {23'd0, dither[15:8], 3'd0};
+
+  // bits that the datapath drops on purpose
+  assign datapath_unused = |{we_w_re[48:22], we_w_im[48:22], we_energy_sum[33:32], pr_sum_re[10:0], pr_sum_im[10:0]};
 
   assign pw_sat_re   = sat16({{25{pr_re[22]}}, pr_re});
   assign pw_sat_im   = sat16({{25{pr_im[22]}}, pr_im});

@@ -1,0 +1,137 @@
+PROJECT_DIR := $(CURDIR)
+BUILD := $(PROJECT_DIR)/build/flow
+SDC_DIR := $(BUILD)/sdc
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+LEVELS := pim_part cavally_pim
+
+# the platform sets its own list, so the additions go on make's command line
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# the top starts from a placed partition until the partition is routed
+PART_ABSTRACT_SOURCE ?= 6_final
+
+orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(PROJECT_DIR)/flow/$(1)/config.mk WORK_HOME=$(BUILD) \
+	PROJECT_DIR=$(PROJECT_DIR) SDC_DIR=$(SDC_DIR) NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS="$(DONT_USE)"
+results = $(BUILD)/results/asap7/$(1)/base
+logs = $(BUILD)/logs/asap7/$(1)/base
+unmatched = "STA-[0-9]+\] [a-z ]+ '[^']*' not found|no valid objects"
+
+.PHONY: all ci ci-flow ci-early check-fails signoff views clean-flow pim_part-abstract
+
+all: cavally_pim-final
+
+# flow constraints: the implementation mode of each level
+$(SDC_DIR)/%.sdc: constraints/%/common.sdc constraints/%/impl.sdc
+	mkdir -p $(SDC_DIR)
+	cat $^ > $@
+
+# stages per level
+define level_rules
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-final $(1)-timing $(1)-check
+# OpenSTA's Verilog reader rejects the signed port declarations that Yosys writes for kept modules,
+# and a netlist joins bits only, so the keyword is dropped before the netlist is read
+$(1)-synth: $(SDC_DIR)/$(1).sdc
+	$$(call orfs,$(1)) $$(call results,$(1))/1_2_yosys.v
+	sed -i -E 's/^(\s*(input|output|wire)) signed /\1 /' $$(call results,$(1))/1_2_yosys.v
+	$$(call orfs,$(1)) synth
+$(1)-floorplan: $(1)-synth
+	$$(call orfs,$(1)) floorplan
+$(1)-place: $(1)-floorplan
+	$$(call orfs,$(1)) place
+	mkdir -p $(BUILD)/$(1)
+	cp $$(call results,$(1))/3_place.odb $(BUILD)/$(1)/placed.odb
+$(1)-cts: $(1)-place
+	$$(call orfs,$(1)) cts
+$(1)-route: $(1)-cts
+	$$(call orfs,$(1)) route
+$(1)-final: $(1)-route
+	$$(call orfs,$(1)) finish
+
+# setup and hold per mode, at the slow and fast corners, on the placed database unless DATABASE names
+# another (PROPAGATED=1 once the tree is built)
+$(1)-timing: DATABASE ?= $(BUILD)/$(1)/placed.odb
+$(1)-timing:
+	for mode in wide dual shift; do \
+	  $$(call orfs,$(1)) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/report_modes.tcl RUN_LOG_NAME_STEM=timing_$$$$mode \
+	    DATABASE=$$(DATABASE) MODE=$$$$mode CONSTRAINTS=$(PROJECT_DIR)/constraints/$(1) \
+	    REPORT=$(BUILD)/$(1)/timing_$$$$mode.txt PROPAGATED=$$(PROPAGATED) || exit 1; \
+	done
+	cat $(BUILD)/$(1)/timing_*.txt
+
+# the flow's rules and the floorplan targets on a placed database (DATABASE, default the placed one)
+$(1)-check: DATABASE ?= $(BUILD)/$(1)/placed.odb
+$(1)-check:
+	$$(call orfs,$(1)) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/check_flow.tcl RUN_LOG_NAME_STEM=check_flow \
+	  DATABASE=$$(DATABASE) FLOW_SDC=$$(or $$(CHECK_SDC),$(SDC_DIR)/$(1).sdc)
+	! grep -E $(unmatched) $$(call logs,$(1))/check_flow.log
+	LEVEL=$(1) DATABASE=$$(DATABASE) CONFIG=$(PROJECT_DIR)/flow/$(1)/config.mk \
+	  openroad -exit -no_init -threads $(NUM_CORES) scripts/check_floorplan.tcl
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# partition views for the top, one session a corner: with both loaded, the fast view takes the slow
+# clock-to-output
+pim_part-abstract:
+	$(call orfs,pim_part) do-generate_abstract ABSTRACT_SOURCE=$(PART_ABSTRACT_SOURCE) CORNERS=slow
+	$(call orfs,pim_part) do-generate_abstract ABSTRACT_SOURCE=$(PART_ABSTRACT_SOURCE) CORNERS=fast
+
+# CI: pim_part through global placement, its checks, and the early sign-off of both levels
+ci-flow: $(SDC_DIR)/pim_part.sdc
+	$(call orfs,pim_part) $(call results,pim_part)/3_3_place_gp.odb
+	! grep -E $(unmatched) $(call logs,pim_part)/[0-9]_*.log
+	mkdir -p $(BUILD)/pim_part
+	cp $(call results,pim_part)/3_3_place_gp.odb $(BUILD)/pim_part/global_placed.odb
+	$(MAKE) pim_part-check DATABASE=$(BUILD)/pim_part/global_placed.odb
+
+ci-early: ci-flow $(SDC_DIR)/cavally_pim.sdc
+	signoff run -j $(NUM_CORES) signoff/pim_part.toml --early $(BUILD)/pim_part/global_placed.odb
+	$(call orfs,cavally_pim) $(call results,cavally_pim)/1_2_yosys.v
+	sed -i -E 's/^(\s*(input|output|wire)) signed /\1 /' $(call results,cavally_pim)/1_2_yosys.v
+	signoff run -j $(NUM_CORES) signoff/cavally_pim.toml --early $(call results,cavally_pim)/1_2_yosys.v
+
+ci:
+	signoff run -j $(NUM_CORES) signoff/pim_part.toml --only lock,design,bench --out build/signoff-ci-part
+	signoff run -j $(NUM_CORES) signoff/cavally_pim.toml --only lock,design,bench --out build/signoff-ci-top
+	$(MAKE) ci-early
+	$(MAKE) check-fails
+
+# each own check must fail on a bad input
+check-fails:
+	sh scripts/check_fails.sh
+
+# every level from a clean build to GDS, then sign-off of each
+signoff:
+	$(MAKE) clean-flow
+	$(MAKE) pim_part-final
+	$(MAKE) pim_part-abstract
+	$(MAKE) cavally_pim-final
+	signoff run -j $(NUM_CORES) signoff/pim_part.toml
+	signoff run -j $(NUM_CORES) signoff/cavally_pim.toml
+
+# hand-off views of each level: GDS, LEF, Liberty per corner, netlist, SDC per mode
+views: pim_part-abstract
+	$(MAKE) pim_part-final cavally_pim-final
+	for level in $(LEVELS); do \
+	  mkdir -p $(BUILD)/views/$$level; \
+	  cp $(BUILD)/results/asap7/$$level/base/6_final.gds $(BUILD)/results/asap7/$$level/base/6_final.v $(BUILD)/views/$$level/; \
+	  cp constraints/$$level/*.sdc $(BUILD)/views/$$level/; \
+	done
+	cp $(call results,pim_part)/pim_part.lef $(call results,pim_part)/pim_part_*.lib $(BUILD)/views/pim_part/
+
+clean-flow:
+	rm -rf $(BUILD)
+
+# global route of the placed database, for congestion
+$(foreach level,$(LEVELS),$(level)-congestion):
+	$(call orfs,$(@:-congestion=)) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/report_congestion.tcl \
+	  RUN_LOG_NAME_STEM=congestion DATABASE=$(BUILD)/$(@:-congestion=)/placed.odb REPORT=$(BUILD)/$(@:-congestion=)/congestion
+	grep -A20 "Final congestion report" $(call logs,$(@:-congestion=))/congestion.log
+
+# a picture of the placed level: macros, the units' cells in colour, and the pins
+$(foreach level,$(LEVELS),$(level)-picture):
+	DATABASE=$(BUILD)/$(@:-picture=)/placed.odb OUT=$(BUILD)/$(@:-picture=)/layout.txt \
+	  openroad -exit -no_init flow/common/dump_layout.tcl
+	IN=$(BUILD)/$(@:-picture=)/layout.txt OUT=$(BUILD)/$(@:-picture=)/layout.png klayout -zz -r scripts/layout_picture.py

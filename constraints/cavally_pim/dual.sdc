@@ -1,0 +1,43 @@
+# DUAL: smp_d clocks the sample domain
+
+# functional clocks at the test muxes, shift off
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# each leg of the sample mux registers the synchronized select into its clock gate's enable, and the
+# timer passes no constant through a register, so the smp_w leg's gate enable stands for the select
+set_case_analysis 0 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*" *u_smp_clk_mux*u_leg_w*] -filter "name == ENA"]
+
+# resets and the sample select are asynchronous and go to synchronizers. They get a nominal arrival,
+# without which the timer drops the bound, and are bounded to one core period.
+set_input_delay 0.0 -clock core_clk [get_ports {core_rst_n cfg_rst_n smp_rst_n smp_sel}]
+set_max_delay 1017.253 -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n smp_rst_n smp_sel}]
+set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n smp_rst_n smp_sel}]
+
+source /opt/signoff/sdc.tcl
+
+# TX and RX streams: half the smp_d period outside, 60 ps of hold
+set streams_in [get_ports {tx_tdata[*] tx_tvalid tx_tuser rx*_tdata[*] rx*_tvalid rx*_tuser}]
+set streams_out [get_ports {tx_tready rx*_tready}]
+set outside [at_mean_arrival smp_d]
+set_input_delay {*}$outside -max 1356.337 $streams_in
+set_input_delay {*}$outside -min 60.0 $streams_in
+set_output_delay {*}$outside -max 1356.337 $streams_out
+set_output_delay {*}$outside -min -60.0 $streams_out
+
+# AXI4-Lite and irq: 45% of the cfg_clk period outside
+set outside [at_mean_arrival cfg_clk]
+set_input_delay {*}$outside -max 915.527 [get_ports {s_axil_*} -filter "direction == input"]
+set_input_delay {*}$outside -min 0.0 [get_ports {s_axil_*} -filter "direction == input"]
+set_output_delay {*}$outside -max 915.527 [get_ports {s_axil_* irq} -filter "direction == output"]
+set_output_delay {*}$outside -min 0.0 [get_ports {s_axil_* irq} -filter "direction == output"]
+
+# scan ports are timed in SHIFT. Here scan_en holds every scan input unused, so scan_in is bounded
+# like an asynchronous input, and scan_out carries no function.
+set_input_delay 0.0 -clock core_clk [get_ports {scan_in[*]}]
+set_max_delay 1017.253 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_false_path -hold -from [get_ports {scan_in[*]}]
+set_false_path -to [get_ports {scan_out[*]}]
+set outside [at_mean_arrival scan_clk]
+set_output_delay {*}$outside -max 4000.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]

@@ -1,0 +1,40 @@
+# implementation: every clock at once, so that the flow repairs functional and scan paths together
+
+# scan_clk replaces the functional clocks behind the test muxes and never runs with them
+set_clock_groups -physically_exclusive -group [get_clocks scan_clk] -group [get_clocks {core_clk cfg_clk smp_w smp_d}]
+
+# resets and the sample select are asynchronous and go to synchronizers. They get a nominal arrival,
+# without which the timer drops the bound, and are bounded to one core period.
+set_input_delay 0.0 -clock core_clk [get_ports {core_rst_n cfg_rst_n smp_rst_n smp_sel}]
+set_max_delay 1017.253 -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n smp_rst_n smp_sel}]
+set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n smp_rst_n smp_sel}]
+
+# in test mode each synchronized reset follows its pin, and reaches the streams' tready through
+# logic. The shift mode times that path from the tester, so the implementation drops it here.
+set_false_path -from [get_ports {core_rst_n smp_rst_n}] -to [get_ports {tx_tready rx*_tready}]
+
+source /opt/signoff/sdc.tcl
+
+# TX and RX streams against smp_w, which leaves less time inside than smp_d does (the smp_d budget
+# is timed in DUAL)
+set streams_in [get_ports {tx_tdata[*] tx_tvalid tx_tuser rx*_tdata[*] rx*_tvalid rx*_tuser}]
+set streams_out [get_ports {tx_tready rx*_tready}]
+set outside [at_mean_arrival smp_w]
+set_input_delay {*}$outside -max 1017.253 $streams_in
+set_input_delay {*}$outside -min 60.0 $streams_in
+set_output_delay {*}$outside -max 1017.253 $streams_out
+set_output_delay {*}$outside -min -60.0 $streams_out
+
+# AXI4-Lite and irq
+set outside [at_mean_arrival cfg_clk]
+set_input_delay {*}$outside -max 915.527 [get_ports {s_axil_*} -filter "direction == input"]
+set_input_delay {*}$outside -min 0.0 [get_ports {s_axil_*} -filter "direction == input"]
+set_output_delay {*}$outside -max 915.527 [get_ports {s_axil_* irq} -filter "direction == output"]
+set_output_delay {*}$outside -min 0.0 [get_ports {s_axil_* irq} -filter "direction == output"]
+
+# scan
+set outside [at_mean_arrival scan_clk]
+set_input_delay {*}$outside -max 4000.0 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -min 0.0 [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$outside -max 4000.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]

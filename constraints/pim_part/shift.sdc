@@ -1,0 +1,33 @@
+# SHIFT: scan_clk on every register behind the test muxes. scan_en is left free, so that the shift
+# paths and the capture paths between clock trees are both timed.
+
+# test clocks at the test muxes
+set_case_analysis 1 [get_ports test_mode]
+
+# the sample mux legs keep their own clocks in test, and their switching flag crosses into the
+# scan_clk domain through its synchronizing registers, bounded to one smp_w period
+set_max_delay 2034.505 -ignore_clock_latency -from [get_clocks {smp_w smp_d}] -to [get_clocks scan_clk]
+set_false_path -hold -from [get_clocks {smp_w smp_d}] -to [get_clocks scan_clk]
+
+# smp_rst_n also resets the sample mux legs, which keep their own clocks in test, through their
+# reset synchronizers, bounded to one smp_w period after the tester's 4000 ps
+set_max_delay 6034.505 -ignore_clock_latency -from [get_ports smp_rst_n] -to [get_clocks {smp_w smp_d}]
+set_false_path -hold -from [get_ports smp_rst_n] -to [get_clocks {smp_w smp_d}]
+
+# smp_sel stays asynchronous: a nominal arrival, bounded to one smp_w period
+set_input_delay 0.0 -clock scan_clk [get_ports smp_sel]
+set_max_delay 2034.505 -ignore_clock_latency -from [get_ports smp_sel]
+set_false_path -hold -from [get_ports smp_sel]
+
+source /opt/signoff/sdc.tcl
+
+# the tester drives and samples every port on scan_clk and holds its inputs 60 ps past the edge, as
+# the stream sources do. In test mode the synchronized resets follow their pins, so the tester drives
+# them like data.
+set outside [at_mean_arrival scan_clk]
+set inputs [get_ports {core_rst_n smp_rst_n scan_en scan_in[*] rx_tdata[*] rx_tvalid rx_tuser bas_valid bas_hdr bas_last bas_data[*]}]
+set_input_delay {*}$outside -max 4000.0 $inputs
+set_input_delay {*}$outside -min 60.0 $inputs
+set outputs [get_ports {scan_out[*] rx_tready res_* sts_*}]
+set_output_delay {*}$outside -max 4000.0 $outputs
+set_output_delay {*}$outside -min 0.0 $outputs

@@ -1,0 +1,264 @@
+Floorplan, power grid and clock structure
+=========================================
+
+Cavally-PIM is built in two levels. The partition ``pim_part`` is placed and routed once and placed eight
+times in the top level ``cavally_pim``, which holds the window SRAMs, the basis generator, the ranking
+unit and the register file. Every size below is computed by the flow scripts from the synthesized netlist
+or from the partition's abstract, so a change of the RTL moves the floorplan with it. The figures in
+this document are those of the first placed run and are marked where they rest on a placed, not a
+routed, partition.
+
+The scripts are in ``flow/`` (one folder per level and ``flow/common`` for the scan and repair steps that
+both levels use), the constraints in ``constraints/``, and ``make`` drives the flow of the installed
+OpenROAD flow scripts with them.
+
+Partition
+---------
+
+Size
+~~~~
+
+The core is a rectangle of aspect 1:2 at 52% utilization. Utilization counts the standard cells, the
+tap cells and the five register files over the core area. The flow swaps the plain flip-flops for scan
+flip-flops before the core is sized, so the scan flops' extra area (0.073 um2 a flop) is part of the
+count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Synthesized cells (Yosys, buffers included)
+     - 48,045
+   * - Synthesized area, register files included
+     - 7,386 um2
+   * - Register files (4 x 128x64 at 8.36 x 33.6 um, 1 x 64x64 at 8.36 x 28.0 um)
+     - 1,358 um2
+   * - Flip-flops swapped to scan flip-flops
+     - 6,889
+   * - Area at the floorplan, scan flops included
+     - 7,916 um2
+   * - Core area at 52%
+     - 15,216 um2
+   * - Core (width x height)
+     - 174.5 x 87.2 um
+   * - Die, with a 1.08 um margin (four rows) for the pins
+     - 176.6 x 89.4 um
+
+The core width follows from the area A as W = sqrt(2 A / 0.52) and the height is W / 2, both rounded to
+the row and site grid. The first estimate of 148 x 74 um assumed 4,300 um2 of cells. The synthesized
+netlist needs 6,028 um2 of standard cells before scan, so every side is about 19% longer.
+
+Register files
+~~~~~~~~~~~~~~
+
+The five register files stand upright in one row at the middle of the outer (north) long edge, with their
+top edge one M4 pitch inside the core. Their pins lie on one side edge on M4, so each file faces the
+middle of the row. ``u_p_ram0`` and ``u_p_ram1`` are mirrored (MY) with their pins to the east,
+``u_w_ram`` and ``u_p_ram2`` and ``u_p_ram3`` stand in R0 with their pins to the west. Each file has a 10 um
+pin channel on its pin side, so the row is 5 x (8.36 + 10) = 91.8 um wide and 33.6 um high. The channels
+take the hold buffers of the file inputs: 143 inputs of a 128x64 file at about five BUFx2 each need
+about 40 um2, and a channel holds 336 um2. The datapath lies along the open south side of the row.
+Placement keeps a 2 um halo around each file, which the floorplan check holds.
+
+The row stands on the outer edge rather than the inner one because the RX stream enters there with half
+a sample period of budget (about 1 ns at smp_w) and crosses the 33.6 um row on M5, while the basis bus
+and the results on the inner edge run on core_clk, where the top's register tree needs the partition's
+port registers close to the pins.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge (placed R0)
+     - Ports
+   * - Outer (north)
+     - ``rx_tdata``, ``rx_tvalid``, ``rx_tready``, ``rx_tuser`` over the whole edge; ``smp_w``, ``smp_d``
+       within 3 um of its middle
+   * - Inner (south)
+     - ``bas_*`` on the west half, ``res_*`` and ``sts_*`` on the east half; ``core_clk``, ``scan_clk``
+       within 3 um of its middle
+   * - Short (east)
+     - ``core_rst_n``, ``smp_rst_n``, ``smp_sel``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+
+Horizontal edges carry pins on M5 and vertical edges on M4. The south row of the top is mirrored (MX),
+so the outer edge of every partition faces the die edge.
+
+Routing layers and power grid
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Signals route on M2 to M6. The grid has M1 and M2 rails under the cell rows at a 0.54 um pitch, M5
+columns 0.12 um wide at a 5.4 um pitch and M6 rows 0.288 um wide at a 5.4 um pitch. The M6 rows are the
+block's supply pins, which the top's M7 columns cross. The M5 columns pass over the register files and
+meet their M4 supply bars through a macro grid.
+
+Placement
+~~~~~~~~~
+
+Global placement is timing and routability driven at a target density of 0.62. After detailed
+placement the flow runs a setup repair and legalizes again, so that the clock tree starts from a
+placement that meets timing. Cells that placement and repair add are joined to the supplies.
+
+Top level
+---------
+
+Size
+~~~~
+
+The die follows from the partition's abstract and the plan's margins (``flow/cavally_pim/plan.tcl``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Width or height
+   * - West region: a 12 um strip for ``tx_ingress`` and the TX pins, four window SRAMs of 20.33 um
+       each with a 10 um pin channel, and 12 um more for ``basis_gen``
+     - 145.3 um
+   * - Four partitions and three 12 um channels
+     - 4 x 176.6 + 36 = 742.6 um
+   * - East region for ``regs`` and the AXI4-Lite pins
+     - 24.0 um
+   * - Die width
+     - 911.9 um
+   * - Two 5 um strips, two partitions and the 12 um channel between the rows
+     - 10 + 2 x 89.4 + 12 = 200.8 um
+
+The first estimate of 800 x 171 um rested on the partition's first estimate. The window SRAMs (166.6 um) fit inside the
+core height of 198.5 um.
+
+Placement of the blocks
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``u_part0`` to ``u_part3`` stand in the north row (R0) from west to east, ``u_part4`` to ``u_part7`` in
+the south row (MX), each 5 um from its die edge. The channels between partitions and the one between
+the rows are 12 um wide, which the floorplan check holds. The four window SRAMs stand upright (MY), pins
+to the east, in one row at the middle of the die height in the west region.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+   * - West
+     - ``tx_*``
+   * - North
+     - ``rx0_*`` to ``rx3_*``, each over its partition; ``core_clk``, ``cfg_clk``, ``smp_w``, ``smp_d``
+       within 4 um of the mouth of the channel between ``u_part1`` and ``u_part2``
+   * - South
+     - ``rx4_*`` to ``rx7_*``, each below its partition
+   * - East
+     - ``s_axil_*``, ``irq``, ``scan_*``, ``test_mode``, the resets and ``smp_sel``
+
+Routing layers and power grid
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Signals route on M2 to M7. Between the partitions the top repeats the partition's rails, M5 columns
+and M6 rows. M7 columns 0.544 um wide at a 10.8 um pitch run over the whole die, are the top's supply
+pins and meet the partitions' M6 straps through a macro grid. The M6 to M7 vias use a cut pitch of
+0.34 by 0.08 um, because the grid generator's default spacing breaks the via spacing rule of the kit.
+
+Clock structure
+---------------
+
+Each level has one glitch-free sample clock mux (``u_smp_clk_mux``) with a leg per sample clock, and a
+test mux per clock root (``u_core_clk_mux``, ``u_smp_test_mux``, and ``u_cfg_clk_mux`` at the top) that
+selects ``scan_clk`` in test mode. The partition's core_clk and scan_clk pins sit at the middle of its
+inner edge and its sample clock pins at the middle of its outer edge, so each partition's trees start
+from the middle of a long edge. At the top the clock pins enter at the middle of the north edge of the
+partition span, at the mouth of the channel between ``u_part1`` and ``u_part2``.
+
+The clock trees themselves are not yet built in the flow. Before the trees are built, timing uses ideal
+clocks, and the partition's abstract that the top reads comes from the placed partition.
+
+Scan
+----
+
+The flow's own script (``flow/common/scan.tcl``) swaps every DFFHQN flip-flop that ``scan_clk`` reaches
+through a test mux for the SDFH scan flip-flop of the same size and flavour, keeping its name. Flops with
+an asynchronous reset (the reset synchronizers) and the 39 flops of the sample mux legs, which keep their
+own clocks in test, stay plain. After the first global placement the same script stitches the scan flops
+by location into four chains a level: the sample tree's flops first and the core tree's after them, each
+in 5 um rows taken west to east and back, cut into four equal chains. A DLLx1 lockup latch on the
+earlier flop's clock sits where a chain passes from one tree to the other. No chain ends on the first
+stage of a synchronizer. The partition has 6,889 scan flops in four chains of 1,722 or 1,723 and one
+lockup latch. The top's own chains run from ``scan_in[35:32]`` to ``scan_out[35:32]``.
+
+Constraints
+-----------
+
+Each level has ``common.sdc`` (clocks, uncertainty, derates, boundary drive and load, crossings) and one
+file per mode: ``wide.sdc``, ``dual.sdc``, ``shift.sdc``, and ``impl.sdc`` for the flow. A mode is
+``common.sdc`` followed by its mode file. The flow times every clock at once (``impl.sdc``), with
+``scan_clk`` physically exclusive of the functional clocks that it replaces behind the test muxes, so
+one run repairs functional and shift paths together. It times the stream ports against smp_w alone,
+whose budget leaves less time inside the level than the smp_d budget does.
+
+WIDE and DUAL stop the other sample clock at the mux. Each leg registers the synchronized select into
+its clock gate's enable, and static timing passes no constant through a register, so the case analysis
+is set on the enable pin of the unused leg's ICG, found by query.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports (partition)
+     - Clock
+     - Outside, max
+     - Outside, min
+   * - ``rx_tdata``, ``rx_tvalid``, ``rx_tuser`` in, ``rx_tready`` out
+     - smp_w (WIDE), smp_d (DUAL)
+     - 55% of the sample period (the top's 50% and the strip to the die edge)
+     - 60 ps in, -60 ps out
+   * - ``bas_*`` in
+     - core_clk
+     - 60% (610 ps) for the top's register tree and the channel
+     - 5% (51 ps)
+   * - ``res_*``, ``sts_*`` out
+     - core_clk
+     - 60% (610 ps)
+     - 0
+   * - every other port in SHIFT
+     - scan_clk
+     - 4,000 ps
+     - 0
+
+Crossings between the sample clocks and core_clk are bounded to one core period, and the hand-over
+between the two mux legs to one smp_w period, each by ``set_max_delay -ignore_clock_latency`` with a
+false hold path. The resets and ``smp_sel`` are asynchronous inputs with the same bound.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition, placed (estimate: ideal clocks, placement parasitics)
+     - WIDE
+     - DUAL
+     - SHIFT
+   * - core_clk setup, SS
+     - +71.5 ps
+     - +71.5 ps
+     -
+   * - sample clock setup, SS
+     - +418.8 ps (smp_w)
+     - +703.7 ps (smp_d)
+     -
+   * - scan_clk setup, SS
+     -
+     -
+     - +1,303.8 ps
+   * - hold, FF (before the tree and hold repair)
+     - -14.0 ps
+     - -14.0 ps
+     - -14.0 ps
+
+The hold misses before the tree are the register file inputs, which need about 50 ps of hold. At
+placement the partition has 46,279 standard cells, 18.9% of them SLVT, and a utilization of 51.8%.
+A global route of the placed partition uses 23.2% of the routing resources (M2 40.4%, M3 35.2%) with no
+overflow.

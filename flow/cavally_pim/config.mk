@@ -1,0 +1,64 @@
+export PLATFORM = asap7
+export DESIGN_NAME = cavally_pim
+export DESIGN_NICKNAME = cavally_pim
+
+export BLOCK_DIR = $(PROJECT_DIR)/flow/cavally_pim
+export COMMON_DIR = $(PROJECT_DIR)/flow/common
+PART_DIR = $(WORK_HOME)/results/asap7/pim_part/base
+
+# sources: synthesis keeps pim_part a black box, which the partition's abstract fills from the floorplan on
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/common/*.v)) \
+                       $(sort $(wildcard $(PROJECT_DIR)/rtl/part/*.v)) \
+                       $(sort $(wildcard $(PROJECT_DIR)/rtl/top/*.v))
+export SYNTH_BLACKBOXES = pim_part
+export VERILOG_INCLUDE_DIRS = $(PROJECT_DIR)/rtl
+export SDC_FILE = $(SDC_DIR)/cavally_pim.sdc
+export FLOW_SDC = $(SDC_FILE)
+
+# window SRAMs from the platform, partitions from their own run
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef $(PART_DIR)/pim_part.lef
+# the register files only let synthesis read the black box's RTL
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# cells: flops and clock buffers take the first flavour
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib $(PART_DIR)/pim_part_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib $(PART_DIR)/pim_part_fast.lib
+
+# synthesis
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 1017.253
+
+# floorplan: the die follows from the partition's abstract, see plan.tcl
+export DIE_AREA := $(shell tclsh $(BLOCK_DIR)/plan.tcl die $(PART_DIR)/pim_part.lef)
+export CORE_AREA := $(shell tclsh $(BLOCK_DIR)/plan.tcl core $(PART_DIR)/pim_part.lef)
+export PRE_FLOORPLAN_TCL = $(BLOCK_DIR)/scan_swap.tcl
+export IO_CONSTRAINTS = $(BLOCK_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(BLOCK_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export PDN_TCL = $(BLOCK_DIR)/pdn.tcl
+
+# placement: chains stitched after the first placement, setup repaired after legalization
+export PLACE_DENSITY = 0.60
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(BLOCK_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/connect_supplies.tcl
+export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/place_repair.tcl
+
+# clock tree: timing repair follows the constraints read again after the tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(COMMON_DIR)/post_cts.tcl
+
+# timing repair
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 15
+export TNS_END_PERCENT = 100

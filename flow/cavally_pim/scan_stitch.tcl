@@ -1,0 +1,4 @@
+source $::env(COMMON_DIR)/scan.tcl
+
+# its own four chains on scan_in[35:32], stitched once the cells have places; the partitions keep theirs
+scan_stitch 4 32 [[ord::get_db] findMaster DLLx1_ASAP7_75t_L]

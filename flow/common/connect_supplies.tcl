@@ -1,0 +1,2 @@
+# cells that placement and repair add reach the supplies by the grid's global connections
+global_connect

@@ -1,0 +1,10 @@
+# the port budgets follow the tree (at_mean_arrival), so the constraints are read again once it is
+# built, and timing is repaired against them here instead of in the stock step
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+global_connect
+check_placement -verbose

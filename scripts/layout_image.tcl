@@ -1,0 +1,18 @@
+# env: DATABASE, IMAGE (png), WIDTH_PX
+read_db $::env(DATABASE)
+
+gui::fit
+gui::set_display_controls "*" visible false
+gui::set_display_controls "Layers/*" visible true
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Shape Types/*" visible true
+gui::set_display_controls "Shape Types/Routing/*" visible false
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Misc/Instances/Pins" visible true
+gui::set_display_controls "Misc/Scale bar" visible true
+
+# microns per pixel
+set width [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDX]]
+save_image -resolution [expr {$width / $::env(WIDTH_PX)}] $::env(IMAGE)
+exit
