@@ -79,22 +79,26 @@ pim_part-abstract:
 	$(call orfs,pim_part) do-generate_abstract ABSTRACT_SOURCE=$(PART_ABSTRACT_SOURCE) CORNERS=fast
 
 # CI: pim_part through global placement, its checks, and the early sign-off of both levels
+# the keep-outs around the register files and the rails hold only for a legal placement, so CI goes on
+# from global placement to the detailed one before the checks
 ci-flow: $(SDC_DIR)/pim_part.sdc
-	$(call orfs,pim_part) $(call results,pim_part)/3_3_place_gp.odb
+	$(call orfs,pim_part) $(call results,pim_part)/3_place.odb
 	! grep -E $(unmatched) $(call logs,pim_part)/[0-9]_*.log
 	mkdir -p $(BUILD)/pim_part
-	cp $(call results,pim_part)/3_3_place_gp.odb $(BUILD)/pim_part/global_placed.odb
-	$(MAKE) pim_part-check DATABASE=$(BUILD)/pim_part/global_placed.odb
+	cp $(call results,pim_part)/3_place.odb $(BUILD)/pim_part/placed.odb
+	$(MAKE) pim_part-check DATABASE=$(BUILD)/pim_part/placed.odb
 
 ci-early: ci-flow $(SDC_DIR)/cavally_pim.sdc
-	signoff run -j $(NUM_CORES) signoff/pim_part.toml --early $(BUILD)/pim_part/global_placed.odb
+	signoff run -j $(NUM_CORES) signoff/pim_part.toml --early $(BUILD)/pim_part/placed.odb
 	$(call orfs,cavally_pim) $(call results,cavally_pim)/1_2_yosys.v
 	sed -i -E 's/^(\s*(input|output|wire)) signed /\1 /' $(call results,cavally_pim)/1_2_yosys.v
 	signoff run -j $(NUM_CORES) signoff/cavally_pim.toml --early $(call results,cavally_pim)/1_2_yosys.v
 
 ci:
-	signoff run -j $(NUM_CORES) signoff/pim_part.toml --only lock,design,bench --out build/signoff-ci-part
-	signoff run -j $(NUM_CORES) signoff/cavally_pim.toml --only lock,design,bench --out build/signoff-ci-top
+	python3 -m pytest -q model/test_model.py
+	sh scripts/reset_x.sh
+	signoff run -j $(NUM_CORES) signoff/pim_part.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci-part
+	signoff run -j $(NUM_CORES) signoff/cavally_pim.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci-top
 	$(MAKE) ci-early
 	$(MAKE) check-fails
 

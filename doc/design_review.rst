@@ -5,7 +5,8 @@ The plan was reviewed before design work by reviewers who had no part in it and 
 requirements and the plan. A second review of the plan followed. Each fault below was shown with a
 concrete failing case. The table gives the fix that the specification now carries and the test or run
 that covers it. A run named ``top:NAME`` is a run of the top-level testbench (``+test=NAME``), ``part:NAME``
-one of the partition testbench, and ``model:NAME`` a test of the reference model (``model/test_model.py``).
+one of the partition testbench, and ``model:NAME`` the test ``test_NAME`` of the reference model
+(``model/test_model.py``).
 The status column says what has been run, and is updated with each run record in ``runs/``.
 
 .. list-table::
@@ -23,16 +24,16 @@ The status column says what has been run, and is updated with each run record in
        gives 2+j against 3+j), and the difference grows by 1/lambda each update until P saturates.
      - high
      - P_ij and P_ji share one word and are written from one product, diagonals written real.
-     - ``model:soak_full_rank`` (16,000 updates, P Hermitian and bounded); ``part:normal`` and
+     - ``model:soak_hermitian_bounded[full]`` (16,000 updates, P Hermitian and bounded); ``part:normal`` and
        ``part:workload`` (RTL results equal to the model's)
-     - see runs
+     - passed: model soak; RTL equal to the model in every partition and top run
    * - R2
      - A rank-1 basis (one layer on four TX chains) or a muted chain leaves directions unexcited, P grows
        by 1/lambda in them, alpha goes negative near 2,000 updates and a false worst term is reported.
      - high
      - Forgetting applied as F (P - k pi^H) F, with F_ii = 1 + 2^-(s+1) only while P_ii < PMAX.
-     - ``model:soak_rank1``, ``model:soak_muted``; ``top:r6_silence`` (one layer, one muted chain)
-     - see runs
+     - ``model:soak_hermitian_bounded[rank1]`` and ``[muted]``; ``top:r6_silence`` (one layer, one muted chain)
+     - passed: model soaks and top:r6_silence
    * - R3
      - smp_sel changes near a smp_w edge, the two muxes resolve it one edge apart, and the extra edge
        sees tready high, so a sample is lost or repeated.
@@ -40,7 +41,7 @@ The status column says what has been run, and is updated with each run record in
      - Sequenced switch: tready falls, 4 old edges, clock stops, new clock starts, tready rises after
        12 new edges.
      - ``top:mode_switch``, ``part:mode_switch``; mode-switch netlist simulation (first full pass)
-     - see runs
+     - passed on RTL; netlist simulation not run yet
    * - R4
      - LEAD below the strobe skew plus header and FIFO latency: N has passed when the header arrives,
        the buffer and its credit are never freed and every partition stops.
@@ -48,7 +49,7 @@ The status column says what has been run, and is updated with each run record in
      - Modulo compare against half the range; a passed index frees the buffer, returns the credit and
        pulses MISSED. LEAD has a stated minimum.
      - ``top:r4_lead``, ``part:missed``
-     - see runs
+     - passed
    * - R5
      - DELAY = 2047 reads the entry that the next write overwrites, and the first rounds after reset read
        words never written.
@@ -56,20 +57,20 @@ The status column says what has been run, and is updated with each run record in
      - Fill count since alignment; only indices written and at least 4 samples from the next write are
        read; others skip and count.
      - ``top:r5_delay``; four-state reset simulation (first full pass)
-     - see runs
+     - passed; four-state reset simulation passed on RTL (scripts/reset_x.sh)
    * - R6
      - The skip flag in the header comes before the basis energy exists, so silent rounds wind P up.
      - medium
      - Skip flag in a trailer beat after the term beats.
      - ``top:r6_silence``
-     - see runs
+     - passed
    * - R7
      - Counters cleared by a recurring frame strobe: a round sent 10 samples before the wrap asks for an
        index that never comes, and all rounds stop.
      - medium
      - Free-running indices modulo 2^16, aligned by the first strobe and only checked afterwards.
      - ``top:r7_wrap``
-     - see runs
+     - passed
    * - R8
      - core_clk fed from the west edge puts taps of u_part0 and u_part3 480 um apart, 158 to 197 ps of
        skew at SS, and padding does not track from SS to FF.
@@ -77,20 +78,20 @@ The status column says what has been run, and is updated with each run record in
      - Entry at the middle of the north edge, trunk to the die centre, H-tree to the columns.
        Partition skew 60 ps, top 40 ps.
      - own skew and insertion scripts on the routed design, flat, at SS and FF (first full pass)
-     - not run
+     - not run: no clock tree yet
    * - R9
      - The 36 um band between the partition rows is a channel and breaks the 12 um cap.
      - high
      - 12 um channel, die about 800 by 171 um, rank and result capture at the channel midpoint.
      - floorplan check in CI; top global route with no overflow
-     - see runs
+     - floorplan check written; top global route not run yet
    * - R10
      - 250 ps plus 345 ps of core_clk insertion gives about 640 ps at LVT with a 700 um trunk, and SLVT
        flops and hold buffers use most of the 32% cap.
      - medium
      - Shorter trunk from the north entry, 270 ps and 325 ps split, LVT first, SLVT by script.
      - own insertion and SLVT share scripts (first full pass)
-     - not run
+     - not run: no clock tree yet
    * - R11
      - Five SRAMs with pins on one side cannot stand in one row facing the datapath, and each needs a
        pin channel and hold buffers.
@@ -98,7 +99,7 @@ The status column says what has been run, and is updated with each run record in
      - Upright row along one long edge with 10 um channels, datapath along its open side, hold buffers
        counted in the 27,000 cells.
      - partition floorplan check in CI; partition global route with no overflow and hold at FF
-     - see runs
+     - partition global route at placement: no overflow; hold at FF not run yet
    * - S1
      - DELAY = 1000 after a core reset: the restart header's round is skipped because the window is not
        filled, the next header has no restart, and the first real update reads P and w that nothing
@@ -106,24 +107,24 @@ The status column says what has been run, and is updated with each run record in
      - high
      - A pending restart per chain, set by core reset and by any restart header (skipped and missed
        rounds too), cleared only by that chain's next real update, which starts from P0 I and w = 0.
-     - ``model:restart_pending``, ``part:skip_restart``
-     - see runs
+     - ``model:restart_through_idle_round[skip]`` and ``[missed]``, ``part:skip_restart``
+     - passed
    * - S2
      - With 16-bit P, s = 10 and P near 260 LSB after a loud period, 260 x (1 + 2^-10) rounds back to 260,
        so P never recovers and the gain stays up to 126 times too small.
      - high
      - Pass 2 rounds with a specified LFSR dither, shared by each conjugate pair and identical in the
        model; diagonals held at 1 LSB or more.
-     - ``model:dither_recovery``, ``part:dither``
-     - see runs
+     - ``model:dither_recovery_after_loud_period``, ``part:dither``
+     - passed
    * - S3
      - Rounding makes P indefinite (P11 = 100, P22 = 101, P12 = -101); alpha goes negative and the
        recursion diverges until lambda + alpha reaches zero.
      - high
      - Before the reciprocal, alpha < 0 or any P_ii <= 0 skips the update, reloads that chain's P from
        P0 I at its next update (w kept) and pulses ``sts_reinit``, counted in REINITS.
-     - ``model:indefinite_reload``, ``part:reinit``
-     - see runs
+     - ``model:indefinite_p_reloaded``, ``model:indefinite_through_ports``, ``part:reinit``
+     - passed
    * - S4
      - The neighbour's ordinary two-flop mux stops its clock with a beat held on the bus while this
        block's tready is still high, so the beat is accepted two or three times.
@@ -131,11 +132,34 @@ The status column says what has been run, and is updated with each run record in
      - The specification states the neighbour's minimum old-clock edges (E0 to E3) and latest new-clock
        start, sizes tready's fall and both waits from them (4 old edges, 12 new edges).
      - ``top:mode_switch`` with the source's mux at both extremes; mode-switch netlist simulation
-     - see runs
+     - passed on RTL with the source mux at E3 and E7; netlist simulation not run yet
    * - S5
      - Scan capture (test_mode = 1, scan_en = 0) has no timing mode, so hold races between clock trees
        under scan_clk are never checked and good dies fail their patterns.
      - high
      - SHIFT leaves scan_en free, so capture paths between trees are timed and their hold repaired.
      - SHIFT constraints; sign-off timing in SHIFT at FF
-     - see runs
+     - constraints written; SHIFT sign-off timing not run yet
+   * - S6
+     - With a rank-1 basis and EXCITE = 0, alpha can come out negative through the rounding of pi while
+       P is still positive definite, so P is reloaded without need (21 reloads in 16,000 model updates
+       for one seed).
+     - low
+     - Open. Setting EXCITE to about 0.1% of the mean basis energy avoids it in the model.
+     - ``model:soak_hermitian_bounded[rank1]``
+     - open, listed
+   * - S7
+     - After a loud period and about 1,900 quiet rounds, the dithered growth of P back to PMAX magnifies
+       rounding noise about 1000 times and leaves P indefinite (smallest eigenvalue down to -18,843) with
+       positive diagonals; the definiteness check catches it only when alpha turns negative.
+     - medium
+     - Open.
+     - ``model:quiet_recovery_keeps_p_definite`` (expected failure, kept as a listed miss)
+     - open, listed
+   * - S8
+     - FORGET = 2 with PMAX of 30,000 or more on a rank-1 basis saturates P, which turns indefinite in 2
+       to 6 rounds.
+     - low
+     - Caught by the S3 reload. PMAX at its reset value (24,576) does not show it.
+     - ``part:reinit``
+     - reload seen in the partition run

@@ -59,7 +59,8 @@ middle of the row. ``u_p_ram0`` and ``u_p_ram1`` are mirrored (MY) with their pi
 pin channel on its pin side, so the row is 5 x (8.36 + 10) = 91.8 um wide and 33.6 um high. The channels
 take the hold buffers of the file inputs: 143 inputs of a 128x64 file at about five BUFx2 each need
 about 40 um2, and a channel holds 336 um2. The datapath lies along the open south side of the row.
-Placement keeps a 2 um halo around each file, which the floorplan check holds.
+A placement blockage 2 um wide around each file keeps cells out of its edge in global placement as
+well as in the rows, and the floorplan check holds it.
 
 The row stands on the outer edge rather than the inner one because the RX stream enters there with half
 a sample period of budget (about 1 ns at smp_w) and crosses the 33.6 um row on M5, while the basis bus
@@ -135,7 +136,8 @@ Placement of the blocks
 ``u_part0`` to ``u_part3`` stand in the north row (R0) from west to east, ``u_part4`` to ``u_part7`` in
 the south row (MX), each 5 um from its die edge. The channels between partitions and the one between
 the rows are 12 um wide, which the floorplan check holds. The four window SRAMs stand upright (MY), pins
-to the east, in one row at the middle of the die height in the west region.
+to the east, in one row at the middle of the die height in the west region, each inside a 2 um
+placement blockage.
 
 Pins
 ~~~~

@@ -25,18 +25,18 @@ The accumulator path is restructured in the RTL to leave margin for the clock tr
 
    * - Run
      - MAC units
-     - Synthesized cells
-     - core_clk WNS, placed, WIDE
+     - Placed cells (no taps or macros)
+     - core_clk WNS, placed, WIDE and DUAL
      - Hold, placed (before the tree)
    * - first synthesis
      - 2
-     - 64,860
+     - 64,620
      - -237.5 ps
      - -17.9 ps
-   * - second synthesis
+   * - second synthesis, same RTL
      - 1
-     - 48,045
-     - +0.9 ps (WIDE and DUAL)
+     - 46,516
+     - +0.9 ps (-151 ps before the flow's repair)
      - -17.8 ps
 
 Global routing of the second run had no overflow (M2 38%, M3 31% of resources). Hold is repaired after

@@ -2,7 +2,7 @@
 # each own check of the flow and the floorplan must fail on a bad input, with its own message
 set -u
 build=build/flow/pim_part
-good=$build/global_placed.odb
+good=$build/placed.odb
 bad=$build/bad.odb
 log=$build/check_fails.log
 failures=0
@@ -47,6 +47,8 @@ expect_failure "flow unconstrained endpoint" "CHECK FAIL: .*unconstrained" \
 { cat build/flow/sdc/pim_part.sdc; echo 'set_false_path -to [get_ports no_such_port]'; } > $build/unmatched.sdc
 expect_failure "flow unmatched constraint" "not found" \
   make --no-print-directory pim_part-check DATABASE=$(pwd)/$good CHECK_SDC=$(pwd)/$build/unmatched.sdc
+
+expect_failure "four-state reset simulation" "RESET_X FAIL" sh scripts/reset_x.sh +no_reset
 
 if [ $failures -ne 0 ]; then
   echo "check-fails: $failures checks did not fail"

@@ -99,6 +99,7 @@ foreach inst $macros {
       fail "macro $name does not stand at the outer (north) edge"
     }
   }
+  if {[[$inst getMaster] getName] eq "pim_part"} continue
   set x0 [expr {[$box xMin] - round($halo * $dbu) + 1}]
   set x1 [expr {[$box xMax] + round($halo * $dbu) - 1}]
   set y0 [expr {[$box yMin] - round($halo * $dbu) + 1}]

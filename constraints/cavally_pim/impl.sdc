@@ -4,9 +4,11 @@
 set_clock_groups -physically_exclusive -group [get_clocks scan_clk] -group [get_clocks {core_clk cfg_clk smp_w smp_d}]
 
 # resets and the sample select are asynchronous and go to synchronizers. They get a nominal arrival,
-# without which the timer drops the bound, and are bounded to one core period.
+# without which the timer drops the bound. With test_mode free each synchronized reset also follows
+# its pin into the registers' reset logic, so the flow bounds them to one smp_w period, where the
+# functional modes hold one core period.
 set_input_delay 0.0 -clock core_clk [get_ports {core_rst_n cfg_rst_n smp_rst_n smp_sel}]
-set_max_delay 1017.253 -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n smp_rst_n smp_sel}]
+set_max_delay 2034.505 -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n smp_rst_n smp_sel}]
 set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n smp_rst_n smp_sel}]
 
 # in test mode each synchronized reset follows its pin, and reaches the streams' tready through

@@ -35,3 +35,11 @@ foreach inst [lsort -command $by_name $rams] {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MY
   set x [expr {$x + [$master getWidth] / double($dbu) + $::plan_ram_channel}]
 }
+
+# a 2 um keep-out around each SRAM, which global placement honours as well as the rows do
+foreach inst $rams {
+  set box [$inst getBBox]
+  set keep [expr {round(2.0 * $dbu)}]
+  odb::dbBlockage_create $block [expr {[$box xMin] - $keep}] [expr {[$box yMin] - $keep}] \
+    [expr {[$box xMax] + $keep}] [expr {[$box yMax] + $keep}]
+}

@@ -78,9 +78,15 @@ foreach inst [$block getInsts] {
 if {$open_supply > 10} {
   fail "[expr {$open_supply - 10}] more supply pins unconnected"
 }
-foreach net {VDD VSS} {
-  if {[catch {check_power_grid -net $net} message]} {
-    fail "power grid $net: $message"
+# the grid reaches the cells through their rails only once they stand legally in rows, so a global
+# placement is held to the connections above and a legal placement to the grid too
+if {[catch {check_placement} message]} {
+  puts "flow check: the placement is not legal yet, so the grid's reach is left to a later stage"
+} else {
+  foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net} message]} {
+      fail "power grid $net: $message"
+    }
   }
 }
 

@@ -53,3 +53,11 @@ foreach inst $order {
   }
   incr index
 }
+
+# a 2 um keep-out around each file, which global placement honours as well as the rows do
+foreach inst $order {
+  set box [$inst getBBox]
+  set keep [expr {round(2.0 * $dbu)}]
+  odb::dbBlockage_create $block [expr {[$box xMin] - $keep}] [expr {[$box yMin] - $keep}] \
+    [expr {[$box xMax] + $keep}] [expr {[$box yMax] + $keep}]
+}

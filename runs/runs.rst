@@ -1,0 +1,74 @@
+Runs
+====
+
+Setup figures are core_clk at SS with 5% OCV and 3% uncertainty, WIDE (DUAL equal unless noted), hold
+at FF; placed figures use placement parasitics and ideal clocks. Overflow is global-route overflow.
+No run has reached detailed routing, so there is no DRC count yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - first synthesis, 2 MAC units
+     - pim_part
+     - placement
+     - -237.5
+     - -564,933
+     - -17.9
+     - not run
+     - not run
+     - 7,900 (synthesis)
+     - 01
+   * - 1 MAC unit, original RTL
+     - pim_part
+     - placement
+     - +0.9
+     - 0
+     - -17.8
+     - 0
+     - not run
+     - 6,417 (placed, 53% with files)
+     - 01
+   * - 1 MAC unit, early clock tree
+     - pim_part
+     - clock tree, repair stopped
+     - -208.9 (sample domain)
+     - -206,343
+     - not read
+     - not run
+     - not run
+     - 6,810 (53% with files)
+     - this table
+   * - restructured RTL, 1 MAC unit
+     - pim_part
+     - placement
+     - +110.0
+     - 0
+     - -9.0
+     - not run
+     - not run
+     - 6,669 (with taps; 51.8% with files)
+     - 04
+   * - restructured RTL, 2 MAC units
+     - pim_part
+     - placement
+     - +120.6
+     - 0
+     - not read
+     - not run
+     - not run
+     - not read
+     - 04
+
+The clock-tree run used RTL between the first and the restructured version, and was stopped when the
+RTL changed. Its repair log shows the sample-domain paths into the RX FIFO failing (-392.9 ps before
+repair, -208.9 ps when stopped); the rows of that run are kept because they point at the next work.
