@@ -8,9 +8,6 @@ LEVELS := pim_part cavally_pim
 # the platform sets its own list, so the additions go on make's command line
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-# the top starts from a placed partition until the partition is routed
-PART_ABSTRACT_SOURCE ?= 6_final
-
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(PROJECT_DIR)/flow/$(1)/config.mk WORK_HOME=$(BUILD) \
 	PROJECT_DIR=$(PROJECT_DIR) SDC_DIR=$(SDC_DIR) NUM_CORES=$(NUM_CORES) \
@@ -24,7 +21,7 @@ unmatched = "STA-[0-9]+\] [a-z ]+ '[^']*' not found|no valid objects"
 all: cavally_pim-final
 
 # flow constraints: the implementation mode of each level
-$(SDC_DIR)/%.sdc: constraints/%/common.sdc constraints/%/impl.sdc
+$(SDC_DIR)/%.sdc: constraints/%/common.sdc constraints/%/boundary.sdc constraints/%/impl.sdc
 	mkdir -p $(SDC_DIR)
 	cat $^ > $@
 
@@ -72,11 +69,14 @@ $(1)-check:
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-# partition views for the top, one session a corner: with both loaded, the fast view takes the slow
-# clock-to-output
+# partition views for the top, from its database after the tree, one session a corner
+PART_VIEW_SOURCE ?= 4_cts
 pim_part-abstract:
-	$(call orfs,pim_part) do-generate_abstract ABSTRACT_SOURCE=$(PART_ABSTRACT_SOURCE) CORNERS=slow
-	$(call orfs,pim_part) do-generate_abstract ABSTRACT_SOURCE=$(PART_ABSTRACT_SOURCE) CORNERS=fast
+	for corner in slow fast; do \
+	  $(call orfs,pim_part) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    DATABASE=$(call results,pim_part)/$(PART_VIEW_SOURCE).odb CORNER=$$corner \
+	    CONSTRAINTS=$(PROJECT_DIR)/constraints/pim_part || exit 1; \
+	done
 
 # CI: pim_part through global placement, its checks, and the early sign-off of both levels
 # the keep-outs around the register files and the rails hold only for a legal placement, so CI goes on
@@ -88,11 +88,10 @@ ci-flow: $(SDC_DIR)/pim_part.sdc
 	cp $(call results,pim_part)/3_place.odb $(BUILD)/pim_part/placed.odb
 	$(MAKE) pim_part-check DATABASE=$(BUILD)/pim_part/placed.odb
 
-ci-early: ci-flow $(SDC_DIR)/cavally_pim.sdc
+# the top's early run needs the partition's abstract, which CI does not build yet, so only the
+# partition is judged here
+ci-early: ci-flow
 	signoff run -j $(NUM_CORES) signoff/pim_part.toml --early $(BUILD)/pim_part/placed.odb
-	$(call orfs,cavally_pim) $(call results,cavally_pim)/1_2_yosys.v
-	sed -i -E 's/^(\s*(input|output|wire)) signed /\1 /' $(call results,cavally_pim)/1_2_yosys.v
-	signoff run -j $(NUM_CORES) signoff/cavally_pim.toml --early $(call results,cavally_pim)/1_2_yosys.v
 
 ci:
 	python3 -m pytest -q model/test_model.py
@@ -110,14 +109,16 @@ check-fails:
 signoff:
 	$(MAKE) clean-flow
 	$(MAKE) pim_part-final
-	$(MAKE) pim_part-abstract
+	$(MAKE) pim_part-abstract PART_VIEW_SOURCE=6_final
 	$(MAKE) cavally_pim-final
 	signoff run -j $(NUM_CORES) signoff/pim_part.toml
 	signoff run -j $(NUM_CORES) signoff/cavally_pim.toml
 
 # hand-off views of each level: GDS, LEF, Liberty per corner, netlist, SDC per mode
-views: pim_part-abstract
-	$(MAKE) pim_part-final cavally_pim-final
+views:
+	$(MAKE) pim_part-final
+	$(MAKE) pim_part-abstract PART_VIEW_SOURCE=6_final
+	$(MAKE) cavally_pim-final
 	for level in $(LEVELS); do \
 	  mkdir -p $(BUILD)/views/$$level; \
 	  cp $(BUILD)/results/asap7/$$level/base/6_final.gds $(BUILD)/results/asap7/$$level/base/6_final.v $(BUILD)/views/$$level/; \

@@ -29,25 +29,25 @@ count.
    * - Quantity
      - Value
    * - Synthesized cells (Yosys, buffers included)
-     - 48,045
+     - 48,926
    * - Synthesized area, register files included
-     - 7,386 um2
+     - 7,518 um2
    * - Register files (4 x 128x64 at 8.36 x 33.6 um, 1 x 64x64 at 8.36 x 28.0 um)
      - 1,358 um2
    * - Flip-flops swapped to scan flip-flops
-     - 6,889
+     - 7,189
    * - Area at the floorplan, scan flops included
-     - 7,916 um2
+     - 8,070 um2
    * - Core area at 52%
-     - 15,216 um2
+     - 15,505 um2
    * - Core (width x height)
-     - 174.5 x 87.2 um
+     - 176.1 x 88.0 um
    * - Die, with a 1.08 um margin (four rows) for the pins
-     - 176.6 x 89.4 um
+     - 178.3 x 90.2 um
 
 The core width follows from the area A as W = sqrt(2 A / 0.52) and the height is W / 2, both rounded to
 the row and site grid. The first estimate of 148 x 74 um assumed 4,300 um2 of cells. The synthesized
-netlist needs 6,028 um2 of standard cells before scan, so every side is about 19% longer.
+netlist needs 6,160 um2 of standard cells before scan, so every side is about 19% longer.
 
 Register files
 ~~~~~~~~~~~~~~
@@ -119,16 +119,16 @@ The die follows from the partition's abstract and the plan's margins (``flow/cav
        each with a 10 um pin channel, and 12 um more for ``basis_gen``
      - 145.3 um
    * - Four partitions and three 12 um channels
-     - 4 x 176.6 + 36 = 742.6 um
+     - 4 x 178.3 + 36 = 749.4 um
    * - East region for ``regs`` and the AXI4-Lite pins
      - 24.0 um
    * - Die width
-     - 911.9 um
+     - 918.7 um
    * - Two 5 um strips, two partitions and the 12 um channel between the rows
-     - 10 + 2 x 89.4 + 12 = 200.8 um
+     - 10 + 2 x 90.2 + 12 = 202.5 um
 
 The first estimate of 800 x 171 um rested on the partition's first estimate. The window SRAMs (166.6 um) fit inside the
-core height of 198.5 um.
+core height of 200.3 um.
 
 Placement of the blocks
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -175,8 +175,11 @@ inner edge and its sample clock pins at the middle of its outer edge, so each pa
 from the middle of a long edge. At the top the clock pins enter at the middle of the north edge of the
 partition span, at the mouth of the channel between ``u_part1`` and ``u_part2``.
 
-The clock trees themselves are not yet built in the flow. Before the trees are built, timing uses ideal
-clocks, and the partition's abstract that the top reads comes from the placed partition.
+The trees are built by the flow's stock tree builder. The constraints are then read again, because the
+port budgets count from the mean clock arrival at the registers, and timing is repaired against them.
+The H-tree of the top, the matched sample-clock pair and the register files' clock pins hung on the
+register tree are not built yet. The top reads the partition's abstract from the partition's tree
+stage, one timing view a corner.
 
 Scan
 ----
@@ -188,15 +191,18 @@ own clocks in test, stay plain. After the first global placement the same script
 by location into four chains a level: the sample tree's flops first and the core tree's after them, each
 in 5 um rows taken west to east and back, cut into four equal chains. A DLLx1 lockup latch on the
 earlier flop's clock sits where a chain passes from one tree to the other. No chain ends on the first
-stage of a synchronizer. The partition has 6,889 scan flops in four chains of 1,722 or 1,723 and one
+stage of a synchronizer. The partition has 7,189 scan flops in four chains of 1,797 or 1,798 and one
 lockup latch. The top's own chains run from ``scan_in[35:32]`` to ``scan_out[35:32]``.
 
 Constraints
 -----------
 
-Each level has ``common.sdc`` (clocks, uncertainty, derates, boundary drive and load, crossings) and one
-file per mode: ``wide.sdc``, ``dual.sdc``, ``shift.sdc``, and ``impl.sdc`` for the flow. A mode is
-``common.sdc`` followed by its mode file. The flow times every clock at once (``impl.sdc``), with
+Each level has ``common.sdc`` (clocks, uncertainty, derates and crossings), ``boundary.sdc`` (drive
+and load at the ports) and one file per mode: ``wide.sdc``, ``dual.sdc``, ``shift.sdc``, and
+``impl.sdc`` for the flow. A mode reads ``common.sdc``, ``boundary.sdc`` and its mode file in this
+order. The partition's timing views for the top are written from ``common.sdc`` and ``views.sdc``
+(the functional modes with both sample clocks) without ``boundary.sdc``, because a timing model counts
+the driving cell into every arc. The flow times every clock at once (``impl.sdc``), with
 ``scan_clk`` physically exclusive of the functional clocks that it replaces behind the test muxes, so
 one run repairs functional and shift paths together. It times the stream ports against smp_w alone,
 whose budget leaves less time inside the level than the smp_d budget does.
@@ -236,31 +242,33 @@ false hold path. The resets and ``smp_sel`` are asynchronous inputs with the sam
 Results
 -------
 
+The partition was run through the clock tree. Its figures rest on placement parasitics and on the
+register files' typical view, so they are estimates until the routed run.
+
 .. list-table::
    :header-rows: 1
 
-   * - Partition, placed (estimate: ideal clocks, placement parasitics)
-     - WIDE
-     - DUAL
-     - SHIFT
-   * - core_clk setup, SS
-     - +71.5 ps
-     - +71.5 ps
-     -
-   * - sample clock setup, SS
-     - +418.8 ps (smp_w)
-     - +703.7 ps (smp_d)
-     -
-   * - scan_clk setup, SS
-     -
-     -
-     - +1,303.8 ps
-   * - hold, FF (before the tree and hold repair)
-     - -14.0 ps
-     - -14.0 ps
-     - -14.0 ps
+   * - Partition, SS setup and FF hold
+     - Placed, ideal clocks
+     - After the tree, propagated clocks
+   * - core_clk setup (WIDE and DUAL)
+     - +108.8 ps
+     - +102.4 ps
+   * - smp_w setup (WIDE)
+     - +247.5 ps
+     - +328.3 ps
+   * - smp_d setup (DUAL)
+     - +532.3 ps
+     - +615.3 ps
+   * - scan_clk setup (SHIFT)
+     - +1,307.9 ps
+     - +1,307.8 ps
+   * - worst hold, every mode
+     - -8.6 ps (register file inputs, before hold repair)
+     - +13.4 ps
 
-The hold misses before the tree are the register file inputs, which need about 50 ps of hold. At
-placement the partition has 46,279 standard cells, 18.9% of them SLVT, and a utilization of 51.8%.
-A global route of the placed partition uses 23.2% of the routing resources (M2 40.4%, M3 35.2%) with no
-overflow.
+At placement the partition has 47,217 standard cells, 18.7% of them SLVT, and a utilization of 51.8%.
+A global route of the placed partition uses 23.5% of the routing resources (M2 40.2%, M3 36.2%) with no
+overflow. The stock tree gives core_clk an insertion of about 317 ps at the flops and 250 ps at the
+register files' clock pins, against the partition's share of 270 ps and 60 ps of skew, so the tree
+is not yet built to its targets.

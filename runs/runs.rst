@@ -69,6 +69,17 @@ No run has reached detailed routing, so there is no DRC count yet.
      - not read
      - 04
 
+   * - first top placement
+     - cavally_pim
+     - placement
+     - +106.1 (cfg_clk -4.6)
+     - not read
+     - -23.1
+     - not run
+     - not run
+     - 40,501 cells of its own, 81% with partitions
+     - this table
+
 The clock-tree run used RTL between the first and the restructured version, and was stopped when the
 RTL changed. Its repair log shows the sample-domain paths into the RX FIFO failing (-392.9 ps before
 repair, -208.9 ps when stopped); the rows of that run are kept because they point at the next work.

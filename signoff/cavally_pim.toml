@@ -17,3 +17,20 @@ model = ["tb/models/fakeregfile_128x64.v"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.v"]
+
+[[mode]]
+name = "WIDE"
+sdc = ["constraints/cavally_pim/common.sdc", "constraints/cavally_pim/boundary.sdc", "constraints/cavally_pim/wide.sdc"]
+
+[[mode]]
+name = "DUAL"
+sdc = ["constraints/cavally_pim/common.sdc", "constraints/cavally_pim/boundary.sdc", "constraints/cavally_pim/dual.sdc"]
+
+[[mode]]
+name = "SHIFT"
+sdc = ["constraints/cavally_pim/common.sdc", "constraints/cavally_pim/boundary.sdc", "constraints/cavally_pim/shift.sdc"]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 2.0

@@ -29,10 +29,6 @@ set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_64x64}]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_64x64}]
 
-# drive and load at the boundary
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
-set_load 2.0 [all_outputs]
-
 # sample to core: FIFO pointers in Gray code and the words that they qualify, bounded to one core period
 set_max_delay 1017.253 -ignore_clock_latency -from [get_clocks {smp_w smp_d}] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks {smp_w smp_d}] -to [get_clocks core_clk]

@@ -15,6 +15,7 @@ set clock_tree_built [expr {[info exists ::env(PROPAGATED)] && $::env(PROPAGATED
 set mode $::env(MODE)
 set out [open $::env(REPORT) w]
 read_sdc $::env(CONSTRAINTS)/common.sdc
+read_sdc $::env(CONSTRAINTS)/boundary.sdc
 read_sdc $::env(CONSTRAINTS)/$mode.sdc
 if {$clock_tree_built} {
   set_propagated_clock [all_clocks]

@@ -29,7 +29,11 @@ setup uncertainty and placement parasitics, ideal clocks. Runs are described in 
 | Hold at FF | >= 0 | -9.0 ps placed, before the tree (repaired after it) | runs/04 | open |
 | pim_part size | 27,000 cells planned | 47,239 placed cells (48,045 synthesized), MAC_UNITS = 1 | runs/01, runs/04 | over the estimate |
 | pim_part utilization and outline | 52%, 1:2 | 51.8%, core 176.1 x 88.0 um | runs/04 | met |
-| cavally_pim size | 18,000 cells planned | about 28,700 (generic ASAP7 mapping of the top's own logic) | estimate | over the estimate |
+| cavally_pim size | 18,000 cells planned | 40,501 placed cells of its own logic (placed on build of 00:24) | top placement | over the estimate |
+| cavally_pim outline | about 800 x 171 um | die 918.7 x 202.5 um, set by the larger partition | top placement | follows the partition |
+| core_clk setup, cavally_pim, WIDE and DUAL | slack >= -51 ps placed | +106.1 ps placed | top placement | met at placement |
+| cfg_clk setup, cavally_pim | met | -4.6 ps placed: AXI4-Lite read address to the 64-way read mux and `rdata` | top placement | open |
+| smp_w (WIDE) / smp_d (DUAL) setup, cavally_pim | met | +71.3 / +71.3 ps placed | top placement | met at placement |
 | SLVT share | at most 32% | 18.7% of pim_part's placed cells | runs/04 | met at placement |
 | Chain update | 512 / MAC units + 96 = 608 cycles | 515 (partition bench), 509 (top bench) | signoff bench | met |
 | MAC units | 1 to 2 | 1 | ID register, top bench | met |
@@ -37,7 +41,8 @@ setup uncertainty and placement parasitics, ideal clocks. Runs are described in 
 | Bench, coverage, mutants, cavally_pim | pass | bench 19/19, coverage 3/3, mutants 29/30 and 18/20 | CI | pass |
 | Four-state reset simulation (own) | no unknown control output | passes; fails with +no_reset | scripts/reset_x.sh | pass |
 | Global route overflow, pim_part | 0 | 0 at placement | runs/01 | met at placement |
-| Insertion, skew, leg match, flat timing, IR drop, DRC, LVS, scan shift, mode-switch netlist simulation, top placement | see `signoff/*.limits.toml` and the specification | not run yet | | open |
+| `signoff --early` | pass at each level | pim_part passes on its placed database; the top's early run needs the partition's abstract and is not in CI yet | CI | open for the top |
+| Insertion, skew, leg match, flat timing, IR drop, DRC, LVS, scan shift, mode-switch netlist simulation | see `signoff/*.limits.toml` and the specification | not run yet | | open |
 
 `MAC_UNITS` is 1. The first synthesis with two MAC units gave 64,860 cells and one gave 48,045, so one
 unit comes nearer the 27,000-cell estimate; both are well over it. The largest parts of the partition
@@ -89,7 +94,8 @@ Test command
 
     make ci
 
-This runs the model tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the
-flow of `pim_part` through global placement with its checks, `signoff run --early` on both levels, and
-the floorplan and scan target check. `make signoff` rebuilds every level and runs the full sign-off;
+This runs the model tests, the four-state reset simulation, `signoff run --only
+lock,design,bench,coverage,mutants` at both levels, the flow of `pim_part` through detailed placement
+with its checks (unconstrained endpoints, unmatched constraints, macros, supplies, floorplan targets),
+`signoff run --early` on the placed partition, and a run of each own check on a bad input. `make signoff` rebuilds every level and runs the full sign-off;
 it takes hours and runs outside CI.
