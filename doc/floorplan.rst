@@ -272,3 +272,30 @@ A global route of the placed partition uses 23.5% of the routing resources (M2 4
 overflow. The stock tree gives core_clk an insertion of about 317 ps at the flops and 250 ps at the
 register files' clock pins, against the partition's share of 270 ps and 60 ps of skew, so the tree
 is not yet built to its targets.
+
+The partition was then routed with the flow's stock global and detailed routers: the detailed route
+ends with no violation, and the flow's own timing at global route (every clock at once) has a worst
+setup slack of +7.4 ps. Signoff's extraction and its modes have not been run on the routed partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top, placed (estimate: ideal top clocks, partition views after its tree)
+     - WIDE
+     - DUAL
+   * - core_clk setup, SS
+     - +78.4 ps
+     - +78.4 ps
+   * - cfg_clk setup, SS
+     - -3.3 ps (AXI4-Lite read data in ``regs``)
+     - -3.3 ps
+   * - sample clock setup, SS
+     - +70.2 ps (smp_w)
+     - +70.2 ps (smp_d)
+   * - worst hold, FF (before the tree)
+     - -22.6 ps
+     - -22.6 ps
+
+The top holds 53,626 instances, and its four scan chains hold its 6,526 scan flops. Its utilization is
+81% of the core, because the partitions count. SHIFT is not timed at the top yet: the partition's views
+are written for the functional modes, so the top sees no scan arc inside a partition.
