@@ -75,6 +75,7 @@ pim_part-abstract:
 	for corner in slow fast; do \
 	  $(call orfs,pim_part) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
 	    DATABASE=$(call results,pim_part)/$(PART_VIEW_SOURCE).odb CORNER=$$corner \
+	    SPEF=$(if $(filter 6_final,$(PART_VIEW_SOURCE)),$(call results,pim_part)/6_final.spef) \
 	    CONSTRAINTS=$(PROJECT_DIR)/constraints/pim_part || exit 1; \
 	done
 
@@ -88,10 +89,12 @@ ci-flow: $(SDC_DIR)/pim_part.sdc
 	cp $(call results,pim_part)/3_place.odb $(BUILD)/pim_part/placed.odb
 	$(MAKE) pim_part-check DATABASE=$(BUILD)/pim_part/placed.odb
 
-# the top's early run needs the partition's abstract, which CI does not build yet, so only the
-# partition is judged here
+# the top's early run reads its synthesized netlist, whose partitions are black boxes with their RTL's ports
 ci-early: ci-flow
 	signoff run -j $(NUM_CORES) signoff/pim_part.toml --early $(BUILD)/pim_part/placed.odb
+	$(call orfs,cavally_pim) $(call results,cavally_pim)/1_2_yosys.v
+	sed -i -E 's/^(\s*(input|output|wire)) signed /\1 /' $(call results,cavally_pim)/1_2_yosys.v
+	signoff run -j $(NUM_CORES) signoff/cavally_pim.toml --early $(call results,cavally_pim)/1_2_yosys.v
 
 ci:
 	python3 -m pytest -q model/test_model.py

@@ -112,6 +112,7 @@
  "spec": "doc/specification.rst",
  "model": "model/pim_model.py",
  "macros": [
+  "pim_part",
   "fakeram7_2048x39",
   "fakeregfile_128x64",
   "fakeregfile_64x64"

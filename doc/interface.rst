@@ -231,8 +231,10 @@ Registers
 
 The register file is an AXI4-Lite slave on ``cfg_clk`` with 32-bit data. A write needs ``awvalid`` and
 ``wvalid`` together; both are accepted in the same cycle, and ``bvalid`` follows in the next cycle. A read
-is accepted when ``arvalid`` is high, and ``rvalid`` follows in the next cycle. One write and one read may
-be outstanding at a time; a new request is not accepted until the previous response has been taken. When
+is accepted when ``arvalid`` is high, and ``rvalid`` follows in the second cycle: the address is
+registered in the cycle after the handshake and the data formed from the registers, so that the address
+input and the 64-way read multiplexer are timed in separate cycles. One write and one read may be
+outstanding at a time; a new request is not accepted until the previous response has been taken. When
 a write and a read are accepted in the same cycle, the write takes effect first, so the read returns the
 written value. While the configuration domain is in reset, ``awready``, ``wready`` and ``arready`` are low
 and no response is pending.

@@ -6,6 +6,14 @@ synth = "build/flow/results/asap7/cavally_pim/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/cavally_pim/base/6_final.odb"
 gds = "build/flow/results/asap7/cavally_pim/base/6_final.gds"
 
+# the partition, hardened by its own run; its views are written from that run's final database
+[[macro]]
+name = "pim_part"
+lef = "build/flow/results/asap7/pim_part/base/pim_part.lef"
+gds = "build/flow/results/asap7/pim_part/base/6_final.gds"
+lib = { slow = "build/flow/results/asap7/pim_part/base/pim_part_slow.lib", fast = "build/flow/results/asap7/pim_part/base/pim_part_fast.lib" }
+report = "build/signoff/pim_part/report.json"
+
 [[macro]]
 name = "fakeram7_2048x39"
 model = ["tb/models/fakeram7_2048x39.v"]
@@ -34,3 +42,23 @@ sdc = ["constraints/cavally_pim/common.sdc", "constraints/cavally_pim/boundary.s
 name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 2.0
+
+# shift: the tester drives and samples every port against scan_clk
+[[timing.port]]
+name = ["*"]
+modes = ["SHIFT"]
+input_ns = [0.06, 4.0]
+output_ns = [0.0, 4.0]
+
+# scan: the flow stitches the chains after placement, where the RTL leaves scan_in unread and ties
+# scan_out low; functional comparison holds scan_en at 0
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched by the flow after synthesis"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another"

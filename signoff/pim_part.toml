@@ -61,3 +61,16 @@ name = ["*"]
 modes = ["SHIFT"]
 input_ns = [0.06, 4.0]
 output_ns = [0.0, 4.0]
+
+# scan: the flow stitches the chains after placement, where the RTL leaves scan_in unread and ties
+# scan_out low; functional comparison holds scan_en at 0
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched by the flow after synthesis"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another"

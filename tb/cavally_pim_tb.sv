@@ -746,8 +746,17 @@ module cavally_pim_tb;
       read_busy = 1'b0;
       return;
     end
+    if (pre_rvalid) begin
+      fail($sformatf("read %s: rvalid in the first cycle after the address", reg_name(address)));
+    end
+    @(posedge axi_clk);
+    if (!cfg_rst_n) begin
+      aborted = 1'b1;
+      read_busy = 1'b0;
+      return;
+    end
     if (!pre_rvalid) begin
-      fail($sformatf("read %s: rvalid did not follow in the next cycle", reg_name(address)));
+      fail($sformatf("read %s: rvalid did not follow in the second cycle", reg_name(address)));
       waited = 0;
       while (!pre_rvalid && waited < 64) begin
         @(posedge axi_clk);
@@ -851,8 +860,12 @@ module cavally_pim_tb;
       fail($sformatf("write and read together: accepted in cfg cycles %0d and %0d", write_cycle, read_cycle));
     end
     @(posedge axi_clk);
-    if (!pre_bvalid || !pre_rvalid) begin
-      fail("write and read together: responses did not follow in the next cycle");
+    if (!pre_bvalid || pre_rvalid) begin
+      fail("write and read together: bvalid did not follow in the next cycle, or rvalid came with it");
+    end
+    @(posedge axi_clk);
+    if (!pre_rvalid) begin
+      fail("write and read together: rvalid did not follow in the second cycle");
     end
     if (pre_bresp != 2'b00 || pre_rresp != 2'b00) begin
       fail("write and read together: error response");
@@ -968,8 +981,12 @@ module cavally_pim_tb;
       fail("held read: first read not accepted");
     end
     @(posedge axi_clk);
+    if (pre_rvalid) begin
+      fail("held read: rvalid in the first cycle after the address");
+    end
+    @(posedge axi_clk);
     if (!pre_rvalid) begin
-      fail("held read: rvalid did not follow in the next cycle");
+      fail("held read: rvalid did not follow in the second cycle");
     end
     held_data = pre_rdata;
     response = pre_rresp;
@@ -1019,6 +1036,10 @@ module cavally_pim_tb;
     end
     #(AXI_DRIVE);
     s_axil_arvalid = 1'b0;
+    @(posedge axi_clk);
+    if (pre_rvalid) begin
+      fail("held read: second response in the first cycle after the address");
+    end
     @(posedge axi_clk);
     if (!pre_rvalid || pre_rdata != held_data) begin
       fail("held read: second response missing or different");

@@ -1,3 +1,6 @@
+# register file clock pins onto the register tree
+source $::env(COMMON_DIR)/sram_clocks.tcl
+
 # the port budgets follow the tree (at_mean_arrival), so the constraints are read again once it is
 # built, and timing is repaired against them here instead of in the stock step
 set ::clock_tree_built 1

@@ -12,7 +12,13 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 read_sdc $::env(CONSTRAINTS)/common.sdc
 read_sdc $::env(CONSTRAINTS)/views.sdc
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+
+# extracted parasitics of the routed block where given, else the placement estimate after the tree
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+  read_spef $::env(SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 # the model would otherwise carry the source latency into every arc
 set_clock_latency -source 0 [all_clocks]

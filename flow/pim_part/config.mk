@@ -51,7 +51,10 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(BLOCK_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/connect_supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/place_repair.tcl
 
-# clock tree: timing repair follows the constraints read again after the tree
+# clock tree: SLVT buffers of x12 and below, register files hung on the register tree, timing repair
+# against the constraints read again after the tree
+export PRE_CTS_TCL = $(COMMON_DIR)/pre_cts.tcl
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON_DIR)/post_cts.tcl
 

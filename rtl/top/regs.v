@@ -179,35 +179,44 @@ module regs (
     end
   end
 
-  // read data, with a write accepted in the same cycle taking effect first
-  assign chain_select = {read_word[5], read_word[4:0]};
+  // read address, registered at the handshake. The read data is formed in the next cycle from the
+  // registers, which by then hold any write accepted together with the read, so that write comes first.
+  reg read_pending;
+  reg [9:0] read_word_q;
+
+  always @(posedge clk) begin
+    if (read_accept)
+      read_word_q <= read_word;
+  end
+
+  assign chain_select = {read_word_q[5], read_word_q[4:0]};
 
   reg [31:0] read_value;
 
   always @(*) begin
-    case (read_word)
+    case (read_word_q)
       WORD_ID: read_value = ID_VALUE;
-      WORD_CTRL: read_value = {29'd0, next_step, next_restart, next_enable};
-      WORD_FORGET: read_value = {28'd0, next_forget};
-      WORD_LEAD: read_value = {16'd0, next_lead};
-      WORD_DELAY: read_value = {21'd0, next_delay};
-      WORD_EXCITE: read_value = next_excite;
-      WORD_PMAX: read_value = {17'd0, next_pmax};
-      WORD_P0: read_value = {17'd0, next_p0};
-      WORD_LEAK: read_value = {28'd0, next_leak};
-      WORD_ALARM: read_value = next_alarm;
-      WORD_STATUS: read_value = {8'd0, status & ~(write_status ? clear_mask : 24'd0)};
-      WORD_IRQ_ENABLE: read_value = {8'd0, next_irq_enable};
-      WORD_ROUNDS: read_value = write_counter[0] ? 32'd0 : rounds;
-      WORD_SKIPS: read_value = write_counter[1] ? 32'd0 : skips;
-      WORD_ECC_CORR: read_value = write_counter[2] ? 32'd0 : ecc_corr;
-      WORD_ECC_UNCORR: read_value = write_counter[3] ? 32'd0 : ecc_uncorr;
-      WORD_REINITS: read_value = write_counter[4] ? 32'd0 : reinits;
+      WORD_CTRL: read_value = {29'd0, ctrl_step, ctrl_restart, ctrl_enable};
+      WORD_FORGET: read_value = {28'd0, forget};
+      WORD_LEAD: read_value = {16'd0, lead};
+      WORD_DELAY: read_value = {21'd0, delay};
+      WORD_EXCITE: read_value = excite;
+      WORD_PMAX: read_value = {17'd0, pmax};
+      WORD_P0: read_value = {17'd0, p0};
+      WORD_LEAK: read_value = {28'd0, leak};
+      WORD_ALARM: read_value = alarm;
+      WORD_STATUS: read_value = {8'd0, status & ~(status_write ? status_clear_mask : 24'd0)};
+      WORD_IRQ_ENABLE: read_value = {8'd0, irq_enable};
+      WORD_ROUNDS: read_value = counter_clear[0] ? 32'd0 : rounds;
+      WORD_SKIPS: read_value = counter_clear[1] ? 32'd0 : skips;
+      WORD_ECC_CORR: read_value = counter_clear[2] ? 32'd0 : ecc_corr;
+      WORD_ECC_UNCORR: read_value = counter_clear[3] ? 32'd0 : ecc_uncorr;
+      WORD_REINITS: read_value = counter_clear[4] ? 32'd0 : reinits;
       WORD_WORST: read_value = {worst_valid, 22'd0, worst_chain, worst_term};
       WORD_WORST_ENERGY: read_value = worst_energy;
       WORD_TX_INDEX: read_value = {tx_aligned, 15'd0, newest};
       WORD_STATE: read_value = {31'd0, state_idle};
-      default: read_value = read_word[9:6] == 4'b0001 ? chain_data : 32'd0;
+      default: read_value = read_word_q[9:6] == 4'b0001 ? chain_data : 32'd0;
     endcase
   end
 
@@ -261,15 +270,19 @@ module regs (
   always @(posedge clk) begin
     if (!rst_n) begin
       s_axil_arready <= 1'b0;
+      read_pending <= 1'b0;
       s_axil_rvalid <= 1'b0;
       s_axil_rdata <= 32'd0;
       s_axil_rresp <= 2'd0;
     end else begin
       if (read_accept) begin
         s_axil_arready <= 1'b0;
+        read_pending <= 1'b1;
+      end else if (read_pending) begin
+        read_pending <= 1'b0;
         s_axil_rvalid <= 1'b1;
         s_axil_rdata <= read_value;
-        s_axil_rresp <= mapped(read_word) ? 2'd0 : 2'd2;
+        s_axil_rresp <= mapped(read_word_q) ? 2'd0 : 2'd2;
       end else if (s_axil_rvalid) begin
         if (s_axil_rready) begin
           s_axil_arready <= 1'b1;

@@ -1,0 +1,40 @@
+# each register file clock pin that pre_cts.tcl took off joins the leaf net of its own clock whose
+# driver lies nearest, so that the macro is clocked with the registers around it
+proc hang_sram_clocks {} {
+  global sram_clock_pins
+  set block [ord::get_db_block]
+  set hung 0
+  foreach entry $sram_clock_pins {
+    lassign $entry inst_name pin_name root_name
+    set inst [$block findInst $inst_name]
+    set iterm [$inst findITerm $pin_name]
+    set box [$iterm getBBox]
+    set px [expr {([$box xMin] + [$box xMax]) / 2}]
+    set py [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    set best_distance ""
+    foreach net [$block getNets] {
+      if {![string match "clknet_*leaf_$root_name" [$net getName]]} {
+        continue
+      }
+      foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} {
+          continue
+        }
+        lassign [[$driver getInst] getLocation] x y
+        set distance [expr {abs($x - $px) + abs($y - $py)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $net
+          set best_distance $distance
+        }
+      }
+    }
+    if {$best eq ""} {
+      utl::error FLW 101 "no leaf net of $root_name for $inst_name/$pin_name"
+    }
+    $iterm connect $best
+    incr hung
+  }
+  utl::report "clock: $hung register file clock pins hung on the register tree"
+}
+hang_sram_clocks
