@@ -32,7 +32,8 @@ define level_rules
 # and a netlist joins bits only, so the keyword is dropped before the netlist is read
 $(1)-synth: $(SDC_DIR)/$(1).sdc
 	$$(call orfs,$(1)) $$(call results,$(1))/1_2_yosys.v
-	sed -i -E 's/^(\s*(input|output|wire)) signed /\1 /' $$(call results,$(1))/1_2_yosys.v
+	! grep -q -E '^\s*(input|output|wire) signed ' $$(call results,$(1))/1_2_yosys.v || \
+	  sed -i -E 's/^(\s*(input|output|wire)) signed /\1 /' $$(call results,$(1))/1_2_yosys.v
 	$$(call orfs,$(1)) synth
 $(1)-floorplan: $(1)-synth
 	$$(call orfs,$(1)) floorplan
@@ -93,7 +94,8 @@ ci-flow: $(SDC_DIR)/pim_part.sdc
 ci-early: ci-flow
 	signoff run -j $(NUM_CORES) signoff/pim_part.toml --early $(BUILD)/pim_part/placed.odb
 	$(call orfs,cavally_pim) $(call results,cavally_pim)/1_2_yosys.v
-	sed -i -E 's/^(\s*(input|output|wire)) signed /\1 /' $(call results,cavally_pim)/1_2_yosys.v
+	! grep -q -E '^\s*(input|output|wire) signed ' $(call results,cavally_pim)/1_2_yosys.v || \
+	  sed -i -E 's/^(\s*(input|output|wire)) signed /\1 /' $(call results,cavally_pim)/1_2_yosys.v
 	signoff run -j $(NUM_CORES) signoff/cavally_pim.toml --early $(call results,cavally_pim)/1_2_yosys.v
 
 ci:
@@ -102,20 +104,42 @@ ci:
 	signoff run -j $(NUM_CORES) signoff/pim_part.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci-part
 	signoff run -j $(NUM_CORES) signoff/cavally_pim.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci-top
 	$(MAKE) ci-early
+	scripts/scan_shift.sh pim_part $(BUILD)/pim_part/placed.odb
 	$(MAKE) check-fails
 
-# each own check must fail on a bad input
+# each own check must fail on a bad input; CI runs those that need no routed design, and the scan
+# simulation's cases on the placed partition
 check-fails:
 	sh scripts/check_fails.sh
+	PART_NETLIST=$(BUILD)/pim_part/placed.odb tb/scan/bad_inputs.sh cross_si swap_outputs tie_se missing_netlist
 
-# every level from a clean build to GDS, then sign-off of each
+# the same for the checks that read routed designs, after make signoff
+check-fails-layout:
+	sh scripts/clock_figures.sh bad
+	tb/scan/bad_inputs.sh
+
+# own checks on the final layouts: scan shift through every chain, clock figures, flat timing and the
+# SLVT share
+.PHONY: check-fails-layout own-checks
+own-checks:
+	status=0; \
+	scripts/scan_shift.sh pim_part || status=1; \
+	scripts/scan_shift.sh cavally_pim || status=1; \
+	sh scripts/clock_figures.sh check || status=1; \
+	sh scripts/reset_x.sh || status=1; \
+	exit $$status
+
+# every level from a clean build to GDS, then sign-off of each; a level that fails does not stop the
+# rest, and the target fails at the end
 signoff:
 	$(MAKE) clean-flow
-	$(MAKE) pim_part-final
-	$(MAKE) pim_part-abstract PART_VIEW_SOURCE=6_final
-	$(MAKE) cavally_pim-final
-	signoff run -j $(NUM_CORES) signoff/pim_part.toml
-	signoff run -j $(NUM_CORES) signoff/cavally_pim.toml
+	status=0; \
+	{ $(MAKE) pim_part-final && $(MAKE) pim_part-abstract PART_VIEW_SOURCE=6_final; } || status=1; \
+	signoff run -j $(NUM_CORES) signoff/pim_part.toml || status=1; \
+	$(MAKE) cavally_pim-final || status=1; \
+	signoff run -j $(NUM_CORES) signoff/cavally_pim.toml || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
 
 # hand-off views of each level: GDS, LEF, Liberty per corner, netlist, SDC per mode
 views:

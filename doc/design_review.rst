@@ -41,7 +41,8 @@ The status column says what has been run, and is updated with each run record in
      - Sequenced switch: tready falls, 4 old edges, clock stops, new clock starts, tready rises after
        12 new edges.
      - ``top:mode_switch``, ``part:mode_switch``; mode-switch netlist simulation (first full pass)
-     - passed on RTL; netlist simulation not run yet
+     - passed on RTL; the mode-switch netlist simulation is written (``scripts/mode_switch.sh``) and
+       not yet run on a final netlist
    * - R4
      - LEAD below the strobe skew plus header and FIFO latency: N has passed when the header arrives,
        the buffer and its credit are never freed and every partition stops.
@@ -77,21 +78,26 @@ The status column says what has been run, and is updated with each run record in
      - high
      - Entry at the middle of the north edge, trunk to the die centre, H-tree to the columns.
        Partition skew 60 ps, top 40 ps.
-     - own skew and insertion scripts on the routed design, flat, at SS and FF (first full pass)
-     - not run: no clock tree yet
+     - own skew and insertion scripts on the routed design, flat, at SS and FF (``scripts/clock_tree.tcl``,
+       ``scripts/flat_timing.tcl``)
+     - partition routed (run 05): skew 118.8 ps at SS against 60 ps, missed; the top's first tree
+       (run 06) put its registers up to 641 ps and the partitions' pins at 122 to 228 ps, missed; the
+       plan's trunk and H-tree are not built yet
    * - R9
      - The 36 um band between the partition rows is a channel and breaks the 12 um cap.
      - high
      - 12 um channel, die about 800 by 171 um, rank and result capture at the channel midpoint.
      - floorplan check in CI; top global route with no overflow
-     - floorplan check written; top global route not run yet
+     - floorplan check in CI passes; the top's global route has not completed (run 06 stopped at the
+       clock tree)
    * - R10
      - 250 ps plus 345 ps of core_clk insertion gives about 640 ps at LVT with a 700 um trunk, and SLVT
        flops and hold buffers use most of the 32% cap.
      - medium
      - Shorter trunk from the north entry, 270 ps and 325 ps split, LVT first, SLVT by script.
-     - own insertion and SLVT share scripts (first full pass)
-     - not run: no clock tree yet
+     - own insertion and SLVT share scripts (``scripts/clock_tree.tcl``, ``scripts/slvt_share.tcl``)
+     - partition routed (run 05): core_clk insertion 300.8 ps at SS against 270 ps, missed; SLVT 18.3%
+       of cells, met; the top's insertion is open with its tree
    * - R11
      - Five SRAMs with pins on one side cannot stand in one row facing the datapath, and each needs a
        pin channel and hold buffers.
@@ -99,7 +105,8 @@ The status column says what has been run, and is updated with each run record in
      - Upright row along one long edge with 10 um channels, datapath along its open side, hold buffers
        counted in the 27,000 cells.
      - partition floorplan check in CI; partition global route with no overflow and hold at FF
-     - partition global route at placement: no overflow; hold at FF not run yet
+     - partition routed (run 05): no global-route overflow, 0 routing violations, hold at FF +7.5 ps
+       after 3,267 hold buffers at the tree step; passed
    * - S1
      - DELAY = 1000 after a core reset: the restart header's round is skipped because the window is not
        filled, the next header has no restart, and the first real update reads P and w that nothing

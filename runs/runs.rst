@@ -3,7 +3,8 @@ Runs
 
 Setup figures are core_clk at SS with 5% OCV and 3% uncertainty, WIDE (DUAL equal unless noted), hold
 at FF; placed figures use placement parasitics and ideal clocks. Overflow is global-route overflow.
-No run has reached detailed routing, so there is no DRC count yet.
+Routed figures come from ``signoff run`` with extracted parasitics; DRC counts are the kit deck's
+violations that sign-off counts.
 
 .. list-table::
    :header-rows: 1
@@ -77,8 +78,38 @@ No run has reached detailed routing, so there is no DRC count yet.
      - -23.1
      - not run
      - not run
-     - 40,501 cells of its own, 81% with partitions
+     - 40,501 instances of its own (13,160 of them taps), 81% with partitions
      - this table
+   * - read address registered
+     - cavally_pim
+     - placement
+     - +74.1 (cfg_clk +92.6)
+     - not read
+     - -21.4
+     - not run
+     - not run
+     - 39,835 instances of its own (13,160 taps)
+     - 06
+   * - first routed partition
+     - pim_part
+     - GDS, sign-off (FAIL: crossings, electrical, ir, record)
+     - +34.4
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 7,003 (54.4% with files)
+     - 05
+   * - first top clock tree
+     - cavally_pim
+     - clock tree, stopped in hold repair (RSZ-0060)
+     - -381.0 before repair
+     - not read
+     - -342.8 after 10,925 buffers
+     - not run
+     - not run
+     - not read
+     - 06
 
 The clock-tree run used RTL between the first and the restructured version, and was stopped when the
 RTL changed. Its repair log shows the sample-domain paths into the RX FIFO failing (-392.9 ps before

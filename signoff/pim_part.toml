@@ -74,3 +74,43 @@ reason = "scan flops are swapped in and the chains stitched by the flow after sy
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock tree to another"
+
+# clock-domain crossings (specification, sections Sample-clock switch and RX stream)
+[[crossing]]
+scheme = "synchroniser"
+from = ["smp_sel"]
+to = ["u_smp_clk_mux.u_leg_d.u_sync.sync_stage1", "u_smp_clk_mux.u_leg_w.u_sync.sync_stage1"]
+reason = "the sample-clock select comes from the radio controller at any phase and is synchronized into each leg of the mux"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_ingress.u_fifo.rd_gray", "u_rx_ingress.u_fifo.wr_binary[3]", "u_rx_ingress.u_fifo.wr_gray", "u_smp_clk_mux.u_leg_d.give", "u_smp_clk_mux.u_leg_d.own", "u_smp_clk_mux.u_leg_w.give", "u_smp_clk_mux.u_leg_w.own"]
+reason = "RX FIFO pointers in Gray code (the wrap bit of the binary write pointer is its Gray code's top bit), and the hand-over flags between the two legs of the sample-clock mux"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rx_ingress.u_fifo.storage"]
+reason = "FIFO words, read only below the synchronized write pointer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+reason = "asynchronous core reset into the reset synchronizers of each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["smp_rst_n"]
+reason = "asynchronous sample reset into the reset synchronizers of each domain"
+
+[[crossing]]
+scheme = "static"
+from = ["u_smp_clk_mux.u_leg_d.settled", "u_smp_clk_mux.u_leg_d.u_sync.sync_stage2[2]", "u_smp_clk_mux.u_leg_w.settled", "u_smp_clk_mux.u_leg_w.u_sync.sync_stage2[2]"]
+to = ["u_rx_ingress.tready_reg"]
+reason = "the stopped leg's state is constant in each mode; during a switch it changes only while tready is held low by the sequenced switch, which the mode-switch simulations check"
+
+[[crossing]]
+scheme = "other"
+modes = ["WIDE", "DUAL"]
+from = ["u_basis_rx.gen_buffer[0].terms[306]", "u_capture.gen_buffer[1].samples[88]", "u_rls_seq.gen_slot[0].gen_mac.u_cmac.gen_product[0].pp_cross_y[9]", "u_rls_seq.pu_im[4]"]
+to = ["scan_out"]
+reason = "scan_out is read by the tester only in shift, where the chains run on scan_clk; in the functional modes it carries no data"

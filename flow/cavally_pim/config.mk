@@ -56,7 +56,7 @@ export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/place_repair.tcl
 
 # clock tree: SLVT buffers of x12 and below, register files hung on the register tree, timing repair
 # against the constraints read again after the tree
-export PRE_CTS_TCL = $(COMMON_DIR)/pre_cts.tcl
+export PRE_CTS_TCL = $(BLOCK_DIR)/pre_cts.tcl
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON_DIR)/post_cts.tcl
@@ -65,3 +65,7 @@ export POST_CTS_TCL = $(COMMON_DIR)/post_cts.tcl
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 15
 export TNS_END_PERCENT = 100
+
+# global route goes on with overflow left, so that detailed routing and the congestion report show
+# where the channels run short (the report: reports/.../congestion.rpt)
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion

@@ -36,29 +36,43 @@ proc scan_swap {scan_en_port} {
   return $swapped
 }
 
-# stitches the scan flops by location into chains from scan_in[base + i] to scan_out[base + i]. Flops of the
-# sample tree come first and the core tree's follow, each in rows of 5 um taken west to east and back,
-# and the whole order is cut into equal chains. Where a chain passes from one clock tree to the other,
-# a lockup latch on the earlier flop's clock holds the bit for half a cycle.
+# stitches the scan flops by location into chains from scan_in[base + i] to scan_out[base + i]. Flops
+# are grouped by clock tree: the sample tree first, then cfg_clk's where the level has one, then
+# core_clk's, each group in rows of 5 um taken west to east and back, and the whole order is cut into
+# equal chains. Where a chain passes from one tree to the next, a lockup latch on the earlier flop's
+# clock holds the bit for half a cycle, because in shift the trees behind the test muxes keep the
+# insertion delays of their own clocks.
 proc scan_stitch {chains base lockup_master} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set band [expr {5 * $dbu}]
 
-  set sample {}
-  foreach cell [all_registers -clock {smp_w smp_d} -edge_triggered -cells] {
-    dict set sample [sta::sta_to_db_inst $cell] 1
+  set tree_of [dict create]
+  set trees {{smp_w smp_d} {cfg_clk}}
+  for {set tree 0} {$tree < [llength $trees]} {incr tree} {
+    set clocks [get_clocks -quiet [lindex $trees $tree]]
+    if {[llength $clocks] == 0} {
+      continue
+    }
+    foreach cell [all_registers -clock $clocks -edge_triggered -cells] {
+      dict set tree_of [sta::sta_to_db_inst $cell] $tree
+    }
   }
-  set groups {0 {} 1 {}}
+  set core_tree [llength $trees]
+  set groups [dict create]
+  for {set tree 0} {$tree <= $core_tree} {incr tree} {
+    dict set groups $tree {}
+  }
   foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     lassign [$inst getLocation] x y
     set row [expr {$y / $band}]
     set key [expr {$row % 2 ? -$x : $x}]
-    dict lappend groups [expr {[dict exists $sample $inst] ? 0 : 1}] [list $row $key $inst]
+    set tree [expr {[dict exists $tree_of $inst] ? [dict get $tree_of $inst] : $core_tree}]
+    dict lappend groups $tree [list $row $key $inst]
   }
   set order {}
-  foreach tree {0 1} {
+  for {set tree 0} {$tree <= $core_tree} {incr tree} {
     foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [dict get $groups $tree]]] {
       lappend order [list $tree [lindex $entry 2]]
     }

@@ -13,8 +13,10 @@ proc hang_sram_clocks {} {
     set py [expr {([$box yMin] + [$box yMax]) / 2}]
     set best ""
     set best_distance ""
+    # the builder names leaf nets clknet_<level>_<index>__leaf_<root> or clknet_leaf_<index>_<root>
+    set root_pattern [regsub -all {[][\\.*+?^$(){}|]} $root_name {\\&}]
     foreach net [$block getNets] {
-      if {![string match "clknet_*leaf_$root_name" [$net getName]]} {
+      if {![regexp "^clknet_(.*_)?leaf(_\[0-9\]+)?_${root_pattern}\$" [$net getName]]} {
         continue
       }
       foreach driver [$net getITerms] {

@@ -58,7 +58,10 @@ export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_S
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON_DIR)/post_cts.tcl
 
-# timing repair
+# timing repair; slew and capacitance repaired with margin, since after routing a BUFx10 driving 68
+# loads rose from the estimate to 348 ps against the 320 ps limit
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 15
 export TNS_END_PERCENT = 100
