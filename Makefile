@@ -162,8 +162,11 @@ $(foreach level,$(LEVELS),$(level)-congestion):
 	  RUN_LOG_NAME_STEM=congestion DATABASE=$(BUILD)/$(@:-congestion=)/placed.odb REPORT=$(BUILD)/$(@:-congestion=)/congestion
 	grep -A20 "Final congestion report" $(call logs,$(@:-congestion=))/congestion.log
 
-# a picture of the placed level: macros, the units' cells in colour, and the pins
+# a picture of a level's database (DATABASE, default the placed one): macros, the units' cells in
+# colour, and the pins; runs/pim_part_routed.png is this picture of the routed partition
+PICTURE_DATABASE = $(or $(DATABASE),$(BUILD)/$(1)/placed.odb)
 $(foreach level,$(LEVELS),$(level)-picture):
-	DATABASE=$(BUILD)/$(@:-picture=)/placed.odb OUT=$(BUILD)/$(@:-picture=)/layout.txt \
+	DATABASE=$(call PICTURE_DATABASE,$(@:-picture=)) OUT=$(BUILD)/$(@:-picture=)/layout.txt \
 	  openroad -exit -no_init flow/common/dump_layout.tcl
-	IN=$(BUILD)/$(@:-picture=)/layout.txt OUT=$(BUILD)/$(@:-picture=)/layout.png klayout -zz -r scripts/layout_picture.py
+	IN=$(BUILD)/$(@:-picture=)/layout.txt OUT=$(BUILD)/$(@:-picture=)/layout.png WIDTH=700 HEIGHT=360 \
+	  klayout -zz -r scripts/layout_picture.py

@@ -30,7 +30,7 @@ partition's final views at (``make cavally_pim-timing``, SS, placement parasitic
      - +297.0 / +137.2 ps
      - -21.4 ps (repaired after the tree)
 
-39,835 instances are the top's own, of which 13,160 are tap cells. SHIFT at the top reads the
+The top placed 39,835 cells of its own, and 13,160 tap cells besides. SHIFT at the top reads the
 partition's functional views, so paths into a partition are timed against its functional clocks
 (about -5 ns); SHIFT needs a view of its own.
 

@@ -78,7 +78,7 @@ violations that sign-off counts.
      - -23.1
      - not run
      - not run
-     - 40,501 instances of its own (13,160 of them taps), 81% with partitions
+     - 40,501 cells of its own, 81% with partitions
      - this table
    * - read address registered
      - cavally_pim
@@ -88,7 +88,7 @@ violations that sign-off counts.
      - -21.4
      - not run
      - not run
-     - 39,835 instances of its own (13,160 taps)
+     - 39,835 cells of its own, 13,160 taps besides
      - 06
    * - first routed partition
      - pim_part

@@ -94,13 +94,24 @@ reason = "FIFO words, read only below the synchronized write pointer"
 
 [[crossing]]
 scheme = "reset"
+modes = ["WIDE", "DUAL"]
 from = ["core_rst_n"]
 reason = "asynchronous core reset into the reset synchronizers of each domain"
 
 [[crossing]]
 scheme = "reset"
+modes = ["WIDE", "DUAL"]
 from = ["smp_rst_n"]
 reason = "asynchronous sample reset into the reset synchronizers of each domain"
+
+# in test mode each reset synchronizer passes its pin straight through (specification, Resets), so
+# the tester's reset reaches the registers' reset logic directly; it is held steady while the chains
+# shift and changes only between patterns
+[[crossing]]
+scheme = "other"
+modes = ["SHIFT"]
+from = ["core_rst_n", "smp_rst_n"]
+reason = "test-mode reset bypass, driven by the tester and held steady during shift"
 
 [[crossing]]
 scheme = "static"

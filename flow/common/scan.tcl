@@ -37,9 +37,11 @@ proc scan_swap {scan_en_port} {
 }
 
 # stitches the scan flops by location into chains from scan_in[base + i] to scan_out[base + i]. Flops
-# are grouped by clock tree: the sample tree first, then cfg_clk's where the level has one, then
-# core_clk's, each group in rows of 5 um taken west to east and back, and the whole order is cut into
-# equal chains. Where a chain passes from one tree to the next, a lockup latch on the earlier flop's
+# are grouped by clock tree: the sample tree first, then core_clk's, then cfg_clk's where the level has
+# one, each group in rows of 5 um taken west to east and back, and the whole order is cut into equal
+# chains. In this order each change of tree is one that the functional constraints bound (sample to
+# core by a maximum delay, core to cfg_clk synchronously), so that the flow can repair the latches'
+# paths while scan_en is free. Where a chain passes from one tree to the next, a lockup latch on the earlier flop's
 # clock holds the bit for half a cycle, because in shift the trees behind the test muxes keep the
 # insertion delays of their own clocks.
 proc scan_stitch {chains base lockup_master} {
@@ -48,9 +50,8 @@ proc scan_stitch {chains base lockup_master} {
   set band [expr {5 * $dbu}]
 
   set tree_of [dict create]
-  set trees {{smp_w smp_d} {cfg_clk}}
-  for {set tree 0} {$tree < [llength $trees]} {incr tree} {
-    set clocks [get_clocks -quiet [lindex $trees $tree]]
+  foreach {tree names} {0 {smp_w smp_d} 2 {cfg_clk}} {
+    set clocks [get_clocks -quiet $names]
     if {[llength $clocks] == 0} {
       continue
     }
@@ -58,11 +59,8 @@ proc scan_stitch {chains base lockup_master} {
       dict set tree_of [sta::sta_to_db_inst $cell] $tree
     }
   }
-  set core_tree [llength $trees]
-  set groups [dict create]
-  for {set tree 0} {$tree <= $core_tree} {incr tree} {
-    dict set groups $tree {}
-  }
+  set core_tree 1
+  set groups [dict create 0 {} 1 {} 2 {}]
   foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     lassign [$inst getLocation] x y
@@ -72,7 +70,7 @@ proc scan_stitch {chains base lockup_master} {
     dict lappend groups $tree [list $row $key $inst]
   }
   set order {}
-  for {set tree 0} {$tree <= $core_tree} {incr tree} {
+  foreach tree {0 1 2} {
     foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [dict get $groups $tree]]] {
       lappend order [list $tree [lindex $entry 2]]
     }
@@ -99,7 +97,9 @@ proc scan_stitch {chains base lockup_master} {
       if {$previous ne "" && [lindex $previous 0] != $tree} {
         set source [lindex $previous 1]
         set latch [odb::dbInst_create $block $lockup_master "scan_lockup_${chain}_$latches"]
-        $latch setLocation {*}[$source getLocation]
+        # beside the next flop: the latch then ends a short wire into the other tree, and the long
+        # wire from the earlier flop lies inside its own tree, where the latch's open phase covers it
+        $latch setLocation {*}[$inst getLocation]
         $latch setPlacementStatus PLACED
         [$latch findITerm D] connect $driver
         [$latch findITerm CLK] connect [[$source findITerm CLK] getNet]

@@ -9,46 +9,63 @@ every coefficient. The top ranks the 512 energies and reports the worst RX chain
 AXI4-Lite. The target is ASAP7 at 983.04 MHz, closed at SS 0.63 V 100 C (hold also at FF) in the
 modes WIDE, DUAL and SHIFT.
 
-![pim_part placed: register files on the outer edge, sequencer (brown), MAC (orange), RX stream (blue), basis buffers (green)](runs/pim_part_placed.png)
+![pim_part routed: register files on the outer edge, sequencer (brown), MAC (orange), RX stream (blue), basis buffers (green)](runs/pim_part_routed.png)
 
-The design is not signed off. This tree holds the specification, the reference model, the RTL of both
-levels with their testbenches, the constraints by mode and the flow through placement. Routing, GDS and
-sign-off of the full design are the next work.
+The design is not signed off. The partition `pim_part` is routed to GDS and its sign-off run gives
+SIGNOFF PASS (run 07); the top level is placed, and its clock tree does not yet meet the plan (run
+06), so the top has no routed database and no sign-off run, and `signoff/pending` lists its checks.
+The RTL is not frozen.
 
 Targets and results
 -------------------
 
-Figures are from commit c6c4aec unless a row says otherwise. "Placed" figures are from the partition
-placed with the project's flow (`make pim_part-place`), timed at SS 0.63 V 100 C with 5% OCV and 3%
-setup uncertainty and placement parasitics, ideal clocks. Runs are described in `runs/`.
+Figures are from the runs named in the last column (records in `runs/`). Partition figures are from
+run 07, built with the flow of commit be71d7a and signed off with this commit's configuration, timed
+by `signoff run` at SS 0.63 V 100 C and FF with extracted parasitics, 5% OCV and 3% setup
+uncertainty. Figures that rest on the register files' typical-only
+timing views are estimates, as the command notes.
 
-| Target | Limit | Measured | Where | Status |
+| Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| core_clk setup, pim_part, WIDE and DUAL | 983.04 MHz (slack >= 0 at sign-off, >= -51 ps placed) | +110.0 ps placed | runs/04 | met at placement |
-| smp_w (WIDE) / smp_d (DUAL) setup, pim_part | 491.52 / 368.64 MHz | +396.5 / +681.3 ps placed | runs/04 | met at placement |
-| Hold at FF | >= 0 | -9.0 ps placed, before the tree (repaired after it) | runs/04 | open |
-| pim_part size | 27,000 cells planned | 47,239 placed cells (48,045 synthesized), MAC_UNITS = 1 | runs/01, runs/04 | over the estimate |
-| pim_part utilization and outline | 52%, 1:2 | 51.8%, core 176.1 x 88.0 um | runs/04 | met |
-| cavally_pim size | 18,000 cells planned | 40,501 placed cells of its own logic (placed on build of 00:24) | top placement | over the estimate |
-| cavally_pim outline | about 800 x 171 um | die 918.7 x 202.5 um, set by the larger partition | top placement | follows the partition |
-| core_clk setup, cavally_pim, WIDE and DUAL | slack >= -51 ps placed | +106.1 ps placed | top placement | met at placement |
-| cfg_clk setup, cavally_pim | met | -4.6 ps placed: AXI4-Lite read address to the 64-way read mux and `rdata` | top placement | open |
-| smp_w (WIDE) / smp_d (DUAL) setup, cavally_pim | met | +71.3 / +71.3 ps placed | top placement | met at placement |
-| SLVT share | at most 32% | 18.7% of pim_part's placed cells | runs/04 | met at placement |
+| core_clk setup, pim_part, WIDE and DUAL | slack >= 0 at SS | +55.8 ps | 07 | met |
+| Hold, pim_part | >= 0 at FF | +10.1 ps | 07 | met |
+| SHIFT setup, pim_part | slack >= 0 | +1,340.1 ps | 07 | met |
+| `signoff run`, pim_part | SIGNOFF PASS | SIGNOFF PASS, 27 checks (IR drop 0.68%, DRC 0, 62.7 mW) | 07 | met |
+| pim_part core_clk insertion (own, partition target) | 270 ps | 238.3 ps at SS, 159.8 ps at FF | 07 | met |
+| pim_part core_clk skew (own) | 60 ps | 59.9 ps at SS, 50.5 ps at FF | 07 | met, 0.1 ps to spare |
+| pim_part sample insertion through its mux (own) | 300 ps | smp_w 307.9 ps, smp_d 297.4 ps at SS | 07 | smp_w open |
+| smp_w and smp_d leg match (own) | 40 ps | 10.5 ps at SS | 07 | met |
+| pim_part size | 27,000 cells planned | 51,235 placed cells routed (48,921 synthesized), MAC_UNITS = 1 | 07 | over the estimate |
+| cavally_pim size | 18,000 cells planned | 39,835 placed cells of its own (13,160 tap cells besides) | 06 | over the estimate |
+| Placed setup, cavally_pim, WIDE and DUAL | >= -51 ps | core_clk +74.1 ps, cfg_clk +92.6 ps, smp_w/smp_d +137.2 ps | 06 | met at placement |
+| Top clock tree: insertion 595 ps flat, 325 ps top trunk, skew 100 ps across the block | see limits | top registers up to 641 ps, partitions' pins 122 to 228 ps | 06 | open |
+| SLVT share | 32% | pim_part 18.4% of cells and 16.1% of cell area (run 07); the top's own 22.9% and 18.0% (an earlier placement); overall 18.8% and 16.3% | 07 | met where measured; the top's routed share open |
 | Chain update | 512 / MAC units + 96 = 608 cycles | 515 (partition bench), 509 (top bench) | signoff bench | met |
 | MAC units | 1 to 2 | 1 | ID register, top bench | met |
-| Bench, coverage, mutants (`signoff --only`), pim_part | pass | bench 15/15, coverage 3/3, mutants 2/2 | CI | pass |
-| Bench, coverage, mutants, cavally_pim | pass | bench 19/19, coverage 3/3, mutants 29/30 and 18/20 | CI | pass |
-| Four-state reset simulation (own) | no unknown control output | passes; fails with +no_reset | scripts/reset_x.sh | pass |
-| Global route overflow, pim_part | 0 | 0 at placement | runs/01 | met at placement |
-| `signoff --early` | pass at each level | pim_part passes on its placed database; the top's early run needs the partition's abstract and is not in CI yet | CI | open for the top |
-| Insertion, skew, leg match, flat timing, IR drop, DRC, LVS, scan shift, mode-switch netlist simulation | see `signoff/*.limits.toml` and the specification | not run yet | | open |
+| Bench, coverage, mutants, both levels | pass | pass | CI | pass |
+| Four-state reset simulation (own) | no unknown control output | passes; fails with +no_reset | `scripts/reset_x.sh` | pass |
+| Scan shift through every chain (own) | every chain | pim_part 4 chains (7,189 flops) on the placed and routed database; the top's 36 chains on its placed database | 07, CI | partition met; top open until routed |
+| Mode-switch netlist simulation (own) | no short phase, no lost or repeated sample | see runs/runs.rst | | open |
+| `signoff --early` | pass at each level | pim_part on its placed database, cavally_pim on its synthesized netlist | CI | pass |
+| Flat timing across the hierarchy (own) | slack >= 0 | not run: the top is not routed | | open |
 
 `MAC_UNITS` is 1. The first synthesis with two MAC units gave 64,860 cells and one gave 48,045, so one
 unit comes nearer the 27,000-cell estimate; both are well over it. The largest parts of the partition
 are the MAC (about 9,000 cells per unit), the sequencer's own logic (about 12,000), the RX FIFO (about
-6,000) and the basis buffers (about 5,400). The top's own logic is also over its estimate, mainly
-through the basis multiplier, the ranking storage and the TX FIFO.
+6,000) and the basis buffers (about 5,400). The top's own logic is over its estimate mainly through
+the basis generator (11,162 instances), the ranking unit (10,193) and the TX FIFO (6,373).
+
+Open items
+----------
+
+- The top's clock tree. The stock tree builder put the top's registers up to 641 ps after the
+  core_clk pin and the partitions' pins at 122 to 228 ps, and the hold repair ran out of buffers
+  (run 06). The plan's trunk and H-tree, balanced against the partitions' internal insertion, are
+  not built yet; routing, GDS and sign-off of the top follow from it.
+- SHIFT at the top reads the partition's functional timing views, so paths into a partition in
+  shift are timed against its functional clocks; a shift view of the partition is needed.
+- smp_w insertion in the partition is 7.9 ps over its 300 ps target.
+- Flat timing, the top's clock figures and the mode-switch netlist simulation need the routed top.
 
 Known weaknesses
 ----------------
@@ -56,15 +73,22 @@ Known weaknesses
 - The reference model shows three numerical limits of the specified RLS arithmetic (design review
   S6 to S8): needless P reloads with a rank-1 basis and EXCITE at 0, an indefinite P after a long quiet
   period (kept as an expected-failure model test), and P saturation with FORGET = 2 and a high PMAX.
-- After the clock tree, an early run of the partition missed the RX FIFO's sample-domain paths by up to
-  390 ps before repair (on RTL older than commit c6c4aec); the sample-clock constraints after the tree
-  are the next work.
 - The sample-clock mux's own flip-flops run on `smp_w` and `smp_d`, never on `scan_clk`, so after a
   sample reset in test mode the stream slaves leave their switching state only while the sample clocks
   run.
 - Forwarding between two MAC units is built but never exercised with one unit.
 - Window error correction can only be tested at the top through the memory model's injection
   plusargs.
+- The scan shift simulation has no delays; it proves the chains' order and connection, and static
+  timing in SHIFT proves their timing.
+- The scan-flop names of the chains' last registers appear in the partition's crossing list, so a
+  new placement that reorders the chains makes that entry fail until it is renewed.
+- The scan shift and the mode-switch simulations each generate their own cell models from Liberty
+  (`tb/scan/cell_models.py`, `tb/mode_switch/cell_models.py`); one generator should serve both.
+- The partition bench counts a switch's old-clock edges from the first falling edge after `smp_sel`
+  changes, so when the select changes while the old clock is low its E0 is the specification's E1 and
+  its neighbour's random stop covers E4 to E8; the mode-switch simulation's own neighbour model
+  corrects for this and checks where the source stopped.
 
 Layout
 ------
@@ -74,20 +98,21 @@ Layout
 | `doc/` | specification, interface (ports and registers), floorplan and clocking, design-review table |
 | `model/` | bit-exact reference model and its tests |
 | `rtl/` | RTL: `common/` wrappers, `part/` the partition, `top/` the top level |
-| `tb/` | testbenches of both levels, unit benches of the wrappers, SRAM simulation models |
-| `tests/` | case generators; `tests/cases/` holds the generated vectors |
-| `constraints/` | SDC per level and mode (WIDE, DUAL, SHIFT) |
-| `flow/` | flow settings and Tcl per level (floorplan, pins, macros, power grid, scan) |
+| `tb/` | testbenches of both levels, unit benches of the wrappers, SRAM simulation models, scan shift bench |
+| `tests/` | case generators; `tests/cases/` holds the generated vectors and the own checks' bad inputs |
+| `constraints/` | SDC per level and mode (WIDE, DUAL, SHIFT), and the flow's implementation mode |
+| `flow/` | flow settings and Tcl per level (floorplan, pins, macros, power grid, scan, clock tree) |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations; `*.limits.toml` are the specification's targets |
 | `runs/` | run table and records |
-| `scripts/` | own checks (floorplan and scan targets) |
+| `scripts/` | own checks: floorplan and scan targets, reset, scan shift, clock tree, flat timing, SLVT share |
 
 Tools
 -----
 
-The project needs the ORFS flow scripts with the asap7 platform (`$FLOW_HOME`), OpenROAD, Yosys with
-read_slang, Verilator, Icarus Verilog, KLayout, Python 3 with pytest, and the installed `signoff`
-command, which is the project's sign-off. Only a SIGNOFF PASS from it counts as signed off.
+The project needs the ORFS flow scripts with the asap7 platform (`$FLOW_HOME`), OpenROAD and
+OpenSTA (`sta`), Yosys with read_slang, Verilator, Icarus Verilog, KLayout, Python 3 with pytest, and
+the installed `signoff` command, which is the project's sign-off. Only a SIGNOFF PASS from it counts
+as signed off.
 
 Test command
 ------------
@@ -97,5 +122,8 @@ Test command
 This runs the model tests, the four-state reset simulation, `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, the flow of `pim_part` through detailed placement
 with its checks (unconstrained endpoints, unmatched constraints, macros, supplies, floorplan targets),
-`signoff run --early` on the placed partition, and a run of each own check on a bad input. `make signoff` rebuilds every level and runs the full sign-off;
-it takes hours and runs outside CI.
+`signoff run --early` on the placed partition and on the top's synthesized netlist, the scan shift
+simulation of the placed partition, and a run of each own check on a bad input. `make signoff`
+rebuilds every level, runs the full sign-off of each and the own checks (`make own-checks`); it takes
+hours and runs outside CI. `make check-fails-layout` runs the bad inputs of the checks that read
+routed designs.
