@@ -175,11 +175,21 @@ inner edge and its sample clock pins at the middle of its outer edge, so each pa
 from the middle of a long edge. At the top the clock pins enter at the middle of the north edge of the
 partition span, at the mouth of the channel between ``u_part1`` and ``u_part2``.
 
-The trees are built by the flow's stock tree builder. The constraints are then read again, because the
-port budgets count from the mean clock arrival at the registers, and timing is repaired against them.
-The H-tree of the top, the matched sample-clock pair and the register files' clock pins hung on the
-register tree are not built yet. The top reads the partition's abstract from the partition's tree
-stage, one timing view a corner.
+The trees are built by the flow's stock tree builder with SLVT x12, x8 and x4 buffers and the M5
+wire estimate (19 ohm/um, where the platform assumes 51 for clock wires). The register files' and the
+window SRAMs' clock pins leave their net before the tree and are hung afterwards on the nearest leaf
+net of the register tree (``flow/common/pre_cts.tcl``, ``sram_clocks.tcl``), so that no separate macro
+tree clocks them early. At the top the cells of the test and sample-select muxes move to their clocks'
+pins before the tree (``flow/common/clock_entry.tcl``). The constraints are then read again, because
+the port budgets count from the mean clock arrival at the registers, and timing is repaired against
+them. The top reads the partition's abstract and timing views written from the partition's final
+database with its extracted parasitics, one session a corner, from ``common.sdc`` and ``views.sdc``,
+which set no driving cell.
+
+The top's trunk from the north entry to the die centre and its H-tree, balanced against the
+partitions' internal insertion, are not built: the stock builder's first tree at the top put the
+top's registers up to 641 ps after the core_clk pin and the partitions' pins at 122 to 228 ps
+(run 06).
 
 Scan
 ----
@@ -188,9 +198,11 @@ The flow's own script (``flow/common/scan.tcl``) swaps every DFFHQN flip-flop th
 through a test mux for the SDFH scan flip-flop of the same size and flavour, keeping its name. Flops with
 an asynchronous reset (the reset synchronizers) and the 39 flops of the sample mux legs, which keep their
 own clocks in test, stay plain. After the first global placement the same script stitches the scan flops
-by location into four chains a level: the sample tree's flops first and the core tree's after them, each
-in 5 um rows taken west to east and back, cut into four equal chains. A DLLx1 lockup latch on the
-earlier flop's clock sits where a chain passes from one tree to the other. No chain ends on the first
+by location into four chains a level: the sample tree's flops first, then the core tree's, then at the
+top the cfg_clk tree's, each group in 5 um rows taken west to east and back, cut into four equal
+chains. A DLLx1 lockup latch on the earlier flop's clock sits beside the next flop where a chain passes
+from one tree to the next; in this order each change of tree is one that the functional constraints
+bound. No chain ends on the first
 stage of a synchronizer. The partition has 7,189 scan flops in four chains of 1,797 or 1,798 and one
 lockup latch. The top's own chains run from ``scan_in[35:32]`` to ``scan_out[35:32]``.
 
@@ -273,9 +285,11 @@ overflow. The stock tree gives core_clk an insertion of about 317 ps at the flop
 register files' clock pins, against the partition's share of 270 ps and 60 ps of skew, so the tree
 is not yet built to its targets.
 
-The partition was then routed with the flow's stock global and detailed routers: the detailed route
-ends with no violation, and the flow's own timing at global route (every clock at once) has a worst
-setup slack of +7.4 ps. Signoff's extraction and its modes have not been run on the routed partition.
+The partition was then routed to GDS and signed off (run 07): SIGNOFF PASS with setup +55.8 ps at SS,
+hold +10.1 ps at FF, 0.68% IR drop, no DRC marker and 51,235 placed cells at 54.3% utilization. Its
+own clock figures at SS are 238.3 ps of core_clk insertion, 59.9 ps of skew and 307.9 ps of smp_w
+insertion behind the mux (300 ps target), with the two legs 10.5 ps apart. The register files'
+macro grid carries M5 stripes at 1.08 um, without which the 64x64 file saw 1.42% of drop (run 05).
 
 .. list-table::
    :header-rows: 1
@@ -295,6 +309,10 @@ setup slack of +7.4 ps. Signoff's extraction and its modes have not been run on 
    * - worst hold, FF (before the tree)
      - -22.6 ps
      - -22.6 ps
+
+These figures are from the first top placement. With the read address registered before the read
+multiplexer (interface, Registers) and the partition's final views, the top placed at +74.1 ps on
+core_clk and +92.6 ps on cfg_clk (run 06).
 
 The top holds 53,626 instances, and its four scan chains hold its 6,526 scan flops. Its utilization is
 81% of the core, because the partitions count. SHIFT is not timed at the top yet: the partition's views

@@ -3,6 +3,16 @@
 # scan_clk replaces the functional clocks behind the test muxes and never runs with them
 set_clock_groups -physically_exclusive -group [get_clocks scan_clk] -group [get_clocks {core_clk cfg_clk smp_w smp_d}]
 
+# a scan lockup latch hands the chain from one clock tree to the next, and its data moves only in
+# shift, where both trees run on scan_clk and the path is timed against scan_clk. Against the
+# functional clocks it would bind the flow to the skew between two trees, which no functional path
+# sees. The latches exist once the flow has stitched the chains; before that there is nothing to cut,
+# and an empty -through must not reach the command.
+set lockups [get_pins -quiet scan_lockup_*/Q]
+if {[llength $lockups] > 0} {
+  set_false_path -from [get_clocks {core_clk cfg_clk smp_w smp_d}] -through $lockups
+}
+
 # resets and the sample select are asynchronous and go to synchronizers. They get a nominal arrival,
 # without which the timer drops the bound. With test_mode free each synchronized reset also follows
 # its pin into the registers' reset logic, so the flow bounds them to one smp_w period, where the
