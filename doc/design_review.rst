@@ -41,8 +41,9 @@ The status column says what has been run, and is updated with each run record in
      - Sequenced switch: tready falls, 4 old edges, clock stops, new clock starts, tready rises after
        12 new edges.
      - ``top:mode_switch``, ``part:mode_switch``; mode-switch netlist simulation (first full pass)
-     - passed on RTL; the mode-switch netlist simulation is written (``scripts/mode_switch.sh``) and
-       not yet run on a final netlist
+     - passed on RTL; the mode-switch netlist simulation (``scripts/mode_switch.sh``) passed on the
+       partition's signed-off database (run 07, 720 switches); the top's mux only on a netlist from
+       before its tree
    * - R4
      - LEAD below the strobe skew plus header and FIFO latency: N has passed when the header arrives,
        the buffer and its credit are never freed and every partition stops.
@@ -80,7 +81,7 @@ The status column says what has been run, and is updated with each run record in
        Partition skew 60 ps, top 40 ps.
      - own skew and insertion scripts on the routed design, flat, at SS and FF (``scripts/clock_tree.tcl``,
        ``scripts/flat_timing.tcl``)
-     - partition routed (run 05): skew 118.8 ps at SS against 60 ps, missed; the top's first tree
+     - partition routed (run 07): skew 59.9 ps at SS against 60 ps, met (118.8 ps in run 05); the top's first tree
        (run 06) put its registers up to 641 ps and the partitions' pins at 122 to 228 ps, missed; the
        plan's trunk and H-tree are not built yet
    * - R9
@@ -96,8 +97,8 @@ The status column says what has been run, and is updated with each run record in
      - medium
      - Shorter trunk from the north entry, 270 ps and 325 ps split, LVT first, SLVT by script.
      - own insertion and SLVT share scripts (``scripts/clock_tree.tcl``, ``scripts/slvt_share.tcl``)
-     - partition routed (run 05): core_clk insertion 300.8 ps at SS against 270 ps, missed; SLVT 18.3%
-       of cells, met; the top's insertion is open with its tree
+     - partition routed (run 07): core_clk insertion 238.3 ps at SS against 270 ps, met; smp_w 307.9 ps
+       against 300 ps, missed; SLVT 18.4% of cells, met; the top's insertion is open with its tree
    * - R11
      - Five SRAMs with pins on one side cannot stand in one row facing the datapath, and each needs a
        pin channel and hold buffers.
@@ -105,8 +106,8 @@ The status column says what has been run, and is updated with each run record in
      - Upright row along one long edge with 10 um channels, datapath along its open side, hold buffers
        counted in the 27,000 cells.
      - partition floorplan check in CI; partition global route with no overflow and hold at FF
-     - partition routed (run 05): no global-route overflow, 0 routing violations, hold at FF +7.5 ps
-       after 3,267 hold buffers at the tree step; passed
+     - partition routed and signed off (run 07): no global-route overflow, 0 routing violations, hold
+       at FF +10.1 ps after 3,014 hold buffers at the tree step; passed
    * - S1
      - DELAY = 1000 after a core reset: the restart header's round is skipped because the window is not
        filled, the next header has no restart, and the first real update reads P and w that nothing

@@ -1,5 +1,5 @@
-06: the top's first clock tree
-================================
+06: the top's first clock trees
+=================================
 
 Run: ``make cavally_pim-final`` on commit 8c4ed94 with the partition's views from run 05 (written from
 ``6_final`` with its extracted parasitics, one session a corner), 8 threads.
@@ -62,15 +62,38 @@ Diagnosis, from the tree rebuilt in a scratch session (``report_clock_latency``,
 - Building the tree without the partitions' insertion delay (``-no_insertion_delay``) left the same
   spread: 151 ps at the partitions' pins, 976 ps at a window SRAM.
 
-Fixes in the next run
----------------------
+Second and third attempts
+-------------------------
 
-- Scan chains are grouped by clock tree (sample, cfg_clk, core_clk) with a lockup latch at each change
-  (``flow/common/scan.tcl``).
-- The cells of the test and sample-select multiplexers move to their clocks' pins before the tree
-  (``flow/common/clock_entry.tcl``).
+Both from the same placement flow, with the partition's views of run 07.
 
-What remains is the plan's own tree: a trunk from the north entry to the die centre on the upper
-layers and an H-tree to the partition columns and the top's register groups, balanced against the
-partitions' internal insertion, and the window SRAMs hung on that tree. The stock tree builder does
-not make it.
+- With the chains grouped by tree (sample, cfg_clk, core_clk) and the muxes moved to their pins, the
+  tree step again kept a setup miss of -489.8 ps at ``u_regs/s_axil_rdata[20]$_SDFFE_PN0P_/SI``
+  through 1,300 repair iterations. A scratch rebuild of the tree showed its cause: the lockup latch
+  ``scan_lockup_3_1`` on the core_clk tree feeding a cfg_clk register's SI, timed against the
+  functional clocks because the implementation mode leaves scan_en free, with the cfg_clk tree at 116
+  to 251 ps and the core_clk tree at 305 to 639 ps. The chains were then ordered sample, core_clk,
+  cfg_clk (each change of tree one that the functional constraints bound), the latches placed beside
+  the next flop, and the latches' outputs cut from the functional clocks in ``impl.sdc`` (an
+  exception to every SI pin made the timer stall for more than 15 minutes and was dropped).
+- The third attempt's tree step started at -455.5 ps of setup on the TX FIFO's words and ended its
+  setup repair at -156.6 ps (1,144 endpoints); hold repair then started at -306.4 ps at the TX FIFO's
+  write-pointer synchronizer and stopped again::
+
+      [INFO RSZ-0046] Found 4691 endpoints with hold violations.
+          final |       0 |   10857 |            0 |    +0.5% | -150.564 | -9627.527 | u_tx_ingress/beat_data_reg[98]$_DFFE_PN_/D
+      [ERROR RSZ-0060] Max buffer count reached.
+
+  The core_clock tree had a path depth of 11 for its 5,402 sinks. The remaining misses are between
+  the top's sample tree and its core_clk tree (the TX FIFO's words and pointers, timed on scan_clk
+  through both trees in the implementation mode, and the input budgets of the TX stream), which the
+  stock builder leaves hundreds of picoseconds apart.
+
+What remains
+------------
+
+The plan's own tree: a trunk from the north entry to the die centre on the upper layers and an
+H-tree to the partition columns and the top's register groups, balanced against the partitions'
+internal insertion; the sample pair built as one matched tree; the window SRAMs hung on it; and the
+top's sample-domain registers (TX FIFO and the sample mux's legs) kept near the sample entry. The stock
+tree builder does not make it. The top has no routed database until then.

@@ -92,7 +92,13 @@ smp_w's insertion misses its 300 ps target by 7.9 ps at the RX FIFO's words; it 
 1,797, 1,797 and 1,798 flops, one lockup latch). ``scripts/slvt_share.tcl`` read 18.4% of the cells and
 16.1% of the cell area in SLVT (with the top's earlier placed netlist: 22.9% and 18.0% there, 18.8%
 and 16.3% overall). The mode-switch simulation
-(``scripts/mode_switch.sh``) ran on this database; its result is in the run table.
+(``scripts/mode_switch.sh``) on this database passed 80 runs with zero and with 1 ps unit delays on
+the sample-clock paths: 720 switches with the select at random phases and the neighbour's mux at
+the contract's extremes and one edge beyond them, no phase at the mux output or its 58 clock nets
+shorter than 1,017 ps (half the smp_w period at the simulation's 1 ps resolution), and 49,280 beats
+each taken once and in order::
+
+    mode_switch: PASS: pim_part, 80 runs (zero unit delay), 720 switches, 143526988 clock phases of at least 1017 ps (limit 1017 ps), 49280 beats checked at the ports
 
 Not comparable
 --------------

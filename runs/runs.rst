@@ -110,6 +110,36 @@ violations that sign-off counts.
      - not run
      - not read
      - 06
+   * - top tree, chains by tree, muxes at the pins
+     - cavally_pim
+     - clock tree, stopped (setup repair not converging)
+     - -489.8 (lockup latch into cfg_clk)
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - 06
+   * - top tree, lockup latches cut from the functional clocks
+     - cavally_pim
+     - clock tree, stopped in hold repair (RSZ-0060)
+     - -156.6 after repair
+     - -23,008
+     - -150.6 after 10,857 buffers
+     - not run
+     - not run
+     - not read
+     - 06
+   * - grid over the register files, slew margin
+     - pim_part
+     - GDS, sign-off (SIGNOFF PASS)
+     - +55.8
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 6,988 (54.3% with files)
+     - 07
 
 The clock-tree run used RTL between the first and the restructured version, and was stopped when the
 RTL changed. Its repair log shows the sample-domain paths into the RX FIFO failing (-392.9 ps before

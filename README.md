@@ -45,7 +45,7 @@ timing views are estimates, as the command notes.
 | Bench, coverage, mutants, both levels | pass | pass | CI | pass |
 | Four-state reset simulation (own) | no unknown control output | passes; fails with +no_reset | `scripts/reset_x.sh` | pass |
 | Scan shift through every chain (own) | every chain | pim_part 4 chains (7,189 flops) on the placed and routed database; the top's 36 chains on its placed database | 07, CI | partition met; top open until routed |
-| Mode-switch netlist simulation (own) | no short phase, no lost or repeated sample | see runs/runs.rst | | open |
+| Mode-switch netlist simulation (own) | no phase under half the smp_w period, no lost or repeated sample | pim_part: 720 switches, shortest phase 1,017 ps, 49,280 beats once each, zero and unit delay; the top's mux only on a pre-tree netlist | 07 | partition met; top open |
 | `signoff --early` | pass at each level | pim_part on its placed database, cavally_pim on its synthesized netlist | CI | pass |
 | Flat timing across the hierarchy (own) | slack >= 0 | not run: the top is not routed | | open |
 
@@ -58,10 +58,12 @@ the basis generator (11,162 instances), the ranking unit (10,193) and the TX FIF
 Open items
 ----------
 
-- The top's clock tree. The stock tree builder put the top's registers up to 641 ps after the
-  core_clk pin and the partitions' pins at 122 to 228 ps, and the hold repair ran out of buffers
-  (run 06). The plan's trunk and H-tree, balanced against the partitions' internal insertion, are
-  not built yet; routing, GDS and sign-off of the top follow from it.
+- The top's clock tree. Three runs of the stock tree builder (run 06) put the top's registers up to
+  641 ps after the core_clk pin and the partitions' pins at 122 to 228 ps, left the sample and core
+  trees hundreds of picoseconds apart, and ended in hold repair out of buffers (last: setup -156.6 ps
+  on the TX FIFO, hold -150.6 ps after 10,857 buffers). The plan's trunk and H-tree, balanced against
+  the partitions' internal insertion, with the sample pair matched, are not built yet; routing, GDS and
+  sign-off of the top follow from it.
 - SHIFT at the top reads the partition's functional timing views, so paths into a partition in
   shift are timed against its functional clocks; a shift view of the partition is needed.
 - smp_w insertion in the partition is 7.9 ps over its 300 ps target.
