@@ -91,7 +91,7 @@ ci-flow: $(SDC_DIR)/pim_part.sdc
 	$(MAKE) pim_part-check DATABASE=$(BUILD)/pim_part/placed.odb
 
 # the top's early run reads its synthesized netlist, whose partitions are black boxes with their RTL's ports
-ci-early: ci-flow
+ci-early: ci-flow $(SDC_DIR)/cavally_pim.sdc
 	signoff run -j $(NUM_CORES) signoff/pim_part.toml --early $(BUILD)/pim_part/placed.odb
 	$(call orfs,cavally_pim) $(call results,cavally_pim)/1_2_yosys.v
 	! grep -q -E '^\s*(input|output|wire) signed ' $(call results,cavally_pim)/1_2_yosys.v || \

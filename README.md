@@ -55,6 +55,11 @@ are the MAC (about 9,000 cells per unit), the sequencer's own logic (about 12,00
 6,000) and the basis buffers (about 5,400). The top's own logic is over its estimate mainly through
 the basis generator (11,162 instances), the ranking unit (10,193) and the TX FIFO (6,373).
 
+Measured areas, for the outlines that 52% utilization gives once the RTL is frozen: the partition
+holds 6,988 um2 of standard cells and 1,357.7 um2 of register files in a core of 15,504.5 um2 (54.3%,
+run 07); the top holds 5,707 um2 of its own standard cells (placed, before its tree, 39,861 cells),
+384 um2 of taps and 13,548 um2 of window SRAMs beside the eight partitions' 16,094.8 um2 each (run 06).
+
 Open items
 ----------
 
