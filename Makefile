@@ -41,12 +41,18 @@ $(1)-place: $(1)-floorplan
 	$$(call orfs,$(1)) place
 	mkdir -p $(BUILD)/$(1)
 	cp $$(call results,$(1))/3_place.odb $(BUILD)/$(1)/placed.odb
+# each stage writes its constraints with the register names of -reference_pin unescaped, which the
+# next stage would not find, so they are escaped after each stage
 $(1)-cts: $(1)-place
 	$$(call orfs,$(1)) cts
+	python3 scripts/escape_reference_pins.py $$(call results,$(1))/4_cts.sdc
 $(1)-route: $(1)-cts
+	$$(call orfs,$(1)) $$(call results,$(1))/5_1_grt.odb
+	python3 scripts/escape_reference_pins.py $$(call results,$(1))/5_1_grt.sdc
 	$$(call orfs,$(1)) route
 $(1)-final: $(1)-route
 	$$(call orfs,$(1)) finish
+	python3 scripts/escape_reference_pins.py $$(call results,$(1))/6_final.sdc
 
 # setup and hold per mode, at the slow and fast corners, on the placed database unless DATABASE names
 # another (PROPAGATED=1 once the tree is built)
@@ -72,8 +78,9 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # partition views for the top, from its database after the tree, one session a corner
 PART_VIEW_SOURCE ?= 4_cts
+PART_VIEW_CORNERS ?= slow fast typical
 pim_part-abstract:
-	for corner in slow fast; do \
+	for corner in $(PART_VIEW_CORNERS); do \
 	  $(call orfs,pim_part) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
 	    DATABASE=$(call results,pim_part)/$(PART_VIEW_SOURCE).odb CORNER=$$corner \
 	    SPEF=$(if $(filter 6_final,$(PART_VIEW_SOURCE)),$(call results,pim_part)/6_final.spef) \

@@ -11,7 +11,7 @@ gds = "build/flow/results/asap7/cavally_pim/base/6_final.gds"
 name = "pim_part"
 lef = "build/flow/results/asap7/pim_part/base/pim_part.lef"
 gds = "build/flow/results/asap7/pim_part/base/6_final.gds"
-lib = { slow = "build/flow/results/asap7/pim_part/base/pim_part_slow.lib", fast = "build/flow/results/asap7/pim_part/base/pim_part_fast.lib" }
+lib = { slow = "build/flow/results/asap7/pim_part/base/pim_part_slow.lib", fast = "build/flow/results/asap7/pim_part/base/pim_part_fast.lib", typical = "build/flow/results/asap7/pim_part/base/pim_part_typical.lib" }
 report = "build/signoff/pim_part/report.json"
 
 [[macro]]

@@ -27,6 +27,14 @@ set_false_path -from [get_ports {core_rst_n smp_rst_n}] -to [get_ports {tx_tread
 
 source /opt/signoff/sdc.tcl
 
+# The stream inputs are timed against smp_w here. An input that reaches a register through the smp_d
+# leg of the sample mux is no path in any mode: in WIDE the mux passes smp_w, and in DUAL the source
+# drives its beats on smp_d, which the DUAL mode times. The hand-over bound between the two sample
+# clocks (common.sdc) is meant for the mux's own registers, not for the ports. The same holds for the
+# tready outputs launched through the smp_d leg.
+set_false_path -from [get_ports {tx_tdata[*] tx_tvalid tx_tuser rx*_tdata[*] rx*_tvalid rx*_tuser}] -to [get_clocks smp_d]
+set_false_path -from [get_clocks smp_d] -to [get_ports {tx_tready rx*_tready}]
+
 # TX and RX streams against smp_w, which leaves less time inside than smp_d does (the smp_d budget
 # is timed in DUAL)
 set streams_in [get_ports {tx_tdata[*] tx_tvalid tx_tuser rx*_tdata[*] rx*_tvalid rx*_tuser}]

@@ -7,6 +7,13 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+# a level's own padding of its tree roots, ahead of the repair
+if {[info exists ::env(CLOCK_BALANCE_TCL)] && $::env(CLOCK_BALANCE_TCL) ne ""} {
+  source $::env(CLOCK_BALANCE_TCL)
+  balance_roots
+  detailed_placement
+  estimate_parasitics -placement
+}
 repair_timing_helper
 detailed_placement
 global_connect

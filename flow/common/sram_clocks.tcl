@@ -13,10 +13,11 @@ proc hang_sram_clocks {} {
     set py [expr {([$box yMin] + [$box yMax]) / 2}]
     set best ""
     set best_distance ""
-    # the builder names leaf nets clknet_<level>_<index>__leaf_<root> or clknet_leaf_<index>_<root>
+    # the builder names leaf nets clknet_<level>_<index>__leaf_<root> or clknet_leaf_<index>_<root>,
+    # with <root>_regs where it splits a net's registers from its macros
     set root_pattern [regsub -all {[][\\.*+?^$(){}|]} $root_name {\\&}]
     foreach net [$block getNets] {
-      if {![regexp "^clknet_(.*_)?leaf(_\[0-9\]+)?_${root_pattern}\$" [$net getName]]} {
+      if {![regexp "^clknet_(.*_)?leaf(_\[0-9\]+)?_${root_pattern}(_regs)?\$" [$net getName]]} {
         continue
       }
       foreach driver [$net getITerms] {

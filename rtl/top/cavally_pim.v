@@ -383,7 +383,9 @@ module cavally_pim (
     .chain_data(chain_data)
   );
 
-  // partitions
+  // partitions: core_clk comes from the top's test mux, so that the top's registers and the partitions'
+  // pins hang on one clock net and the tree builder balances the partitions' internal insertion against
+  // the top's registers (in test mode each partition's own test mux selects its scan_clk pin)
 
   pim_part u_part0 (
     .rx_tdata(rx0_tdata),
@@ -403,7 +405,7 @@ module cavally_pim (
     .sts_missed(sts_missed[0]),
     .sts_strobe_err(sts_strobe_err[0]),
     .sts_reinit(sts_reinit[0]),
-    .core_clk(core_clk),
+    .core_clk(core_clock),
     .scan_clk(scan_clk),
     .core_rst_n(core_rst_n),
     .smp_rst_n(smp_rst_n),
@@ -432,7 +434,7 @@ module cavally_pim (
     .sts_missed(sts_missed[1]),
     .sts_strobe_err(sts_strobe_err[1]),
     .sts_reinit(sts_reinit[1]),
-    .core_clk(core_clk),
+    .core_clk(core_clock),
     .scan_clk(scan_clk),
     .core_rst_n(core_rst_n),
     .smp_rst_n(smp_rst_n),
@@ -461,7 +463,7 @@ module cavally_pim (
     .sts_missed(sts_missed[2]),
     .sts_strobe_err(sts_strobe_err[2]),
     .sts_reinit(sts_reinit[2]),
-    .core_clk(core_clk),
+    .core_clk(core_clock),
     .scan_clk(scan_clk),
     .core_rst_n(core_rst_n),
     .smp_rst_n(smp_rst_n),
@@ -490,7 +492,7 @@ module cavally_pim (
     .sts_missed(sts_missed[3]),
     .sts_strobe_err(sts_strobe_err[3]),
     .sts_reinit(sts_reinit[3]),
-    .core_clk(core_clk),
+    .core_clk(core_clock),
     .scan_clk(scan_clk),
     .core_rst_n(core_rst_n),
     .smp_rst_n(smp_rst_n),
@@ -519,7 +521,7 @@ module cavally_pim (
     .sts_missed(sts_missed[4]),
     .sts_strobe_err(sts_strobe_err[4]),
     .sts_reinit(sts_reinit[4]),
-    .core_clk(core_clk),
+    .core_clk(core_clock),
     .scan_clk(scan_clk),
     .core_rst_n(core_rst_n),
     .smp_rst_n(smp_rst_n),
@@ -548,7 +550,7 @@ module cavally_pim (
     .sts_missed(sts_missed[5]),
     .sts_strobe_err(sts_strobe_err[5]),
     .sts_reinit(sts_reinit[5]),
-    .core_clk(core_clk),
+    .core_clk(core_clock),
     .scan_clk(scan_clk),
     .core_rst_n(core_rst_n),
     .smp_rst_n(smp_rst_n),
@@ -577,7 +579,7 @@ module cavally_pim (
     .sts_missed(sts_missed[6]),
     .sts_strobe_err(sts_strobe_err[6]),
     .sts_reinit(sts_reinit[6]),
-    .core_clk(core_clk),
+    .core_clk(core_clock),
     .scan_clk(scan_clk),
     .core_rst_n(core_rst_n),
     .smp_rst_n(smp_rst_n),
@@ -606,7 +608,7 @@ module cavally_pim (
     .sts_missed(sts_missed[7]),
     .sts_strobe_err(sts_strobe_err[7]),
     .sts_reinit(sts_reinit[7]),
-    .core_clk(core_clk),
+    .core_clk(core_clock),
     .scan_clk(scan_clk),
     .core_rst_n(core_rst_n),
     .smp_rst_n(smp_rst_n),

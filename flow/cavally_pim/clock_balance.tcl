@@ -1,0 +1,158 @@
+# After the tree (POST_CTS_TCL): the trees of clock_plan.tcl are padded with buffers at their roots so
+# that every synchronous pair of trees meets at the registers (slow corner, placement parasitics).
+#
+# - The partitions' core_clk pins: their registers sit the partition's internal insertion (its slow
+#   view's max_clock_tree_path) behind the pin, and meet the top's core_clk registers.
+# - cfg_clk is timed synchronously with core_clk, so its registers meet the core_clk registers too.
+# - In SHIFT all trees run on scan_clk and the capture paths between them are timed: the top's sample
+#   registers meet the core_clk registers where they come earlier, and the partitions' scan_clk pins
+#   meet their core_clk pins.
+# Each step inserts buffers after a root until the mean arrival is within half a buffer of its aim.
+
+source [file join [file dirname [info script]] clock_plan.tcl]
+
+set ::balance_buffer BUFx4f_ASAP7_75t_SL
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    set a [get_property $pin arrival_max_rise]
+    if {$a eq "" || [string is double -strict $a] == 0} {
+      continue
+    }
+    set sum [expr {$sum + $a}]
+    incr count
+  }
+  if {!$count} {
+    utl::error FLW 120 "no clock arrival among [llength $pins] pins"
+  }
+  return [expr {$sum / $count}]
+}
+
+# the top's own registers: the partitions and the SRAMs count as registers in the timer and are left out
+proc register_clock_pins {clock} {
+  set pins {}
+  foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_clock==1"] {
+    set ref [get_property [get_cells -of_objects $pin] ref_name]
+    if {$ref ne "pim_part" && ![string match fake* $ref]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# internal core_clk insertion of the partition from its slow view
+proc partition_insertion {pin} {
+  set lib [lsearch -inline -glob $::env(SLOW_LIB_FILES) *pim_part_slow.lib]
+  if {$lib eq ""} {
+    utl::error FLW 121 "no pim_part_slow.lib among SLOW_LIB_FILES"
+  }
+  set text [read [open $lib]]
+  set start [string first "pin(\"$pin\")" $text]
+  if {$start < 0} {
+    utl::error FLW 122 "no pin $pin in $lib"
+  }
+  set rest [string range $text $start end]
+  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $rest -> value]} {
+    utl::error FLW 123 "no max_clock_tree_path for $pin in $lib"
+  }
+  return $value
+}
+
+# chain count buffers after the driver of net, at the driver's place; the loads move to the chain's end
+proc pad_net {net_name count tag} {
+  set block [ord::get_db_block]
+  set net [$block findNet $net_name]
+  set loads [net_loads $net]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq ""} {
+    utl::error FLW 124 "no driver of $net_name"
+  }
+  lassign [$driver getLocation] x y
+  set dbu [$block getDbUnitsPerMicron]
+  set xy [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  for {set i 0} {$i < $count} {incr i} {
+    incr ::balance_count
+    set net [plan_buffer clk_pad_${tag}_$::balance_count $net $xy $::balance_buffer]
+  }
+  move_loads $loads $net
+}
+
+# pads the tree behind net_name until measure (a script that returns ps) reaches aim
+proc pad_to {net_name tag measure aim} {
+  # a buffer adds 13 to 17 ps: the first round stays short of the aim, the later ones use the step
+  # that it measured
+  set step 15.0
+  for {set round 0} {$round < 4} {incr round} {
+    set now [eval $measure]
+    set short [expr {$aim - $now}]
+    if {$round == 0} {
+      set count [expr {int(floor(0.8 * $short / $step))}]
+    } else {
+      set count [expr {int(floor(($short + $step / 2.0) / $step))}]
+    }
+    utl::report [format "clock balance: %s at %.1f ps, aim %.1f ps, %d buffers" $tag $now $aim $count]
+    if {$count <= 0} {
+      return
+    }
+    pad_net $net_name $count $tag
+    estimate_parasitics -placement
+    set after [eval $measure]
+    if {$after > $now} {
+      set step [expr {($after - $now) / $count}]
+    }
+  }
+}
+
+proc balance_roots {} {
+  set ::balance_count 0
+  set insertion [partition_insertion core_clk]
+  set part_core [get_pins u_part*/core_clk]
+  set part_scan [get_pins u_part*/scan_clk]
+  set test [get_ports test_mode]
+
+  set_case_analysis 0 $test
+  set ::balance_core_pins [register_clock_pins core_clk]
+  set ::balance_cfg_pins [register_clock_pins cfg_clk]
+  set ::balance_sample_pins {}
+  foreach pin [register_clock_pins smp_w] {
+    if {![string match u_smp_clk_mux/* [get_full_name $pin]]} {
+      lappend ::balance_sample_pins $pin
+    }
+  }
+  set core [mean_arrival $::balance_core_pins]
+  set parts [expr {[mean_arrival $part_core] + $insertion}]
+  utl::report [format "clock balance: core_clk registers %.1f ps, partitions' registers %.1f ps (pins + %.1f ps)" \
+                 $core $parts $insertion]
+  # the partitions come later than the top's registers: the top's tree waits for them
+  if {$parts > $core + 6.0} {
+    pad_to core_clock_regs core_regs {mean_arrival $::balance_core_pins} $parts
+    set core [mean_arrival $::balance_core_pins]
+  }
+  pad_to clk_core_parts_root core_parts "expr {\[mean_arrival \[get_pins u_part*/core_clk\]\] + $insertion}" $core
+  set core [mean_arrival $::balance_core_pins]
+  pad_to cfg_clock_regs cfg {mean_arrival $::balance_cfg_pins} $core
+  unset_case_analysis $test
+
+  # shift: the trees on scan_clk, from the test muxes at the centre
+  set_case_analysis 1 $test
+  pad_to sample_clock_regs sample {mean_arrival $::balance_sample_pins} [mean_arrival $::balance_core_pins]
+  pad_to clk_scan_parts_root scan_parts {mean_arrival [get_pins u_part*/scan_clk]} [mean_arrival $part_core]
+  utl::report [format "clock balance, shift: core_clk registers %.1f, sample registers %.1f, partitions' scan_clk pins %.1f, core_clk pins %.1f ps" \
+                 [mean_arrival $::balance_core_pins] [mean_arrival $::balance_sample_pins] \
+                 [mean_arrival $part_scan] [mean_arrival $part_core]]
+  unset_case_analysis $test
+
+  set_case_analysis 0 $test
+  utl::report [format "clock balance: %d buffers; core_clk registers %.1f, partitions' registers %.1f, cfg_clk registers %.1f, sample registers %.1f ps" \
+                 $::balance_count [mean_arrival $::balance_core_pins] \
+                 [expr {[mean_arrival $part_core] + $insertion}] [mean_arrival $::balance_cfg_pins] \
+                 [mean_arrival $::balance_sample_pins]]
+  unset_case_analysis $test
+}
