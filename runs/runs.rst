@@ -140,6 +140,36 @@ violations that sign-off counts.
      - 0
      - 6,988 (54.3% with files)
      - 07
+   * - sample muxes at the sample clock pins
+     - pim_part
+     - GDS, sign-off (IR drop and clock slew fail)
+     - +28.9 (flow)
+     - 0
+     - met (sign-off slack check passes)
+     - 0
+     - not run
+     - not read
+     - 09
+   * - the plan's trunks and H-trees, partitions behind the top's test mux
+     - cavally_pim
+     - clock tree; global route stopped, not converging
+     - -19.3 at the tree step
+     - -131
+     - -68.1 at the tree step, after 3,811 buffers
+     - 23,187 (iteration 15)
+     - not run
+     - not read
+     - 10
+   * - placement density 0.35
+     - cavally_pim
+     - clock tree; global route stopped, worse
+     - +1.8 after the tree step's repair
+     - not read
+     - +15.0 after 3,914 buffers
+     - 31,048 (iteration 5)
+     - not run
+     - not read
+     - 11
 
 The clock-tree run used RTL between the first and the restructured version, and was stopped when the
 RTL changed. Its repair log shows the sample-domain paths into the RX FIFO failing (-392.9 ps before
