@@ -83,14 +83,17 @@ The status column says what has been run, and is updated with each run record in
        ``scripts/flat_timing.tcl``)
      - partition routed (run 07): skew 59.9 ps at SS against 60 ps, met (118.8 ps in run 05); the top's first tree
        (run 06) put its registers up to 641 ps and the partitions' pins at 122 to 228 ps, missed; the
-       plan's trunk and H-tree are not built yet
+       plan's trunk and H-trees are built (run 10): the partitions' pins within 5 ps of each other and the
+       trees' mean arrivals within 20 ps at the tree step, placement parasitics; the top's registers
+       reach up to 721 ps (core) and 832 ps (sample), over the insertion targets; not measured routed
    * - R9
      - The 36 um band between the partition rows is a channel and breaks the 12 um cap.
      - high
      - 12 um channel, die about 800 by 171 um, rank and result capture at the channel midpoint.
      - floorplan check in CI; top global route with no overflow
-     - floorplan check in CI passes; the top's global route has not completed (run 06 stopped at the
-       clock tree)
+     - floorplan check in CI passes; the top's global route does not converge (run 10: total overflow
+       23,187; run 11, placed at a lower density: 31,048), because the ranking unit's wiring does not fit
+       the 12 um channel and spills over the partitions, where the top has no east-west track: missed
    * - R10
      - 250 ps plus 345 ps of core_clk insertion gives about 640 ps at LVT with a 700 um trunk, and SLVT
        flops and hold buffers use most of the 32% cap.

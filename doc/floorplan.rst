@@ -175,21 +175,42 @@ inner edge and its sample clock pins at the middle of its outer edge, so each pa
 from the middle of a long edge. At the top the clock pins enter at the middle of the north edge of the
 partition span, at the mouth of the channel between ``u_part1`` and ``u_part2``.
 
-The trees are built by the flow's stock tree builder with SLVT x12, x8 and x4 buffers and the M5
-wire estimate (19 ohm/um, where the platform assumes 51 for clock wires). The register files' and the
+The partition's trees are built by the flow's stock tree builder with SLVT x12, x8 and x4 buffers and
+the M5 wire estimate (19 ohm/um, where the platform assumes 51 for clock wires). The partition's muxes
+stay where the placer puts them: moved to the sample clock pins they cut the sample insertion but
+raised the IR drop at the pins over its limit (run 09). The register files' and the
 window SRAMs' clock pins leave their net before the tree and are hung afterwards on the nearest leaf
 net of the register tree (``flow/common/pre_cts.tcl``, ``sram_clocks.tcl``), so that no separate macro
-tree clocks them early. At the top the cells of the test and sample-select muxes move to their clocks'
-pins before the tree (``flow/common/clock_entry.tcl``). The constraints are then read again, because
-the port budgets count from the mean clock arrival at the registers, and timing is repaired against
-them. The top reads the partition's abstract and timing views written from the partition's final
-database with its extracted parasitics, one session a corner, from ``common.sdc`` and ``views.sdc``,
-which set no driving cell.
+tree clocks them early. The constraints are then read again, because the port budgets count from the
+mean clock arrival at the registers, and timing is repaired against them. The top reads the
+partition's abstract and timing views written from the partition's final database with its extracted
+parasitics, one session a corner, from ``common.sdc`` and ``views.sdc``, which set no driving cell.
 
-The top's trunk from the north entry to the die centre and its H-tree, balanced against the
-partitions' internal insertion, are not built: the stock builder's first tree at the top put the
-top's registers up to 641 ps after the core_clk pin and the partitions' pins at 122 to 228 ps
-(run 06).
+The top builds the plan's trees by script before the stock builder runs
+(``flow/cavally_pim/clock_plan.tcl``):
+
+- The clock pins enter at the north mouth of the channel between ``u_part1`` and ``u_part2``. core_clk,
+  cfg_clk and the output of the top's sample mux, which stands at the sample clock pins, run down that
+  channel to the centre C between the two partition rows, where the three test muxes stand. scan_clk
+  comes from its east pin along the channel between the rows to C.
+- The partitions' core_clk pins take their clock from the top's core_clk test mux (RTL). From C an
+  H-tree with equal wire and the same buffers reaches them: two branch points in the channel between
+  the rows, then one point a column, which drives the north and the south partition's pin. A twin
+  H-tree carries scan_clk to their scan_clk pins.
+- smp_w and smp_d run from their pins down to C and split there into a matched pair of H-trees: up
+  and down the mouth channel to the 5 um strips, along each strip to two branch points and on to the
+  partitions' outer-edge pins. The two trees have the same buffers at the same points.
+- Repeaters stand at most 60 um apart (BUFx12f, SLVT). The stock builder then makes only the trees of
+  the top's own registers, each from a root buffer (``-clk_nets core_clock_regs cfg_clock_regs
+  sample_clock_regs``), so that it buffers none of the plan's nets again. The root of the sample
+  registers stands among them in the west region, at the end of its own trunk from C, because the
+  builder otherwise moves a root that drives a tree to the middle of its loads, clones it for a far
+  group and leaves the clone without a tree.
+- After the tree ``flow/cavally_pim/clock_balance.tcl`` pads roots with buffers until the trees meet
+  (slow corner, placement parasitics): the partitions' core_clk pins so that the partitions' registers
+  (pin plus the view's internal insertion) meet the top's core_clk registers, cfg_clk to core_clk,
+  which it is timed with, and in test mode the top's sample registers to its core_clk registers and
+  the partitions' scan_clk pins to their core_clk pins.
 
 Scan
 ----

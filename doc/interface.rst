@@ -185,7 +185,8 @@ Partition ports
      - 1
      -
      - inner long edge
-     - clocks
+     - clocks; at the top each partition's ``core_clk`` comes from the top's core_clk test mux, and
+       the partition's own test mux selects ``scan_clk`` in test mode
    * - ``core_rst_n``, ``smp_rst_n``, ``smp_sel``
      - in
      - 1

@@ -93,7 +93,9 @@ Clocks and modes
 The sample domain of each level is clocked by the output of its own glitch-free clock mux, which selects
 ``smp_w`` or ``smp_d`` by ``smp_sel``. The top has one mux and each partition has one. In SHIFT every
 clock root of a level (``core_clk``, ``cfg_clk`` at the top, and the sample mux output) passes a test mux
-to ``scan_clk``. ``scan_en`` is left free in the SHIFT constraints, so that both the shift path and the
+to ``scan_clk``. The partitions' ``core_clk`` pins hang on the top's core_clk tree behind its test mux,
+so that one tree reaches the top's registers and the partitions; each partition's own test mux selects
+its ``scan_clk`` pin in test mode. ``scan_en`` is left free in the SHIFT constraints, so that both the shift path and the
 capture cycle (functional D paths under ``scan_clk``, between clock trees) are timed.
 
 Sample-clock switch

@@ -12,9 +12,9 @@ modes WIDE, DUAL and SHIFT.
 ![pim_part routed: register files on the outer edge, sequencer (brown), MAC (orange), RX stream (blue), basis buffers (green)](runs/pim_part_routed.png)
 
 The design is not signed off. The partition `pim_part` is routed to GDS and its sign-off run gives
-SIGNOFF PASS (run 07); the top level is placed, and its clock tree does not yet meet the plan (run
-06), so the top has no routed database and no sign-off run, and `signoff/pending` lists its checks.
-The RTL is not frozen.
+SIGNOFF PASS (run 07). The top level's clock trees are built to the plan and its tree step meets its
+repair margins (run 10), but its global routing did not converge, so the top has no routed database
+and no sign-off run, and `signoff/pending` lists its checks. The RTL is not frozen.
 
 Targets and results
 -------------------
@@ -38,7 +38,8 @@ timing views are estimates, as the command notes.
 | pim_part size | 27,000 cells planned | 51,235 placed cells routed (48,921 synthesized), MAC_UNITS = 1 | 07 | over the estimate |
 | cavally_pim size | 18,000 cells planned | 39,835 placed cells of its own (13,160 tap cells besides) | 06 | over the estimate |
 | Placed setup, cavally_pim, WIDE and DUAL | >= -51 ps | core_clk +74.1 ps, cfg_clk +92.6 ps, smp_w/smp_d +137.2 ps | 06 | met at placement |
-| Top clock tree: insertion 595 ps flat, 325 ps top trunk, skew 100 ps across the block | see limits | top registers up to 641 ps, partitions' pins 122 to 228 ps | 06 | open |
+| Top clock tree: insertion 595 ps (core) and 700 ps (sample) flat, skew 100 ps across the block, legs within 40 ps | see limits | at the tree step, placement parasitics: the partitions' core_clk pins 366 to 371 ps (plus 214 ps inside), the top's core_clk registers up to 721 ps, its sample registers up to 832 ps; smp_w and smp_d pins of the partitions within 2 ps of each other | 10 | insertion open; not measured routed |
+| Top global route | no overflow | total overflow 23,187 after 15 extra iterations, not converging (run 10); 31,048 after 5 at a lower placement density (run 11) | 10, 11 | open |
 | SLVT share | 32% | pim_part 18.4% of cells and 16.1% of cell area (run 07); the top's own 22.9% and 18.0% (an earlier placement); overall 18.8% and 16.3% | 07 | met where measured; the top's routed share open |
 | Chain update | 512 / MAC units + 96 = 608 cycles | 515 (partition bench), 509 (top bench) | signoff bench | met |
 | MAC units | 1 to 2 | 1 | ID register, top bench | met |
@@ -63,15 +64,21 @@ run 07); the top holds 5,707 um2 of its own standard cells (placed, before its t
 Open items
 ----------
 
-- The top's clock tree. Three runs of the stock tree builder (run 06) put the top's registers up to
-  641 ps after the core_clk pin and the partitions' pins at 122 to 228 ps, left the sample and core
-  trees hundreds of picoseconds apart, and ended in hold repair out of buffers (last: setup -156.6 ps
-  on the TX FIFO, hold -150.6 ps after 10,857 buffers). The plan's trunk and H-tree, balanced against
-  the partitions' internal insertion, with the sample pair matched, are not built yet; routing, GDS and
-  sign-off of the top follow from it.
+- The top's routing. With its trees built to the plan (run 10), global routing did not converge:
+  the 12 um channel between the partition rows is the only east-west route besides the 5 um strips
+  (over the partitions the top has only north-south M7), and the placement put the ranking unit, the
+  register file and the basis tree's stages into it at about 40% cell density around the centre.
+  Spreading the cells (run 11) made it worse: the ranking unit (10,193 instances, about 1,600 um2)
+  cannot wire itself inside a 12 um channel, and the router sends its nets across the partitions,
+  where the top has no east-west track. The unit needs a region of its own with room for its wiring,
+  or less logic; routing, GDS and sign-off of the top follow from that decision.
+- The top's insertion delay: its core_clk registers reach up to 721 ps (595 ps target) and its sample
+  registers up to 832 ps (700 ps target) at the tree step, because the top's register trees start at
+  the die centre and span the die.
 - SHIFT at the top reads the partition's functional timing views, so paths into a partition in
   shift are timed against its functional clocks; a shift view of the partition is needed.
-- smp_w insertion in the partition is 7.9 ps over its 300 ps target.
+- smp_w insertion in the partition is 7.9 ps over its 300 ps target. Moving its sample muxes to the
+  pins cut it, but broke the IR drop and clock slew limits (run 09) and was taken back.
 - Flat timing, the top's clock figures and the mode-switch netlist simulation need the routed top.
 
 Known weaknesses
@@ -111,7 +118,7 @@ Layout
 | `flow/` | flow settings and Tcl per level (floorplan, pins, macros, power grid, scan, clock tree) |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations; `*.limits.toml` are the specification's targets |
 | `runs/` | run table and records |
-| `scripts/` | own checks: floorplan and scan targets, reset, scan shift, clock tree, flat timing, SLVT share |
+| `scripts/` | own checks: floorplan and scan targets, reset, scan shift, clock tree, flat timing, SLVT share; `escape_reference_pins.py` mends the constraints that each flow stage writes |
 
 Tools
 -----
