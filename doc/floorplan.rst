@@ -120,10 +120,10 @@ The die follows from the partition's abstract and the plan's margins (``flow/cav
      - 145.3 um
    * - Four partitions and three 12 um channels
      - 4 x 178.3 + 36 = 749.4 um
-   * - East region for ``regs`` and the AXI4-Lite pins
-     - 24.0 um
+   * - East region for ``rank``, ``regs``, ``status`` and the AXI4-Lite pins
+     - 48.0 um
    * - Die width
-     - 918.7 um
+     - 942.7 um
    * - Two 5 um strips, two partitions and the 12 um channel between the rows
      - 10 + 2 x 90.2 + 12 = 202.5 um
 
@@ -134,7 +134,19 @@ Placement of the blocks
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 ``u_part0`` to ``u_part3`` stand in the north row (R0) from west to east, ``u_part4`` to ``u_part7`` in
-the south row (MX), each 5 um from its die edge. The channels between partitions and the one between
+the south row (MX), each 5 um from its die edge.
+
+The ranking unit, the register file and the status counters stand in the east region, between the
+last partition column and the east die edge. In the plan's first form the ranking unit sat at the
+middle of the channel between the rows, but its 1,600 um2 of cells (a 32-word table of per-chain
+energies with two read multiplexers and eight burst trackers) could not wire themselves inside a
+12 um channel, and global routing failed (runs 10 and 11). In the east region the results of the
+eight partitions run along the channel to the unit, and its read port lies beside the register file.
+The region is 46 um wide over the core height (about 9,000 um2, 25% filled). The cells are moved
+there after global placement (``flow/cavally_pim/east_region.tcl``) in the order that the placement
+gave them, with the channel's direction turned upright. A fence from global placement on would be
+the usual way, but global placement diverged with it (GPL-0307) and legalization could not place the
+fenced cells at its corners (DPL-0017), so the region holds its cells by their start alone. The channels between partitions and the one between
 the rows are 12 um wide, which the floorplan check holds. The four window SRAMs stand upright (MY), pins
 to the east, in one row at the middle of the die height in the west region, each inside a 2 um
 placement blockage.
@@ -200,15 +212,18 @@ The top builds the plan's trees by script before the stock builder runs
 - smp_w and smp_d run from their pins down to C and split there into a matched pair of H-trees: up
   and down the mouth channel to the 5 um strips, along each strip to two branch points and on to the
   partitions' outer-edge pins. The two trees have the same buffers at the same points.
-- Repeaters stand at most 60 um apart (BUFx12f, SLVT). The stock builder then makes only the trees of
-  the top's own registers, each from a root buffer (``-clk_nets core_clock_regs cfg_clock_regs
-  sample_clock_regs``), so that it buffers none of the plan's nets again. The root of the sample
-  registers stands among them in the west region, at the end of its own trunk from C, because the
-  builder otherwise moves a root that drives a tree to the middle of its loads, clones it for a far
-  group and leaves the clone without a tree.
+- Repeaters stand at most 60 um apart (BUFx12f, SLVT). The top's own registers of each clock
+  (core_clk, cfg_clk and the sample clock behind the test mux) hang on one root buffer a region: at C
+  for those between the partitions, and at the end of a trunk from C at the centroid of those in the
+  west region and of those in the east region. The stock builder then makes only the trees below
+  these roots (``clock_plan.tcl`` passes their names as ``-clk_nets``), so that it buffers none of the
+  plan's nets again. One tree from C across the die reached 721 ps at its far registers (run 10).
+  A root of its own for each far group is also needed because the builder moves a root that drives a
+  tree to the middle of its loads, clones it for a far group and leaves the clone without a tree.
 - After the tree ``flow/cavally_pim/clock_balance.tcl`` pads roots with buffers until the trees meet
-  (slow corner, placement parasitics): the partitions' core_clk pins so that the partitions' registers
-  (pin plus the view's internal insertion) meet the top's core_clk registers, cfg_clk to core_clk,
+  (slow corner, placement parasitics): every core_clk root and the partitions' core_clk pins until
+  each group reaches the latest of them (a partition's registers count the view's internal insertion
+  behind the pin), each cfg_clk root to core_clk,
   which it is timed with, and in test mode the top's sample registers to its core_clk registers and
   the partitions' scan_clk pins to their core_clk pins.
 

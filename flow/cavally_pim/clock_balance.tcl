@@ -110,6 +110,24 @@ proc pad_to {net_name tag measure aim} {
   }
 }
 
+# a root's own registers: those of its region
+proc root_pins {pins root} {
+  set region middle
+  regexp {_(west|east)$} $root -> region
+  set own {}
+  foreach pin $pins {
+    set xy [pin_xy [sta::sta_to_db_pin $pin]]
+    if {[plan_region $xy] eq $region} {
+      lappend own $pin
+    }
+  }
+  return $own
+}
+
+proc roots_of {prefix} {
+  return [lsearch -all -inline -regexp $::plan_roots "^${prefix}(_west|_east)?\$"]
+}
+
 proc balance_roots {} {
   set ::balance_count 0
   set insertion [partition_insertion core_clk]
@@ -126,23 +144,34 @@ proc balance_roots {} {
       lappend ::balance_sample_pins $pin
     }
   }
-  set core [mean_arrival $::balance_core_pins]
+  # every root of a clock meets the latest of them and the partitions' registers
   set parts [expr {[mean_arrival $part_core] + $insertion}]
-  utl::report [format "clock balance: core_clk registers %.1f ps, partitions' registers %.1f ps (pins + %.1f ps)" \
-                 $core $parts $insertion]
-  # the partitions come later than the top's registers: the top's tree waits for them
-  if {$parts > $core + 6.0} {
-    pad_to core_clock_regs core_regs {mean_arrival $::balance_core_pins} $parts
-    set core [mean_arrival $::balance_core_pins]
+  set aim $parts
+  foreach root [roots_of core_clock_regs] {
+    set ::balance_pins($root) [root_pins $::balance_core_pins $root]
+    set now [mean_arrival $::balance_pins($root)]
+    utl::report [format "clock balance: %s registers %.1f ps" $root $now]
+    set aim [expr {max($aim, $now)}]
   }
-  pad_to clk_core_parts_root core_parts "expr {\[mean_arrival \[get_pins u_part*/core_clk\]\] + $insertion}" $core
+  utl::report [format "clock balance: partitions' registers %.1f ps (pins + %.1f ps), aim %.1f ps" $parts $insertion $aim]
+  foreach root [roots_of core_clock_regs] {
+    pad_to $root $root "mean_arrival \$::balance_pins($root)" $aim
+  }
+  pad_to clk_core_parts_root core_parts "expr {\[mean_arrival \[get_pins u_part*/core_clk\]\] + $insertion}" $aim
   set core [mean_arrival $::balance_core_pins]
-  pad_to cfg_clock_regs cfg {mean_arrival $::balance_cfg_pins} $core
+  foreach root [roots_of cfg_clock_regs] {
+    set ::balance_pins($root) [root_pins $::balance_cfg_pins $root]
+    pad_to $root $root "mean_arrival \$::balance_pins($root)" $core
+  }
   unset_case_analysis $test
 
   # shift: the trees on scan_clk, from the test muxes at the centre
   set_case_analysis 1 $test
-  pad_to sample_clock_regs sample {mean_arrival $::balance_sample_pins} [mean_arrival $::balance_core_pins]
+  set core [mean_arrival $::balance_core_pins]
+  foreach root [roots_of sample_clock_regs] {
+    set ::balance_pins($root) [root_pins $::balance_sample_pins $root]
+    pad_to $root $root "mean_arrival \$::balance_pins($root)" $core
+  }
   pad_to clk_scan_parts_root scan_parts {mean_arrival [get_pins u_part*/scan_clk]} [mean_arrival $part_core]
   utl::report [format "clock balance, shift: core_clk registers %.1f, sample registers %.1f, partitions' scan_clk pins %.1f, core_clk pins %.1f ps" \
                  [mean_arrival $::balance_core_pins] [mean_arrival $::balance_sample_pins] \
@@ -154,5 +183,10 @@ proc balance_roots {} {
                  $::balance_count [mean_arrival $::balance_core_pins] \
                  [expr {[mean_arrival $part_core] + $insertion}] [mean_arrival $::balance_cfg_pins] \
                  [mean_arrival $::balance_sample_pins]]
+  foreach root $::plan_roots {
+    if {[info exists ::balance_pins($root)] && [llength $::balance_pins($root)]} {
+      utl::report [format "clock balance: %s registers %.1f ps" $root [mean_arrival $::balance_pins($root)]]
+    }
+  }
   unset_case_analysis $test
 }

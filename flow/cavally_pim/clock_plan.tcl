@@ -10,8 +10,9 @@
 #   the partitions' outer-edge pins: up and down the channel to the strips, along each strip to two
 #   branch points and from each to two columns. The two trees have the same buffers at the same
 #   points. The top's own sample mux takes each sample clock at its pin.
-# - The stock builder then makes only the trees of the top's own registers (core_clock_regs,
-#   cfg_clock_regs, sample_clock_regs), listed by CTS_ARGS, so it buffers none of these nets again.
+# - The top's own registers hang on a root buffer a clock and region (core_clock_regs,
+#   cfg_clock_regs, sample_clock_regs, with _west and _east behind trunks from C), and the stock
+#   builder makes only the trees below them (-clk_nets), so it buffers none of these nets again.
 # - After the tree, balance_roots (clock_balance.tcl) pads the partition trees and the cfg and sample
 #   roots with buffers so that every tree reaches its registers with the core tree.
 
@@ -245,6 +246,53 @@ proc move_cells_to {pattern xy} {
   utl::report "clock: $moved cells of $pattern moved to ([join $xy {, }])"
 }
 
+# region of a point: west of the first partition column, east of the last, or between
+proc plan_region {xy} {
+  set x [lindex $xy 0]
+  if {$x < $::plan_west_edge} {
+    return west
+  }
+  if {$x > $::plan_east_edge} {
+    return east
+  }
+  return middle
+}
+
+# loads of net onto a root buffer a region, named prefix at C and prefix_west or prefix_east at the
+# centroid of its loads, behind a trunk from C
+proc regional_roots {net loads prefix} {
+  foreach region {west middle east} {
+    set group($region) {}
+    set sum($region) {0.0 0.0}
+  }
+  foreach iterm $loads {
+    set xy [pin_xy $iterm]
+    set region [plan_region $xy]
+    lappend group($region) $iterm
+    lassign $sum($region) sx sy
+    set sum($region) [list [expr {$sx + [lindex $xy 0]}] [expr {$sy + [lindex $xy 1]}]]
+  }
+  foreach region {west middle east} {
+    set count [llength $group($region)]
+    if {!$count} {
+      continue
+    }
+    if {$region eq "middle"} {
+      set root [plan_buffer $prefix $net $::plan_centre]
+      set name $prefix
+    } else {
+      lassign $sum($region) sx sy
+      set middle [list [expr {$sx / $count}] [expr {$sy / $count}]]
+      set trunk [plan_line clk_trunk_${prefix}_$region $net $::plan_centre $middle]
+      set name ${prefix}_$region
+      set root [plan_buffer $name $trunk $middle]
+    }
+    move_loads $group($region) $root
+    lappend ::plan_roots $name
+    utl::report "clock: $count loads of [$net getName] on $name"
+  }
+}
+
 proc build_clock_plan {} {
   # the centre: between the core_clk pins of the two inner columns, between the rows
   set x1 [lindex [pin_xy [part_pin 1 north core_clk]] 0]
@@ -257,6 +305,7 @@ proc build_clock_plan {} {
   set ::plan_south_y [expr {[lindex [pin_xy [part_pin 0 south smp_w]] 1] - 2.0}]
   # the west region ends where the first partition column begins
   set ::plan_west_edge [expr {[lindex [[plan_inst u_part0] getLocation] 0] / double([plan_dbu])}]
+  set ::plan_east_edge [expr {[[[plan_inst u_part3] getBBox] xMax] / double([plan_dbu])}]
   utl::report "clock: centre ([join $::plan_centre {, }]), strips at y $::plan_north_y and $::plan_south_y"
 
   remove_clock_buffers {core_clk cfg_clk smp_w smp_d scan_clk}
@@ -271,39 +320,16 @@ proc build_clock_plan {} {
   move_cells_to u_smp_clk_mux/u_leg_d/u_gate/* $pin_xy
   move_cells_to u_smp_clk_mux/_* $pin_xy
 
-  # the cfg_clk and sample test muxes drive the top's registers through a root buffer each: the stock
-  # builder moves and clones a gate that drives a tree (it took the sample test mux 450 um west)
-  # the builder also moves such a driver to the middle of its loads and clones it for a far group,
-  # then leaves the clone's net without a tree, so the sample registers in the west region get their
-  # own trunk to a root buffer among them, and the few elsewhere a buffer at C
+  # the top's registers hang on root buffers of their own, one a region: at C for the channels, and at
+  # the end of a trunk from C among the registers of the west and the east region. The stock builder
+  # moves a gate that drives a tree to the middle of its loads and clones it for a far group without
+  # building the clone a tree (it took the sample test mux 450 um west), and a tree from C across the
+  # die reached 721 ps (runs/10).
+  set ::plan_roots {}
   set net [plan_net cfg_clock]
-  set loads [net_loads $net]
-  move_loads $loads [plan_buffer cfg_clock_regs $net $::plan_centre]
+  regional_roots $net [net_loads $net] cfg_clock_regs
   set net [plan_net sample_clock]
-  set west {}
-  set rest {}
-  set sx 0.0
-  set sy 0.0
-  foreach iterm [net_loads $net] {
-    lassign [pin_xy $iterm] x y
-    if {$x < $::plan_west_edge} {
-      lappend west $iterm
-      set sx [expr {$sx + $x}]
-      set sy [expr {$sy + $y}]
-    } else {
-      lappend rest $iterm
-    }
-  }
-  if {![llength $west]} {
-    utl::error FLW 113 "no sample register west of x $::plan_west_edge"
-  }
-  set middle [list [expr {$sx / [llength $west]}] [expr {$sy / [llength $west]}]]
-  set trunk [plan_line clk_trunk_sample_west $net $::plan_centre $middle]
-  move_loads $west [plan_buffer sample_clock_regs $trunk $middle]
-  if {[llength $rest]} {
-    move_loads $rest [plan_buffer sample_clock_near $net $::plan_centre]
-  }
-  utl::report "clock: sample registers [llength $west] in the west region from ([join $middle {, }]), [llength $rest] elsewhere"
+  regional_roots $net [net_loads $net] sample_clock_regs
 
   # core_clk and cfg_clk down the mouth channel to their test muxes
   foreach port {core_clk cfg_clk} {
@@ -334,8 +360,7 @@ proc build_clock_plan {} {
   # H-tree
   set net [plan_net core_clock]
   lassign [split_loads $net core_clk] parts rest
-  set regs [plan_buffer core_clock_regs $net $::plan_centre]
-  move_loads $rest $regs
+  regional_roots $net $rest core_clock_regs
   channel_tree clk_core_parts $net core_clk
 
   # each sample clock: the top's mux leg at the pin, the partitions by the matched pair of strip trees
@@ -347,5 +372,5 @@ proc build_clock_plan {} {
     set trunk [plan_line clk_trunk_$port $net $pin_xy $::plan_centre]
     strip_tree clk_${port}_parts $trunk $port
   }
-  utl::report "clock: [llength $::plan_buffers] buffers of the clock plan placed"
+  utl::report "clock: [llength $::plan_buffers] buffers of the clock plan placed, register roots $::plan_roots"
 }

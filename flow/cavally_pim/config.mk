@@ -52,7 +52,7 @@ export PLACE_DENSITY = 0.60
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(BLOCK_DIR)/scan_stitch.tcl
-export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/connect_supplies.tcl
+export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/place_repair.tcl
 
 # clock tree: the plan's trunks and partition trees by script, SLVT buffers of x12 and below, register
@@ -61,8 +61,8 @@ export PRE_CTS_TCL = $(BLOCK_DIR)/pre_cts.tcl
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
 # the builder makes only the trees of the top's own registers; the trunks and the partitions' trees
 # come from clock_plan.tcl, and clock_balance.tcl pads their roots after the tree
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} \
-                  -clk_nets {core_clock_regs cfg_clock_regs sample_clock_regs}
+# pre_cts.tcl adds the roots (-clk_nets) that the plan made
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)}
 export CLOCK_BALANCE_TCL = $(BLOCK_DIR)/clock_balance.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON_DIR)/post_cts.tcl

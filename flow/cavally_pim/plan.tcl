@@ -2,13 +2,15 @@
 #   west region: four window SRAMs upright with 10 um pin channels, and tx_ingress, window and basis_gen
 #   two rows of four partitions, north R0 and south MX, 12 um channels between them and between the rows
 #   5 um strips at the north and south edges for the RX connections and the sample clocks
-#   east region: regs and the AXI4-Lite pins
+#   east region: the ranking unit, the register file and the status counters, and the AXI4-Lite pins
 set ::plan_strip 5.0
 set ::plan_channel 12.0
 set ::plan_ram_width 20.33
 set ::plan_ram_channel 10.0
 set ::plan_west [expr {4 * ($::plan_ram_width + $::plan_ram_channel) + 24.0}]
-set ::plan_east 24.0
+# the east region holds about 2,100 um2 of cells in about 45 x 200 um, because the ranking unit cannot
+# wire itself inside the 12 um channel between the rows (runs/11)
+set ::plan_east 48.0
 set ::plan_margin 1.08
 
 proc plan_die {part_width part_height} {
@@ -28,6 +30,13 @@ proc plan_partition {p part_width part_height} {
     return [list $x [expr {$height - $plan_strip - $part_height}] R0]
   }
   return [list $x $plan_strip MX]
+}
+
+# x range of the east region's cells, 2 um clear of the last partition column
+proc plan_east_x {part_width part_height} {
+  global plan_east plan_margin
+  lassign [plan_die $part_width $part_height] width height
+  return [list [expr {$width - $plan_east + 2.0}] [expr {$width - $plan_margin}]]
 }
 
 proc lef_size {lef macro} {

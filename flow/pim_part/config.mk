@@ -55,7 +55,7 @@ export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/place_repair.tcl
 
 # clock tree: SLVT buffers of x12 and below, register files hung on the register tree, timing repair
 # against the constraints read again after the tree
-export PRE_CTS_TCL = $(COMMON_DIR)/pre_cts.tcl
+export PRE_CTS_TCL = $(BLOCK_DIR)/pre_cts.tcl
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON_DIR)/post_cts.tcl
