@@ -142,8 +142,8 @@ middle of the channel between the rows, but its 1,600 um2 of cells (a 32-word ta
 energies with two read multiplexers and eight burst trackers) could not wire themselves inside a
 12 um channel, and global routing failed (runs 10 and 11). In the east region the results of the
 eight partitions run along the channel to the unit, and its read port lies beside the register file.
-The region is 46 um wide over the core height (about 9,000 um2, 25% filled). The cells are moved
-there after global placement (``flow/cavally_pim/east_region.tcl``) in the order that the placement
+The cells fill a band 46 um wide and about 99 um high at half density, centred on the channel between
+the rows, which every connection to the partitions passes. They are moved there after global placement (``flow/cavally_pim/east_region.tcl``) in the order that the placement
 gave them, with the channel's direction turned upright. A fence from global placement on would be
 the usual way, but global placement diverged with it (GPL-0307) and legalization could not place the
 fenced cells at its corners (DPL-0017), so the region holds its cells by their start alone. The channels between partitions and the one between
@@ -188,11 +188,13 @@ from the middle of a long edge. At the top the clock pins enter at the middle of
 partition span, at the mouth of the channel between ``u_part1`` and ``u_part2``.
 
 The partition's trees are built by the flow's stock tree builder with SLVT x12, x8 and x4 buffers and
-the M5 wire estimate (19 ohm/um, where the platform assumes 51 for clock wires). The partition's muxes
-stay where the placer puts them: moved to the sample clock pins they cut the sample insertion but
-raised the IR drop at the pins over its limit (run 09). The register files' and the
+the M5 wire estimate (19 ohm/um, where the platform assumes 51 for clock wires). Before the tree the clock paths of the partition's sample mux (its legs' clock gates and
+its output gate) and its sample test mux stand 1.5 um inside the sample clock pins, and its core_clk
+test mux inside the core_clk pin (``flow/pim_part/pre_cts.tcl``). Where the placer put them, the
+sample mux stood 137 um from its pins (run 07). The register files' and the
 window SRAMs' clock pins leave their net before the tree and are hung afterwards on the nearest leaf
-net of the register tree (``flow/common/pre_cts.tcl``, ``sram_clocks.tcl``), so that no separate macro
+net of the register tree whose driver has no other macro between it and the pin
+(``flow/common/pre_cts.tcl``, ``sram_clocks.tcl``), so that no separate macro
 tree clocks them early. The constraints are then read again, because the port budgets count from the
 mean clock arrival at the registers, and timing is repaired against them. The top reads the
 partition's abstract and timing views written from the partition's final database with its extracted

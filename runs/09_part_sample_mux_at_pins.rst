@@ -43,3 +43,10 @@ Decision
 The change was taken back: the partition stays at run 07, whose views the top reads, and the smp_w
 insertion target stays pending. Spreading the first sample buffers, or straps over the pin corner,
 are the next attempt.
+
+Correction
+----------
+
+Run 12 rebuilt the partition without the mux move and failed both checks identically, at the same
+buffer. The cause is a register-file clock pin hung on a leaf buffer behind another file (run 12),
+not the moved muxes, so the decision above rested on a wrong diagnosis.

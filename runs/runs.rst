@@ -170,6 +170,16 @@ violations that sign-off counts.
      - not run
      - not read
      - 11
+   * - rebuild on a new machine, flow of 0eafc1c
+     - pim_part
+     - GDS, sign-off (IR drop and clock slew fail)
+     - +25.0
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 6,975 (54.3% with files)
+     - 12
 
 The clock-tree run used RTL between the first and the restructured version, and was stopped when the
 RTL changed. Its repair log shows the sample-domain paths into the RX FIFO failing (-392.9 ps before
