@@ -85,7 +85,9 @@ The status column says what has been run, and is updated with each run record in
        (run 06) put its registers up to 641 ps and the partitions' pins at 122 to 228 ps, missed; the
        plan's trunk and H-trees are built (run 10): the partitions' pins within 5 ps of each other and the
        trees' mean arrivals within 20 ps at the tree step, placement parasitics; the top's registers
-       reach up to 721 ps (core) and 832 ps (sample), over the insertion targets; not measured routed
+       reach up to 721 ps (core) and 832 ps (sample), over the insertion targets; with a root a region
+       (run 13) the roots' mean arrivals lie between 574.7 and 585.4 ps (core), 579.4 ps (partitions'
+       registers) and 661.0 to 673.0 ps (sample); per register and routed not measured
    * - R9
      - The 36 um band between the partition rows is a channel and breaks the 12 um cap.
      - high
@@ -93,7 +95,9 @@ The status column says what has been run, and is updated with each run record in
      - floorplan check in CI; top global route with no overflow
      - floorplan check in CI passes; the top's global route does not converge (run 10: total overflow
        23,187; run 11, placed at a lower density: 31,048), because the ranking unit's wiring does not fit
-       the 12 um channel and spills over the partitions, where the top has no east-west track: missed
+       the 12 um channel and spills over the partitions, where the top has no east-west track. With the
+       ranking unit, register file and status counters in an east region (run 13) it overflows by
+       13,592 after 10 iterations: up to 570 nets cross the channel, which has about 525 tracks: missed
    * - R10
      - 250 ps plus 345 ps of core_clk insertion gives about 640 ps at LVT with a 700 um trunk, and SLVT
        flops and hold buffers use most of the 32% cap.

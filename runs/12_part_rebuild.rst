@@ -42,4 +42,4 @@ Fix
 
 ``flow/common/sram_clocks.tcl`` now takes only leaf drivers with no other macro inside the box
 between driver and pin. Run 09's finding on the sample muxes therefore no longer holds, and the
-same rebuild moves the sample muxes' clock paths and the test muxes to their pins again (run 13).
+same rebuild moves the sample muxes' clock paths and the test muxes to their pins again (run 14).

@@ -180,6 +180,16 @@ violations that sign-off counts.
      - 0
      - 6,975 (54.3% with files)
      - 12
+   * - ranking unit, register file and status in the east region, a clock root a region
+     - cavally_pim
+     - clock tree; global route stopped, not converging
+     - -26.9 after the tree step's repair
+     - not read
+     - +15.0 after 4,164 buffers
+     - 13,592 (iteration 10)
+     - not run
+     - not read
+     - 13
 
 The clock-tree run used RTL between the first and the restructured version, and was stopped when the
 RTL changed. Its repair log shows the sample-domain paths into the RX FIFO failing (-392.9 ps before

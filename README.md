@@ -11,10 +11,14 @@ modes WIDE, DUAL and SHIFT.
 
 ![pim_part routed: register files on the outer edge, sequencer (brown), MAC (orange), RX stream (blue), basis buffers (green)](runs/pim_part_routed.png)
 
-The design is not signed off. The partition `pim_part` is routed to GDS and its sign-off run gives
-SIGNOFF PASS (run 07). The top level's clock trees are built to the plan and its tree step meets its
-repair margins (run 10), but its global routing did not converge, so the top has no routed database
-and no sign-off run, and `signoff/pending` lists its checks. The RTL is not frozen.
+The design is not signed off. The partition `pim_part` was routed to GDS and signed off (SIGNOFF PASS)
+in run 07. Rebuilt from this repository's flow (run 12) it fails two checks, IR drop and clock slew,
+because a register file's clock hung on a leaf buffer behind another file; the flow now avoids that,
+and the partition's next build (run 14) also moves its sample muxes to their pins. The top level's
+clock trees meet at the tree step with a root a region (run 13), and its ranking unit, register file
+and status counters stand in an east region, but its global routing still does not converge, so the
+top has no routed database and no sign-off run, and `signoff/pending` lists its checks. The RTL is not
+frozen.
 
 Targets and results
 -------------------
@@ -38,8 +42,9 @@ timing views are estimates, as the command notes.
 | pim_part size | 27,000 cells planned | 51,235 placed cells routed (48,921 synthesized), MAC_UNITS = 1 | 07 | over the estimate |
 | cavally_pim size | 18,000 cells planned | 39,835 placed cells of its own (13,160 tap cells besides) | 06 | over the estimate |
 | Placed setup, cavally_pim, WIDE and DUAL | >= -51 ps | core_clk +74.1 ps, cfg_clk +92.6 ps, smp_w/smp_d +137.2 ps | 06 | met at placement |
-| Top clock tree: insertion 595 ps (core) and 700 ps (sample) flat, skew 100 ps across the block, legs within 40 ps | see limits | at the tree step, placement parasitics: the partitions' core_clk pins 366 to 371 ps (plus 214 ps inside), the top's core_clk registers up to 721 ps, its sample registers up to 832 ps; smp_w and smp_d pins of the partitions within 2 ps of each other | 10 | insertion open; not measured routed |
-| Top global route | no overflow | total overflow 23,187 after 15 extra iterations, not converging (run 10); 31,048 after 5 at a lower placement density (run 11) | 10, 11 | open |
+| Top clock tree: insertion 595 ps (core) and 700 ps (sample) flat, skew 100 ps across the block, legs within 40 ps | see limits | at the tree step, placement parasitics, mean arrival per root: the top's core_clk registers 574.7 to 585.4 ps, the partitions' registers 579.4 ps (pins plus 222.7 ps inside), cfg_clk 575.9 to 579.7 ps, sample registers 661.0 to 673.0 ps (run 13); run 10's single tree reached 721 ps | 13 | open: per register and routed not measured |
+| Top global route | no overflow | total overflow 12,233 after 5 extra iterations and 13,592 after 10, not converging (run 13); 23,187 after 15 with the ranking unit in the channel (run 10) | 13 | open |
+| pim_part rebuild with this repository's flow | SIGNOFF PASS | FAIL: IR drop 1.31% (VDD) at a clock leaf buffer, clock slew 94.0 ps at 19 pins; setup +25.0 ps, hold +8.2 ps, 25 other checks pass | 12 | open, fix in run 14 |
 | SLVT share | 32% | pim_part 18.4% of cells and 16.1% of cell area (run 07); the top's own 22.9% and 18.0% (an earlier placement); overall 18.8% and 16.3% | 07 | met where measured; the top's routed share open |
 | Chain update | 512 / MAC units + 96 = 608 cycles | 515 (partition bench), 509 (top bench) | signoff bench | met |
 | MAC units | 1 to 2 | 1 | ID register, top bench | met |
@@ -64,21 +69,21 @@ run 07); the top holds 5,707 um2 of its own standard cells (placed, before its t
 Open items
 ----------
 
-- The top's routing. With its trees built to the plan (run 10), global routing did not converge:
-  the 12 um channel between the partition rows is the only east-west route besides the 5 um strips
-  (over the partitions the top has only north-south M7), and the placement put the ranking unit, the
-  register file and the basis tree's stages into it at about 40% cell density around the centre.
-  Spreading the cells (run 11) made it worse: the ranking unit (10,193 instances, about 1,600 um2)
-  cannot wire itself inside a 12 um channel, and the router sends its nets across the partitions,
-  where the top has no east-west track. The unit needs a region of its own with room for its wiring,
-  or less logic; routing, GDS and sign-off of the top follow from that decision.
-- The top's insertion delay: its core_clk registers reach up to 721 ps (595 ps target) and its sample
-  registers up to 832 ps (700 ps target) at the tree step, because the top's register trees start at
-  the die centre and span the die.
+- The top's routing. Over a partition the top has only north-south M7, so every east-west net runs
+  in the 12 um channel between the rows (about 525 tracks) or in a 5 um strip. With the ranking unit,
+  register file and status counters moved out of the channel into an east region (run 13), up to 570
+  signal nets still cross a line through the channel near its east end: the eight partitions'
+  results (320 nets), the basis bus, the status, configuration and scan nets. Global routing overflows
+  over the last two partition columns and does not converge. The nets along the channel must be cut:
+  the burst trackers at their columns, sending one 39-bit write per burst over a few wires, or wider
+  strips for part of the east-west nets. Routing, GDS and sign-off of the top follow.
+- The partition's rebuild fails IR drop and clock slew (run 12); run 14 rebuilds it with the
+  register-file clocks hung only on leaf buffers that no other file stands behind.
 - SHIFT at the top reads the partition's functional timing views, so paths into a partition in
   shift are timed against its functional clocks; a shift view of the partition is needed.
-- smp_w insertion in the partition is 7.9 ps over its 300 ps target. Moving its sample muxes to the
-  pins cut it, but broke the IR drop and clock slew limits (run 09) and was taken back.
+- smp_w insertion in the partition is 7.9 ps over its 300 ps target (run 07). Moving its sample muxes
+  to the pins cut the view's insertion from 265.2 to 194.8 ps (run 09); the IR drop and slew failures
+  of that run came from the register-file clock hanging (run 12), and run 14 has the move again.
 - Flat timing, the top's clock figures and the mode-switch netlist simulation need the routed top.
 
 Known weaknesses
