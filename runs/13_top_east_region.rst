@@ -99,3 +99,18 @@ the channel is short of tracks near its east end whatever the ranking unit's pla
 must cut the nets that run along the channel: each partition's burst tracker can stand at its own
 column and send its one write per burst (39 bits, at most once every 16 cycles) over a few wires, or
 the strips can be widened to carry part of the east-west nets.
+
+Found on the tree-step database
+-------------------------------
+
+A first ``signoff run --only crossings`` on this run's ``4_cts.odb`` (a draft of the top's crossing
+list) stopped in Yosys: the clock plan named each of its buffers and the buffer's output net alike
+(``cfg_clock_regs``), which a Verilog netlist cannot hold. The plan's buffers now take a ``_buf``
+suffix; the draft ran on a copy of this database with its 251 such instances renamed.
+
+With ``related_clocks`` for cfg_clk and core_clk and twelve ``[[crossing]]`` entries in
+``signoff/cavally_pim.toml``, ``signoff run --only crossings`` on that copy passed all 16 items
+(the further item failed only because the pending row for the check had nothing under it). The
+entries for the partitions' stream pins in SHIFT and for ``scan_out`` in the functional modes are
+taken on their reasons; the names of the chains' last registers in the ``scan_out`` entry follow the
+placement and must be renewed when the chains change.

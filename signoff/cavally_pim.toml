@@ -1,6 +1,9 @@
 include = "signoff/cavally_pim.limits.toml"
 design = "designs/cavally_pim.json"
 
+# cfg_clk is core_clk divided by two upstream and keeps its phase (specification, Clocks and modes)
+related_clocks = [["cfg_clk", "core_clk"]]
+
 [files]
 synth = "build/flow/results/asap7/cavally_pim/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/cavally_pim/base/6_final.odb"
@@ -62,3 +65,68 @@ reason = "scan flops are swapped in and the chains stitched by the flow after sy
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock tree to another"
+
+# clock-domain crossings (specification, sections Sample-clock switch, Resets and Test)
+[[crossing]]
+scheme = "synchroniser"
+from = ["smp_sel"]
+to = ["u_smp_clk_mux.u_leg_d.u_sync.sync_stage1", "u_smp_clk_mux.u_leg_w.u_sync.sync_stage1"]
+reason = "the sample-clock select comes from the radio controller at any phase and is synchronized into each leg of the mux"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tx_ingress.u_fifo.rd_gray", "u_tx_ingress.u_fifo.wr_binary[3]", "u_tx_ingress.u_fifo.wr_gray", "u_smp_clk_mux.u_leg_d.give", "u_smp_clk_mux.u_leg_d.own", "u_smp_clk_mux.u_leg_w.give", "u_smp_clk_mux.u_leg_w.own"]
+reason = "TX FIFO pointers in Gray code (the wrap bit of the binary write pointer is its Gray code's top bit), and the hand-over flags between the two legs of the sample-clock mux"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tx_ingress.u_fifo.storage"]
+reason = "FIFO words, read only below the synchronized write pointer"
+
+# the partitions synchronize these inputs themselves, and their own crossing list covers that
+[[crossing]]
+scheme = "other"
+from = ["smp_sel", "core_rst_n", "smp_rst_n"]
+to = ["u_part*.smp_sel", "u_part*.core_rst_n", "u_part*.smp_rst_n"]
+reason = "the select and the resets pass to each partition's ports, behind which the partition's own synchronizers stand"
+
+[[crossing]]
+scheme = "reset"
+modes = ["WIDE", "DUAL"]
+from = ["core_rst_n", "cfg_rst_n", "smp_rst_n"]
+reason = "asynchronous resets into the reset synchronizers of each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_part*.scan_in"]
+reason = "the partitions' scan inputs carry data only in shift, where the chains run on scan_clk"
+
+# in test mode each reset synchronizer passes its pin straight through (specification, Resets)
+[[crossing]]
+scheme = "other"
+modes = ["SHIFT"]
+from = ["core_rst_n", "cfg_rst_n", "smp_rst_n"]
+reason = "test-mode reset bypass, driven by the tester and held steady during shift"
+
+[[crossing]]
+scheme = "static"
+from = ["u_smp_clk_mux.u_leg_d.settled", "u_smp_clk_mux.u_leg_d.u_sync.sync_stage2[2]", "u_smp_clk_mux.u_leg_w.settled", "u_smp_clk_mux.u_leg_w.u_sync.sync_stage2[2]"]
+to = ["u_tx_ingress.tready_reg"]
+reason = "the stopped leg's state is constant in each mode; during a switch it changes only while tready is held low by the sequenced switch, which the mode-switch simulations check"
+
+# the partitions' timing views are written in the functional modes, so in SHIFT the top sees their
+# stream pins on the sample clocks while the tester drives the ports against scan_clk
+[[crossing]]
+scheme = "other"
+modes = ["SHIFT"]
+from = ["rx*_tvalid", "rx*_tuser", "rx*_tdata", "u_part*.rx_tready"]
+to = ["u_part*.rx_tvalid", "u_part*.rx_tuser", "u_part*.rx_tdata", "rx*_tready"]
+reason = "in shift the partitions' registers behind these pins run on scan_clk, as the partition's own SHIFT mode times them; the views carry only the functional clocks"
+
+[[crossing]]
+scheme = "other"
+modes = ["WIDE", "DUAL"]
+from = ["u_rank.chain_energy", "u_basis_gen.operand_a_imag[3]", "u_basis_tx.g_leaf[5].u_stage.out_data[26]", "u_part*.scan_out", "u_regs.s_axil_rdata[23]"]
+to = ["scan_out"]
+reason = "scan_out is read by the tester only in shift, where the chains run on scan_clk; in the functional modes it carries no data"

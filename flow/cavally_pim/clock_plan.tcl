@@ -87,7 +87,7 @@ proc plan_buffer {name net xy {master ""}} {
     set master $::plan_buffer
   }
   set block [plan_block]
-  set inst [odb::dbInst_create $block [plan_master $master] $name]
+  set inst [odb::dbInst_create $block [plan_master $master] ${name}_buf]
   place_at $inst $xy
   set out [odb::dbNet_create $block $name]
   $out setSigType CLOCK
