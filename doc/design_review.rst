@@ -81,7 +81,7 @@ The status column says what has been run, and is updated with each run record in
        Partition skew 60 ps, top 40 ps.
      - own skew and insertion scripts on the routed design, flat, at SS and FF (``scripts/clock_tree.tcl``,
        ``scripts/flat_timing.tcl``)
-     - partition routed (run 07): skew 59.9 ps at SS against 60 ps, met (118.8 ps in run 05); the top's first tree
+     - partition routed: skew 43.6 ps at SS against 60 ps in run 14 (59.9 ps in run 07, 118.8 ps in run 05), met; the top's first tree
        (run 06) put its registers up to 641 ps and the partitions' pins at 122 to 228 ps, missed; the
        plan's trunk and H-trees are built (run 10): the partitions' pins within 5 ps of each other and the
        trees' mean arrivals within 20 ps at the tree step, placement parasitics; the top's registers
@@ -105,7 +105,7 @@ The status column says what has been run, and is updated with each run record in
      - Shorter trunk from the north entry, 270 ps and 325 ps split, LVT first, SLVT by script.
      - own insertion and SLVT share scripts (``scripts/clock_tree.tcl``, ``scripts/slvt_share.tcl``)
      - partition routed (run 07): core_clk insertion 238.3 ps at SS against 270 ps, met; smp_w 307.9 ps
-       against 300 ps, missed; SLVT 18.4% of cells, met; the top's insertion is open with its tree
+       against 300 ps, missed; SLVT 18.4% of cells, met; the top's insertion is open with its tree; with the sample muxes at their pins (run 14) core_clk 221.9 ps and smp_w 227.2 ps at SS, both met
    * - R11
      - Five SRAMs with pins on one side cannot stand in one row facing the datapath, and each needs a
        pin channel and hold buffers.
@@ -114,7 +114,8 @@ The status column says what has been run, and is updated with each run record in
        counted in the 27,000 cells.
      - partition floorplan check in CI; partition global route with no overflow and hold at FF
      - partition routed and signed off (run 07): no global-route overflow, 0 routing violations, hold
-       at FF +10.1 ps after 3,014 hold buffers at the tree step; passed
+       at FF +10.1 ps after 3,014 hold buffers at the tree step; signed off again in run 14 (hold +9.2 ps
+       after 2,871 buffers); passed
    * - S1
      - DELAY = 1000 after a core reset: the restart header's round is skipped because the window is not
        filled, the next header has no restart, and the first real update reads P and w that nothing

@@ -190,6 +190,16 @@ violations that sign-off counts.
      - not run
      - not read
      - 13
+   * - register-file clocks with no macro in the way, clock muxes at their pins
+     - pim_part
+     - GDS, sign-off (SIGNOFF PASS)
+     - +40.9
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 6,969 (54.2% with files)
+     - 14
 
 The clock-tree run used RTL between the first and the restructured version, and was stopped when the
 RTL changed. Its repair log shows the sample-domain paths into the RX FIFO failing (-392.9 ps before

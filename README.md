@@ -9,42 +9,39 @@ every coefficient. The top ranks the 512 energies and reports the worst RX chain
 AXI4-Lite. The target is ASAP7 at 983.04 MHz, closed at SS 0.63 V 100 C (hold also at FF) in the
 modes WIDE, DUAL and SHIFT.
 
-![pim_part routed: register files on the outer edge, sequencer (brown), MAC (orange), RX stream (blue), basis buffers (green)](runs/pim_part_routed.png)
+![pim_part routed (run 14): register files on the outer edge, sequencer (brown), MAC (orange), RX stream (blue), basis buffers (green)](runs/pim_part_routed.png)
 
-The design is not signed off. The partition `pim_part` was routed to GDS and signed off (SIGNOFF PASS)
-in run 07. Rebuilt from this repository's flow (run 12) it fails two checks, IR drop and clock slew,
-because a register file's clock hung on a leaf buffer behind another file; the flow now avoids that,
-and the partition's next build (run 14) also moves its sample muxes to their pins. The top level's
-clock trees meet at the tree step with a root a region (run 13), and its ranking unit, register file
-and status counters stand in an east region, but its global routing still does not converge, so the
-top has no routed database and no sign-off run, and `signoff/pending` lists its checks. The RTL is not
-frozen.
+The design is not signed off. The partition `pim_part` is routed to GDS from this repository's flow
+and its sign-off run gives SIGNOFF PASS (run 14), with every own clock target of the partition met. The
+top level's clock trees meet at the tree step with a root a region (run 13), and its ranking unit,
+register file and status counters stand in an east region, but its global routing still does not
+converge, so the top has no routed database and no sign-off run, and `signoff/pending` lists its
+checks. The RTL is not frozen.
 
 Targets and results
 -------------------
 
 Figures are from the runs named in the last column (records in `runs/`). Partition figures are from
-run 07, built with the flow of commit be71d7a and signed off with this commit's configuration, timed
-by `signoff run` at SS 0.63 V 100 C and FF with extracted parasitics, 5% OCV and 3% setup
-uncertainty. Figures that rest on the register files' typical-only
-timing views are estimates, as the command notes.
+run 14, built and signed off with this repository's flow, timed by `signoff run` at SS 0.63 V 100 C
+and FF with extracted parasitics, 5% OCV and 3% setup uncertainty. Figures that rest on the register
+files' typical-only timing views are estimates, as the command notes.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| core_clk setup, pim_part, WIDE and DUAL | slack >= 0 at SS | +55.8 ps | 07 | met |
-| Hold, pim_part | >= 0 at FF | +10.1 ps | 07 | met |
-| SHIFT setup, pim_part | slack >= 0 | +1,340.1 ps | 07 | met |
-| `signoff run`, pim_part | SIGNOFF PASS | SIGNOFF PASS, 27 checks (IR drop 0.68%, DRC 0, 62.7 mW) | 07 | met |
-| pim_part core_clk insertion (own, partition target) | 270 ps | 238.3 ps at SS, 159.8 ps at FF | 07 | met |
-| pim_part core_clk skew (own) | 60 ps | 59.9 ps at SS, 50.5 ps at FF | 07 | met, 0.1 ps to spare |
-| pim_part sample insertion through its mux (own) | 300 ps | smp_w 307.9 ps, smp_d 297.4 ps at SS | 07 | smp_w open |
-| smp_w and smp_d leg match (own) | 40 ps | 10.5 ps at SS | 07 | met |
-| pim_part size | 27,000 cells planned | 51,235 placed cells routed (48,921 synthesized), MAC_UNITS = 1 | 07 | over the estimate |
+| core_clk setup, pim_part, WIDE and DUAL | slack >= 0 at SS | +40.9 ps | 14 | met |
+| Hold, pim_part | >= 0 at FF | +9.2 ps | 14 | met |
+| SHIFT setup, pim_part | slack >= 0 | +1,341.4 ps | 14 | met |
+| `signoff run`, pim_part | SIGNOFF PASS | SIGNOFF PASS, 28 checks (IR drop 0.86%, DRC 0, 62.5 mW) | 14 | met |
+| pim_part core_clk insertion (own, partition target) | 270 ps | 221.9 ps at SS, 153.6 ps at FF | 14 | met |
+| pim_part core_clk skew (own) | 60 ps | 43.6 ps at SS, 44.5 ps at FF | 14 | met |
+| pim_part sample insertion through its mux (own) | 300 ps | smp_w 227.2 ps, smp_d 230.6 ps at SS (run 07: 307.9 ps) | 14 | met |
+| smp_w and smp_d leg match (own) | 40 ps | 3.4 ps at SS, 1.6 ps at FF | 14 | met |
+| pim_part size | 27,000 cells planned | 51,004 placed cells routed (48,921 synthesized), MAC_UNITS = 1 | 14 | over the estimate |
 | cavally_pim size | 18,000 cells planned | 39,835 placed cells of its own (13,160 tap cells besides) | 06 | over the estimate |
 | Placed setup, cavally_pim, WIDE and DUAL | >= -51 ps | core_clk +74.1 ps, cfg_clk +92.6 ps, smp_w/smp_d +137.2 ps | 06 | met at placement |
 | Top clock tree: insertion 595 ps (core) and 700 ps (sample) flat, skew 100 ps across the block, legs within 40 ps | see limits | at the tree step, placement parasitics, mean arrival per root: the top's core_clk registers 574.7 to 585.4 ps, the partitions' registers 579.4 ps (pins plus 222.7 ps inside), cfg_clk 575.9 to 579.7 ps, sample registers 661.0 to 673.0 ps (run 13); run 10's single tree reached 721 ps | 13 | open: per register and routed not measured |
 | Top global route | no overflow | total overflow 12,233 after 5 extra iterations and 13,592 after 10, not converging (run 13); 23,187 after 15 with the ranking unit in the channel (run 10) | 13 | open |
-| pim_part rebuild with this repository's flow | SIGNOFF PASS | FAIL: IR drop 1.31% (VDD) at a clock leaf buffer, clock slew 94.0 ps at 19 pins; setup +25.0 ps, hold +8.2 ps, 25 other checks pass | 12 | open, fix in run 14 |
+| pim_part rebuild before the clock fixes | SIGNOFF PASS | FAIL: IR drop 1.31% (VDD) at a clock leaf buffer, clock slew 94.0 ps at 19 pins (register-file clock hung behind another file) | 12 | fixed in run 14 |
 | SLVT share | 32% | pim_part 18.4% of cells and 16.1% of cell area (run 07); the top's own 22.9% and 18.0% (an earlier placement); overall 18.8% and 16.3% | 07 | met where measured; the top's routed share open |
 | Chain update | 512 / MAC units + 96 = 608 cycles | 515 (partition bench), 509 (top bench) | signoff bench | met |
 | MAC units | 1 to 2 | 1 | ID register, top bench | met |
@@ -62,8 +59,8 @@ are the MAC (about 9,000 cells per unit), the sequencer's own logic (about 12,00
 the basis generator (11,162 instances), the ranking unit (10,193) and the TX FIFO (6,373).
 
 Measured areas, for the outlines that 52% utilization gives once the RTL is frozen: the partition
-holds 6,988 um2 of standard cells and 1,357.7 um2 of register files in a core of 15,504.5 um2 (54.3%,
-run 07); the top holds 5,707 um2 of its own standard cells (placed, before its tree, 39,861 cells),
+holds 6,969 um2 of standard cells and 1,357.7 um2 of register files in a core of 15,504.5 um2 (54.2%,
+run 14); the top holds 5,707 um2 of its own standard cells (placed, before its tree, 39,861 cells),
 384 um2 of taps and 13,548 um2 of window SRAMs beside the eight partitions' 16,094.8 um2 each (run 06).
 
 Open items
@@ -77,13 +74,10 @@ Open items
   over the last two partition columns and does not converge. The nets along the channel must be cut:
   the burst trackers at their columns, sending one 39-bit write per burst over a few wires, or wider
   strips for part of the east-west nets. Routing, GDS and sign-off of the top follow.
-- The partition's rebuild fails IR drop and clock slew (run 12); run 14 rebuilds it with the
-  register-file clocks hung only on leaf buffers that no other file stands behind.
+- The top's insertion delay per register and its skew are not measured; the roots' mean arrivals
+  meet at the tree step (run 13).
 - SHIFT at the top reads the partition's functional timing views, so paths into a partition in
   shift are timed against its functional clocks; a shift view of the partition is needed.
-- smp_w insertion in the partition is 7.9 ps over its 300 ps target (run 07). Moving its sample muxes
-  to the pins cut the view's insertion from 265.2 to 194.8 ps (run 09); the IR drop and slew failures
-  of that run came from the register-file clock hanging (run 12), and run 14 has the move again.
 - Flat timing, the top's clock figures and the mode-switch netlist simulation need the routed top.
 
 Known weaknesses
@@ -96,6 +90,10 @@ Known weaknesses
   sample reset in test mode the stream slaves leave their switching state only while the sample clocks
   run.
 - Forwarding between two MAC units is built but never exercised with one unit.
+- The top's east region holds its cells only by their start: global placement diverged with a fence
+  and legalization failed inside one (run 13), so later repair buffers may stand anywhere.
+- The top's crossing list names the last registers of some scan chains, as the partition's does, and
+  was checked only on the tree-step netlist (run 13).
 - Window error correction can only be tested at the top through the memory model's injection
   plusargs.
 - The scan shift simulation has no delays; it proves the chains' order and connection, and static
