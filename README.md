@@ -47,7 +47,7 @@ files' typical-only timing views are estimates, as the command notes.
 | MAC units | 1 to 2 | 1 | ID register, top bench | met |
 | Bench, coverage, mutants, both levels | pass | pass | CI | pass |
 | Four-state reset simulation (own) | no unknown control output | passes; fails with +no_reset | `scripts/reset_x.sh` | pass |
-| Scan shift through every chain (own) | every chain | pim_part 4 chains (7,189 flops) on the placed and routed database; the top's 36 chains on its placed database | 07, CI | partition met; top open until routed |
+| Scan shift through every chain (own) | every chain | pim_part 4 chains (7,189 flops) on the placed and routed database; the top's 36 chains on its placed database | 14, CI | partition met; top open until routed |
 | Mode-switch netlist simulation (own) | no phase under half the smp_w period, no lost or repeated sample | pim_part: 720 switches, shortest phase 1,017 ps, 49,280 beats once each, zero and unit delay; the top's mux only on a pre-tree netlist | 07 | partition met; top open |
 | `signoff --early` | pass at each level | pim_part on its placed database, cavally_pim on its synthesized netlist | CI | pass |
 | Flat timing across the hierarchy (own) | slack >= 0 | not run: the top is not routed | | open |
