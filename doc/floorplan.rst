@@ -140,8 +140,13 @@ The ranking unit, the register file and the status counters stand in the east re
 last partition column and the east die edge. In the plan's first form the ranking unit sat at the
 middle of the channel between the rows, but its 1,600 um2 of cells (a 32-word table of per-chain
 energies with two read multiplexers and eight burst trackers) could not wire themselves inside a
-12 um channel, and global routing failed (runs 10 and 11). In the east region the results of the
-eight partitions run along the channel to the unit, and its read port lies beside the register file.
+12 um channel, and global routing failed (runs 10 and 11). With the whole unit in the east region
+the results of all eight partitions (312 nets) ran along the channel to it, and the channel ran out of
+tracks at its east end (run 13). So the eight burst trackers are left out of the region and keep the
+places that global placement gives them near their partitions' result pins, and each sends its entry
+to the table over 9 wires (a valid and 8 data bits, specification,
+Results and ranking). The table, its read port and the sweep stand in the east region beside the
+register file.
 The cells fill a band 46 um wide and about 99 um high at half density, centred on the channel between
 the rows, which every connection to the partitions passes. They are moved there after global placement (``flow/cavally_pim/east_region.tcl``) in the order that the placement
 gave them, with the channel's direction turned upright. A fence from global placement on would be

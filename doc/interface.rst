@@ -400,3 +400,6 @@ Concurrent events
      - REINITS counts both
    * - a result burst reaching CHAIN_WORST in the sweep cycle that reads that chain
      - the sweep takes either the old or the new value; the next sweep takes the new one
+   * - a burst written, or a sweep published, between two reads of a register pair (CHAIN_WORST[g] and
+       CHAIN_ENERGY[g], or WORST and WORST_ENERGY)
+     - each read returns a whole entry, old or new, so the two reads can come from different updates

@@ -286,13 +286,22 @@ Results and ranking
 ~~~~~~~~~~~~~~~~~~~
 
 Each partition sends 16 results after each real chain update, terms 0 to 15 in order, tagged {chain,
-term}. The top's global chain number is g = 4p + chain for partition p. For each partition a tracker
-finds the largest energy of each 16-result burst (the lowest term on a tie) and writes it to
-CHAIN_WORST[g] and CHAIN_ENERGY[g] when the burst's last result arrives. A scanner visits the 32 chains in
-turn, one a core cycle, and publishes the largest CHAIN_ENERGY (the lowest g on a tie, valid chains
-only) to WORST and WORST_ENERGY at the end of each sweep. A result is therefore reflected in WORST at most
-80 core cycles after it reaches the top's port. STATUS.ALARM is set at each sweep whose published energy
-is at least ALARM.
+term}. The sequencer issues them every second core cycle, so a burst spans 31 cycles, and the last
+results of two bursts from one partition are at least a pass 1 apart. The top's global chain number
+is g = 4p + chain for partition p. For each partition a tracker beside the partition's result pins
+finds the largest energy of each burst (the lowest term on a tie). When the burst's last result
+arrives, the tracker sends the entry (energy, term and chain, 38 bits) to the table at the east end in
+five beats of 8 bits, lowest byte first, beside a valid wire. The table counts the beats of each link,
+and the fifth writes CHAIN_WORST[g] and CHAIN_ENERGY[g] eight core cycles after the burst's last result
+reaches the top's port. The link has no start marker. Its frames stay aligned because the trackers
+and the table are reset by the same core reset and a frame (5 cycles) ends long before the
+partition's next burst.
+
+A scanner visits the 32 chains in turn, one a core cycle, and publishes the largest CHAIN_ENERGY (the
+lowest g on a tie, valid chains only) to WORST and WORST_ENERGY at the end of each sweep. A burst is
+therefore reflected in WORST at most 72 core cycles after its last result reaches the top's port (8
+to the table, up to 32 until the scanner reads the chain again and 32 more to the sweep's end), or
+102 cycles after its first. STATUS.ALARM is set at each sweep whose published energy is at least ALARM.
 
 Partition
 ---------

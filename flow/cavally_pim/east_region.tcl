@@ -2,6 +2,8 @@
 source $::env(BLOCK_DIR)/plan.tcl
 
 set ::east_patterns {u_rank/* u_regs/* u_status/*}
+# the burst trackers stay by their partitions' result pins and reach the table over a narrow link
+set ::east_exempt {u_rank/g_tracker*}
 
 proc east_box {} {
   set block [ord::get_db_block]
@@ -51,6 +53,15 @@ proc place_east {pass} {
       continue
     }
     set name [$inst getName]
+    set exempt 0
+    foreach pattern $::east_exempt {
+      if {[string match $pattern $name]} {
+        set exempt 1
+      }
+    }
+    if {$exempt} {
+      continue
+    }
     foreach pattern $::east_patterns {
       if {[string match $pattern $name]} {
         lassign [$inst getLocation] x y

@@ -14,11 +14,9 @@ module rank (
   output [31:0] read_data
 );
 
-  // one burst tracker a partition
-  wire [7:0] write_valid;
-  wire [15:0] write_chain;
-  wire [31:0] write_term;
-  wire [255:0] write_energy;
+  // one burst tracker a partition, each beside its partition's result pins
+  wire [7:0] link_valid;
+  wire [63:0] link_data;
 
   genvar part;
   generate
@@ -29,11 +27,50 @@ module rank (
         .res_valid(res_valid[part]),
         .res_tag(res_tag[6 * part +: 6]),
         .res_energy(res_energy[32 * part +: 32]),
-        .write_valid(write_valid[part]),
-        .write_chain(write_chain[2 * part +: 2]),
-        .write_term(write_term[4 * part +: 4]),
-        .write_energy(write_energy[32 * part +: 32])
+        .link_valid(link_valid[part]),
+        .link_data(link_data[8 * part +: 8])
       );
+    end
+  endgenerate
+
+  // link beats registered at the table, with no logic after the long wires
+  reg [7:0] beat_valid;
+  reg [63:0] beat_data;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      beat_valid <= 8'd0;
+    else
+      beat_valid <= link_valid;
+    beat_data <= link_data;
+  end
+
+  // four energy bytes gathered, the fifth beat carries chain and term and writes the entry
+  reg [23:0] beat_count;
+  reg [255:0] gathered;
+  wire [7:0] write_valid;
+  wire [15:0] write_chain;
+  wire [31:0] write_term;
+  integer link;
+
+  always @(posedge clk) begin
+    for (link = 0; link < 8; link = link + 1) begin
+      if (beat_valid[link])
+        gathered[32 * link +: 32] <= {beat_data[8 * link +: 8], gathered[32 * link + 8 +: 24]};
+      if (!rst_n)
+        beat_count[3 * link +: 3] <= 3'd0;
+      else if (write_valid[link])
+        beat_count[3 * link +: 3] <= 3'd0;
+      else if (beat_valid[link])
+        beat_count[3 * link +: 3] <= beat_count[3 * link +: 3] + 3'd1;
+    end
+  end
+
+  generate
+    for (part = 0; part < 8; part = part + 1) begin : g_write
+      assign write_valid[part] = beat_valid[part] && beat_count[3 * part +: 3] == 3'd4;
+      assign write_chain[2 * part +: 2] = beat_data[8 * part + 4 +: 2];
+      assign write_term[4 * part +: 4] = beat_data[8 * part +: 4];
     end
   endgenerate
 
@@ -48,7 +85,7 @@ module rank (
     for (chain = 0; chain < 32; chain = chain + 1) begin
       if (write_valid[chain / 4] && write_chain[2 * (chain / 4) +: 2] == chain[1:0]) begin
         chain_term[chain] <= write_term[4 * (chain / 4) +: 4];
-        chain_energy[chain] <= write_energy[32 * (chain / 4) +: 32];
+        chain_energy[chain] <= gathered[32 * (chain / 4) +: 32];
       end
       if (!rst_n)
         chain_valid[chain] <= 1'b0;

@@ -4,10 +4,8 @@ module rank_tracker (
   input res_valid,
   input [5:0] res_tag,
   input [31:0] res_energy,
-  output reg write_valid,
-  output reg [1:0] write_chain,
-  output reg [3:0] write_term,
-  output reg [31:0] write_energy
+  output link_valid,
+  output [7:0] link_data
 );
 
   // results registered on arrival
@@ -31,6 +29,7 @@ module rank_tracker (
   wire take = term == 4'd0 || arrived_energy > best_energy;
   wire [3:0] burst_term = take ? term : best_term;
   wire [31:0] burst_energy = take ? arrived_energy : best_energy;
+  wire burst_end = arrived_valid && term == 4'd15;
 
   always @(posedge clk) begin
     if (arrived_valid) begin
@@ -39,14 +38,27 @@ module rank_tracker (
     end
   end
 
+  // The burst's entry goes to the table in five beats, lowest byte first, because the table stands at
+  // the far end of the channel and a 38-bit write from every partition does not fit its tracks. The
+  // table only counts beats, so it relies on sharing this reset and on bursts ending at least a pass
+  // apart.
+  reg [4:0] beats;
+  reg [37:0] frame;
+
   always @(posedge clk) begin
     if (!rst_n)
-      write_valid <= 1'b0;
+      beats <= 5'd0;
+    else if (burst_end)
+      beats <= 5'b11111;
     else
-      write_valid <= arrived_valid && term == 4'd15;
-    write_chain <= arrived_tag[5:4];
-    write_term <= burst_term;
-    write_energy <= burst_energy;
+      beats <= beats >> 1;
+    if (burst_end)
+      frame <= {arrived_tag[5:4], burst_term, burst_energy};
+    else
+      frame <= frame >> 8;
   end
+
+  assign link_valid = beats[0];
+  assign link_data = frame[7:0];
 
 endmodule
