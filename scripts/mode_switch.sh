@@ -82,7 +82,7 @@ grep -q "^module $level " "$netlist" || fail "$source_netlist holds no $level"
 echo "mode_switch: netlist $source_netlist"
 
 # cell models and the vectors
-python3 "$tb/cell_models.py" "$netlist" "$work/cells.v" pim_part || fail "no cell models"
+python3 "$root/tb/common/cell_models.py" --netlist "$netlist" --skip pim_part --unit "$work/cells.v" || fail "no cell models"
 cases=$build/cases
 mkdir -p "$cases/tests/cases"
 python3 "$tb/switch_case.py" "$cases" "$switches" 4242 > /dev/null || fail "no switch vectors"

@@ -65,7 +65,7 @@ macros=("$root/tb/models/fakeregfile_128x64.v" "$root/tb/models/fakeregfile_64x6
 for model in "${macros[@]}"; do
   [ -f "$model" ] || fail "no model $model"
 done
-python3 "$root/tb/scan/cell_models.py" "$out/cells.v" || fail "no cell models"
+python3 "$root/tb/common/cell_models.py" "$out/cells.v" || fail "no cell models"
 
 # chains from the netlist
 trace_args=(--top "$level" --out "$out" --model "$out/cells.v")

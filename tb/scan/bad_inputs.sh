@@ -31,7 +31,7 @@ rm -rf "$work"
 mkdir -p "$work"
 cases=("$@")
 [ ${#cases[@]} -gt 0 ] || cases=($(cd "$root/tests/cases/scan_bad" && ls *.case | sed 's/\.case$//'))
-python3 "$root/tb/scan/cell_models.py" "$work/cells.v" > /dev/null || exit 1
+python3 "$root/tb/common/cell_models.py" "$work/cells.v" > /dev/null || exit 1
 verilog pim_part "$(realpath -m "${PART_NETLIST:-$(default_netlist pim_part)}")"
 if grep -q "^level cavally_pim" $(printf "$root/tests/cases/scan_bad/%s.case " "${cases[@]}"); then
   verilog cavally_pim "$(realpath -m "${TOP_NETLIST:-$(default_netlist cavally_pim)}")"

@@ -100,8 +100,6 @@ Known weaknesses
   timing in SHIFT proves their timing.
 - The scan-flop names of the chains' last registers appear in the partition's crossing list, so a
   new placement that reorders the chains makes that entry fail until it is renewed.
-- The scan shift and the mode-switch simulations each generate their own cell models from Liberty
-  (`tb/scan/cell_models.py`, `tb/mode_switch/cell_models.py`); one generator should serve both.
 - The partition bench counts a switch's old-clock edges from the first falling edge after `smp_sel`
   changes, so when the select changes while the old clock is low its E0 is the specification's E1 and
   its neighbour's random stop covers E4 to E8; the mode-switch simulation's own neighbour model
@@ -115,7 +113,7 @@ Layout
 | `doc/` | specification, interface (ports and registers), floorplan and clocking, design-review table |
 | `model/` | bit-exact reference model and its tests |
 | `rtl/` | RTL: `common/` wrappers, `part/` the partition, `top/` the top level |
-| `tb/` | testbenches of both levels, unit benches of the wrappers, SRAM simulation models, scan shift bench |
+| `tb/` | testbenches of both levels, unit benches of the wrappers, SRAM simulation models, scan shift and mode-switch benches, and the generator of the standard-cell models that both netlist simulations read (`common/`) |
 | `tests/` | case generators; `tests/cases/` holds the generated vectors and the own checks' bad inputs |
 | `constraints/` | SDC per level and mode (WIDE, DUAL, SHIFT), and the flow's implementation mode |
 | `flow/` | flow settings and Tcl per level (floorplan, pins, macros, power grid, scan, clock tree) |
