@@ -107,6 +107,7 @@ ci-early: ci-flow $(SDC_DIR)/cavally_pim.sdc
 
 ci:
 	python3 -m pytest -q model/test_model.py
+	sh tb/unit/run.sh
 	sh scripts/reset_x.sh
 	signoff run -j $(NUM_CORES) signoff/pim_part.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci-part
 	signoff run -j $(NUM_CORES) signoff/cavally_pim.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci-top

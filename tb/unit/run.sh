@@ -7,6 +7,7 @@ threads=${THREADS:-2}
 seed=${SEED:-1}
 kit_seq=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 common=$root/rtl/common
+top=$root/rtl/top
 models=$root/tb/models
 failed=0
 
@@ -72,12 +73,14 @@ run_verilator tb_clk_mux_smp "$common/clk_mux_smp.v" "$common/clk_mux_leg.v" "$c
   "$common/cdc_sync.v" "$common/rst_sync.v" "$kit_seq"
 run_verilator tb_stream_ingress "$common/stream_ingress.v" "$common/async_fifo.v" "$common/cdc_sync.v" \
   "$common/rst_sync.v" "$common/clk_mux_smp.v" "$common/clk_mux_leg.v" "$common/clk_gate.v" "$kit_seq"
+run_verilator tb_rank "$top/rank.v" "$top/rank_tracker.v"
 
-# the clock mux and the stream slave also from an unknown power-up state
+# the clock mux, the stream slave and the ranking unit also from an unknown power-up state
 run_icarus tb_clk_mux_smp "$common/clk_mux_smp.v" "$common/clk_mux_leg.v" "$common/clk_gate.v" \
   "$common/cdc_sync.v" "$common/rst_sync.v" "$kit_seq"
 run_icarus tb_stream_ingress "$common/stream_ingress.v" "$common/async_fifo.v" "$common/cdc_sync.v" \
   "$common/rst_sync.v" "$common/clk_mux_smp.v" "$common/clk_mux_leg.v" "$common/clk_gate.v" "$kit_seq"
+run_icarus tb_rank "$top/rank.v" "$top/rank_tracker.v"
 
 if [ $failed -ne 0 ]; then
   echo "unit tests FAILED"

@@ -113,7 +113,7 @@ Layout
 | `doc/` | specification, interface (ports and registers), floorplan and clocking, design-review table |
 | `model/` | bit-exact reference model and its tests |
 | `rtl/` | RTL: `common/` wrappers, `part/` the partition, `top/` the top level |
-| `tb/` | testbenches of both levels, unit benches of the wrappers, SRAM simulation models, scan shift and mode-switch benches, and the generator of the standard-cell models that both netlist simulations read (`common/`) |
+| `tb/` | testbenches of both levels, unit benches of the wrappers and the ranking unit, SRAM simulation models, scan shift and mode-switch benches, and the generator of the standard-cell models that both netlist simulations read (`common/`) |
 | `tests/` | case generators; `tests/cases/` holds the generated vectors and the own checks' bad inputs |
 | `constraints/` | SDC per level and mode (WIDE, DUAL, SHIFT), and the flow's implementation mode |
 | `flow/` | flow settings and Tcl per level (floorplan, pins, macros, power grid, scan, clock tree) |
@@ -134,11 +134,12 @@ Test command
 
     make ci
 
-This runs the model tests, the four-state reset simulation, `signoff run --only
-lock,design,bench,coverage,mutants` at both levels, the flow of `pim_part` through detailed placement
-with its checks (unconstrained endpoints, unmatched constraints, macros, supplies, floorplan targets),
-`signoff run --early` on the placed partition and on the top's synthesized netlist, the scan shift
-simulation of the placed partition, and a run of each own check on a bad input. `make signoff`
+This runs the model tests, the unit benches (`tb/unit/run.sh`, about 3 minutes), the four-state reset
+simulation, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the flow of
+`pim_part` through detailed placement with its checks (unconstrained endpoints, unmatched
+constraints, macros, supplies, floorplan targets), `signoff run --early` on the placed partition and
+on the top's synthesized netlist, the scan shift simulation of the placed partition, and a run of
+each own check on a bad input. `make signoff`
 rebuilds every level, runs the full sign-off of each and the own checks (`make own-checks`); it takes
 hours and runs outside CI. `make check-fails-layout` runs the bad inputs of the checks that read
 routed designs.
