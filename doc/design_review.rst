@@ -179,3 +179,53 @@ The status column says what has been run, and is updated with each run record in
      - Caught by the S3 reload. PMAX at its reset value (24,576) does not show it.
      - ``part:reinit``
      - reload seen in the partition run
+
+Result link
+-----------
+
+Moving the burst trackers out of the ranking unit's region, beside their partitions, changed the
+architecture, and the change was reviewed the same way. The link
+logic showed no fault. The findings concern the specification's account of it. ``unit:tb_rank`` is
+the unit testbench of the ranking unit (``tb/unit/tb_rank.v``, run by ``make ci``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 7 30 20 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - L1
+     - The stated bound of 72 cycles to WORST holds only from a burst's last result. A burst spans 31
+       cycles, so a term-0 maximum whose entry lands in the cycle the sweep reads its chain reaches
+       WORST 102 cycles after the burst's first result.
+     - medium
+     - The specification gives both figures.
+     - ``unit:tb_rank`` (a term-0 maximum at each of the 32 sweep phases: 72 and 102 cycles)
+     - passed
+   * - L2
+     - The specification gave the burst length (16 cycles) as the reason frames cannot overlap. The
+       table only counts beats, so what keeps frames aligned is the shared core reset and the pass 1
+       between one partition's bursts.
+     - low
+     - The specification and the tracker state the real reason.
+     - ``unit:tb_rank`` (a one-cycle reset at every cycle of a burst and of its frame)
+     - passed
+   * - L3
+     - The floorplan text said the trackers stand beside their partitions, but the flow only leaves
+       them out of the east region.
+     - low
+     - The text says that they keep the places global placement gives them; the nets crossing the
+       channel are counted on the placed database.
+     - run 16 (placed database: 314 nets cross x = 880 um, run 13: 570)
+     - passed
+   * - L4
+     - A burst written, or a sweep published, between the two reads of a register pair returns a pair
+       from two updates, and the interface had no row for it.
+     - low
+     - Row added to the interface's table of requests that meet.
+     - none, the outcome is a property of two separate reads
+     - documented

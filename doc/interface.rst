@@ -303,7 +303,7 @@ write clears.
      - ALARM
      - RW
      - 0xFFFF_FFFF
-     - [31:0] WORST_ENERGY at or above this sets STATUS.ALARM
+     - [31:0] a sweep that publishes a valid chain with WORST_ENERGY at or above this sets STATUS.ALARM
    * - 0x028
      - STATUS
      - W1C

@@ -302,6 +302,7 @@ lowest g on a tie, valid chains only) to WORST and WORST_ENERGY at the end of ea
 therefore reflected in WORST at most 72 core cycles after its last result reaches the top's port (8
 to the table, up to 32 until the scanner reads the chain again and 32 more to the sweep's end), or
 102 cycles after its first. STATUS.ALARM is set at each sweep whose published energy is at least ALARM.
+A sweep that finds no valid chain publishes nothing and sets no alarm, even with ALARM at 0.
 
 Partition
 ---------
