@@ -157,8 +157,9 @@ module cavally_pim (
   wire read_done;
   wire read_invalid;
   wire [127:0] read_data;
-  wire [2:0] corrected_count;
   wire [2:0] uncorrectable_count;
+  wire [2:0] ecc_corrected;
+  wire [2:0] ecc_uncorrectable;
 
   window u_window (
     .clk(core_clock),
@@ -174,8 +175,9 @@ module cavally_pim (
     .read_done(read_done),
     .read_invalid(read_invalid),
     .read_data(read_data),
-    .corrected_count(corrected_count),
-    .uncorrectable_count(uncorrectable_count)
+    .uncorrectable_count(uncorrectable_count),
+    .ecc_corrected(ecc_corrected),
+    .ecc_uncorrectable(ecc_uncorrectable)
   );
 
   // basis terms
@@ -307,8 +309,8 @@ module cavally_pim (
     .rst_n(core_rst_n_sync),
     .alarm_event(alarm_event),
     .tx_strobe_event(tx_strobe_event),
-    .corrected_count(corrected_count),
-    .uncorrectable_count(uncorrectable_count),
+    .corrected_count(ecc_corrected),
+    .uncorrectable_count(ecc_uncorrectable),
     .sts_missed(sts_missed),
     .sts_strobe_err(sts_strobe_err),
     .sts_reinit(sts_reinit),

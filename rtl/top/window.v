@@ -12,8 +12,9 @@ module window (
   output reg read_done,
   output reg read_invalid,
   output [127:0] read_data,
-  output [2:0] corrected_count,
-  output [2:0] uncorrectable_count
+  output [2:0] uncorrectable_count,
+  output reg [2:0] ecc_corrected,
+  output reg [2:0] ecc_uncorrectable
 );
 
   // newest index and fill count since alignment
@@ -152,7 +153,19 @@ module window (
   wire read_good = read_done && !read_invalid;
 
   assign read_data = read_good ? {decoded[3], decoded[2], decoded[1], decoded[0]} : 128'd0;
-  assign corrected_count = read_good ? {2'd0, corrected[0]} + {2'd0, corrected[1]} + {2'd0, corrected[2]} + {2'd0, corrected[3]} : 3'd0;
+  wire [2:0] corrected_count = read_good ? {2'd0, corrected[0]} + {2'd0, corrected[1]} + {2'd0, corrected[2]} + {2'd0, corrected[3]} : 3'd0;
   assign uncorrectable_count = read_good ? {2'd0, uncorrectable[0]} + {2'd0, uncorrectable[1]} + {2'd0, uncorrectable[2]} + {2'd0, uncorrectable[3]} : 3'd0;
+
+  // The counts leave for the status counters at the far end of the die from a register here, because
+  // the decoders' logic and the wire across the die do not fit one core cycle together.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      ecc_corrected <= 3'd0;
+      ecc_uncorrectable <= 3'd0;
+    end else begin
+      ecc_corrected <= corrected_count;
+      ecc_uncorrectable <= uncorrectable_count;
+    end
+  end
 
 endmodule
