@@ -219,10 +219,14 @@ The top builds the plan's trees by script before the stock builder runs
 - smp_w and smp_d run from their pins down to C and split there into a matched pair of H-trees: up
   and down the mouth channel to the 5 um strips, along each strip to two branch points and on to the
   partitions' outer-edge pins. The two trees have the same buffers at the same points.
-- Repeaters stand at most 60 um apart (BUFx12f, SLVT). The top's own registers of each clock
-  (core_clk, cfg_clk and the sample clock behind the test mux) hang on one root buffer a region: at C
-  for those between the partitions, and at the end of a trunk from C at the centroid of those in the
-  west region and of those in the east region. The stock builder then makes only the trees below
+- Repeaters stand at most 60 um apart (BUFx12f, SLVT). Each test mux drives one BUFx16f beside it,
+  which drives the trunks. The mux alone drove them at a 182 ps slew (run 16).
+- The top's own registers of each clock (core_clk, cfg_clk and the sample clock behind the test mux)
+  hang on one root buffer a region, at the end of a trunk from C at the centroid of the region's
+  registers. The regions are the west region, each partition column out to the middle of the
+  channels beside it, and the east region. With one root at C for every register between the
+  partitions, the builder's leaves spanned two columns and the top's core_clk registers skewed by
+  116 ps at global route (run 16). The stock builder then makes only the trees below
   these roots (``clock_plan.tcl`` passes their names as ``-clk_nets``), so that it buffers none of the
   plan's nets again. One tree from C across the die reached 721 ps at its far registers (run 10).
   A root of its own for each far group is also needed because the builder moves a root that drives a

@@ -58,10 +58,10 @@ clock_tree() {
   level=$1
   corner=$2
   shift 2
-  if [ "${PARASITICS:-}" = estimate ]; then
+  if [ "${PARASITICS:-}" = estimate ] || [ "${PARASITICS:-}" = global_route ]; then
     database=$part_database
     [ "$level" = cavally_pim ] && database=$top_database
-    env "$@" LEVEL=$level CORNER=$corner DATABASE=$database PARASITICS=estimate \
+    env "$@" LEVEL=$level CORNER=$corner DATABASE=$database PARASITICS=$PARASITICS \
       openroad -no_init -threads "$threads" -exit scripts/clock_tree.tcl
   else
     env "$@" LEVEL=$level CORNER=$corner sta -no_init -no_splash -threads "$threads" -exit scripts/clock_tree.tcl
@@ -127,9 +127,9 @@ case $action in
       top_spef=$(spef cavally_pim "${TOP_SPEF:-}" "${TOP_SIGNOFF:-}" "$corner")
       part_parasitics=SPEF=$part_spef
       top_parasitics=SPEF=$top_spef
-      if [ "${PARASITICS:-}" = estimate ]; then
-        part_parasitics=PARASITICS=estimate
-        top_parasitics=PARASITICS=estimate
+      if [ "${PARASITICS:-}" = estimate ] || [ "${PARASITICS:-}" = global_route ]; then
+        part_parasitics=PARASITICS=$PARASITICS
+        top_parasitics=PARASITICS=$PARASITICS
       fi
       step clock_tree_pim_part_$corner clock_tree pim_part "$corner" \
         NETLIST="$part_netlist" "$part_parasitics" SDC="$part_sdc"

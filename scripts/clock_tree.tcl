@@ -408,8 +408,12 @@ if {[info exists ::env(SPEF)]} {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
   puts "$check_name parasitics: placement estimate, as asked (PARASITICS=estimate)"
+} elseif {[setting PARASITICS none] eq "global_route" && [info exists ::env(DATABASE)]} {
+  source [setting FLOW_HOME]/platforms/asap7/setRC.tcl
+  estimate_parasitics -global_routing
+  puts "$check_name parasitics: global route estimate, as asked (PARASITICS=global_route)"
 } else {
-  stop "no SPEF given, and PARASITICS=estimate (openroad with DATABASE only) not asked for"
+  stop "no SPEF given, and PARASITICS=estimate or global_route (openroad with DATABASE only) not asked for"
 }
 
 # constraints of one mode of the level, with the tree built

@@ -112,8 +112,7 @@ proc pad_to {net_name tag measure aim} {
 
 # a root's own registers: those of its region
 proc root_pins {pins root} {
-  set region middle
-  regexp {_(west|east)$} $root -> region
+  regexp {_(west|east|c[0-3])$} $root -> region
   set own {}
   foreach pin $pins {
     set xy [pin_xy [sta::sta_to_db_pin $pin]]
@@ -125,7 +124,7 @@ proc root_pins {pins root} {
 }
 
 proc roots_of {prefix} {
-  return [lsearch -all -inline -regexp $::plan_roots "^${prefix}(_west|_east)?\$"]
+  return [lsearch -all -inline -regexp $::plan_roots "^${prefix}_(west|east|c\[0-3\])\$"]
 }
 
 proc balance_roots {} {
@@ -178,7 +177,20 @@ proc balance_roots {} {
                  [mean_arrival $part_scan] [mean_arrival $part_core]]
   unset_case_analysis $test
 
+  # the sample roots also meet the latest of them: the roots of a single register in a column came
+  # 35 ps early and skewed the sample registers by 60 ps in a trial on run 16's placement
   set_case_analysis 0 $test
+  set latest 0.0
+  foreach root [roots_of sample_clock_regs] {
+    if {[llength $::balance_pins($root)]} {
+      set latest [expr {max($latest, [mean_arrival $::balance_pins($root)])}]
+    }
+  }
+  foreach root [roots_of sample_clock_regs] {
+    if {[llength $::balance_pins($root)]} {
+      pad_to $root $root "mean_arrival \$::balance_pins($root)" $latest
+    }
+  }
   utl::report [format "clock balance: %d buffers; core_clk registers %.1f, partitions' registers %.1f, cfg_clk registers %.1f, sample registers %.1f ps" \
                  $::balance_count [mean_arrival $::balance_core_pins] \
                  [expr {[mean_arrival $part_core] + $insertion}] [mean_arrival $::balance_cfg_pins] \

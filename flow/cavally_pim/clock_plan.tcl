@@ -10,13 +10,16 @@
 #   the partitions' outer-edge pins: up and down the channel to the strips, along each strip to two
 #   branch points and from each to two columns. The two trees have the same buffers at the same
 #   points. The top's own sample mux takes each sample clock at its pin.
+# - Each test mux's output drives one strong buffer beside it, which drives the trunks.
 # - The top's own registers hang on a root buffer a clock and region (core_clock_regs,
-#   cfg_clock_regs, sample_clock_regs, with _west and _east behind trunks from C), and the stock
-#   builder makes only the trees below them (-clk_nets), so it buffers none of these nets again.
+#   cfg_clock_regs, sample_clock_regs, with _west, _c0 to _c3 for the partition columns and _east,
+#   each behind a trunk from C), and the stock builder makes only the trees below them (-clk_nets),
+#   so it buffers none of these nets again.
 # - After the tree, balance_roots (clock_balance.tcl) pads the partition trees and the cfg and sample
 #   roots with buffers so that every tree reaches its registers with the core tree.
 
 set ::plan_buffer BUFx12f_ASAP7_75t_SL
+set ::plan_driver BUFx16f_ASAP7_75t_SL
 set ::plan_step 60.0
 
 proc plan_block {} { return [ord::get_db_block] }
@@ -246,7 +249,8 @@ proc move_cells_to {pattern xy} {
   utl::report "clock: $moved cells of $pattern moved to ([join $xy {, }])"
 }
 
-# region of a point: west of the first partition column, east of the last, or between
+# region of a point: west of the first partition column, east of the last, or the partition column
+# (c0 to c3) whose span, out to the middle of the channels beside it, holds the point
 proc plan_region {xy} {
   set x [lindex $xy 0]
   if {$x < $::plan_west_edge} {
@@ -255,13 +259,22 @@ proc plan_region {xy} {
   if {$x > $::plan_east_edge} {
     return east
   }
-  return middle
+  foreach column {0 1 2} {
+    set right [[[plan_inst u_part$column] getBBox] xMax]
+    set next [[[plan_inst u_part[expr {$column + 1}]] getBBox] xMin]
+    if {$x < ($right + $next) / 2.0 / [plan_dbu]} {
+      return c$column
+    }
+  }
+  return c3
 }
 
-# loads of net onto a root buffer a region, named prefix at C and prefix_west or prefix_east at the
-# centroid of its loads, behind a trunk from C
+# loads of net onto a root buffer a region, named prefix_REGION at the centroid of its loads, behind a
+# trunk from C. One root a partition column keeps each of the stock builder's leaves inside one column:
+# with one root at C for the whole channel, leaves spanned two columns and skewed by 116 ps (runs/16).
 proc regional_roots {net loads prefix} {
-  foreach region {west middle east} {
+  set regions {west c0 c1 c2 c3 east}
+  foreach region $regions {
     set group($region) {}
     set sum($region) {0.0 0.0}
   }
@@ -272,25 +285,30 @@ proc regional_roots {net loads prefix} {
     lassign $sum($region) sx sy
     set sum($region) [list [expr {$sx + [lindex $xy 0]}] [expr {$sy + [lindex $xy 1]}]]
   }
-  foreach region {west middle east} {
+  foreach region $regions {
     set count [llength $group($region)]
     if {!$count} {
       continue
     }
-    if {$region eq "middle"} {
-      set root [plan_buffer $prefix $net $::plan_centre]
-      set name $prefix
-    } else {
-      lassign $sum($region) sx sy
-      set middle [list [expr {$sx / $count}] [expr {$sy / $count}]]
-      set trunk [plan_line clk_trunk_${prefix}_$region $net $::plan_centre $middle]
-      set name ${prefix}_$region
-      set root [plan_buffer $name $trunk $middle]
-    }
+    lassign $sum($region) sx sy
+    set middle [list [expr {$sx / $count}] [expr {$sy / $count}]]
+    set trunk [plan_line clk_trunk_${prefix}_$region $net $::plan_centre $middle]
+    set name ${prefix}_$region
+    set root [plan_buffer $name $trunk $middle]
     move_loads $group($region) $root
     lappend ::plan_roots $name
     utl::report "clock: $count loads of [$net getName] on $name"
   }
+}
+
+# a strong buffer beside a test mux takes over its loads; the mux alone drove the trunks' first
+# buffers at a 182 ps slew (runs/16)
+proc mux_driver {name} {
+  set net [plan_net $name]
+  set loads [net_loads $net]
+  set out [plan_buffer ${name}_drive $net $::plan_centre $::plan_driver]
+  move_loads $loads $out
+  return $out
 }
 
 proc build_clock_plan {} {
@@ -326,9 +344,9 @@ proc build_clock_plan {} {
   # building the clone a tree (it took the sample test mux 450 um west), and a tree from C across the
   # die reached 721 ps (runs/10).
   set ::plan_roots {}
-  set net [plan_net cfg_clock]
+  set net [mux_driver cfg_clock]
   regional_roots $net [net_loads $net] cfg_clock_regs
-  set net [plan_net sample_clock]
+  set net [mux_driver sample_clock]
   regional_roots $net [net_loads $net] sample_clock_regs
 
   # core_clk and cfg_clk down the mouth channel to their test muxes
@@ -358,7 +376,7 @@ proc build_clock_plan {} {
 
   # core_clock at C: the top's registers on their own net for the stock builder, the partitions on the
   # H-tree
-  set net [plan_net core_clock]
+  set net [mux_driver core_clock]
   lassign [split_loads $net core_clk] parts rest
   regional_roots $net $rest core_clock_regs
   channel_tree clk_core_parts $net core_clk

@@ -36,10 +36,11 @@ proc hang_sram_clocks {} {
     set best ""
     set best_distance ""
     # the builder names leaf nets clknet_<level>_<index>__leaf_<root> or clknet_leaf_<index>_<root>,
-    # with <root>_regs where it splits a net's registers from its macros, and _west or _east for a region
+    # with <root>_regs where it splits a net's registers from its macros, and _west, _east or _c0 to _c3
+    # for a region
     set root_pattern [regsub -all {[][\\.*+?^$(){}|]} $root_name {\\&}]
     foreach net [$block getNets] {
-      if {![regexp "^clknet_(.*_)?leaf(_\[0-9\]+)?_${root_pattern}(_regs(_west|_east)?)?\$" [$net getName]]} {
+      if {![regexp "^clknet_(.*_)?leaf(_\[0-9\]+)?_${root_pattern}(_regs(_west|_east|_c\[0-3\])?)?\$" [$net getName]]} {
         continue
       }
       foreach driver [$net getITerms] {
