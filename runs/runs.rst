@@ -200,6 +200,26 @@ violations that sign-off counts.
      - 0
      - 6,969 (54.2% with files)
      - 14
+   * - clean rebuild at the Makefile's 8 threads
+     - pim_part
+     - GDS, sign-off (SIGNOFF PASS)
+     - +40.9
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 6,969 (54.2% with files)
+     - 15
+   * - result link, trackers by their partitions
+     - cavally_pim
+     - detailed routing, stopped at the session's end
+     - -157.0 after global route (5 endpoints, slow corner, router's estimate)
+     - -491.5
+     - +13.0
+     - 0 (first convergence)
+     - 22,040 after iteration 0
+     - 7,510 with taps (global route)
+     - 16
 
 The clock-tree run used RTL between the first and the restructured version, and was stopped when the
 RTL changed. Its repair log shows the sample-domain paths into the RX FIFO failing (-392.9 ps before

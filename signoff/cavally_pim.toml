@@ -127,6 +127,6 @@ reason = "in shift the partitions' registers behind these pins run on scan_clk, 
 [[crossing]]
 scheme = "other"
 modes = ["WIDE", "DUAL"]
-from = ["u_rank.chain_energy", "u_basis_gen.operand_a_imag[3]", "u_basis_tx.g_leaf[5].u_stage.out_data[26]", "u_part*.scan_out", "u_regs.s_axil_rdata[23]"]
+from = ["u_rank.chain_energy", "u_basis_gen.operand_a_imag[11]", "u_basis_tx.g_half[0].u_stage.out_data[12]", "u_part*.scan_out", "u_regs.s_axil_rdata[22]"]
 to = ["scan_out"]
 reason = "scan_out is read by the tester only in shift, where the chains run on scan_clk; in the functional modes it carries no data"

@@ -12,11 +12,12 @@ modes WIDE, DUAL and SHIFT.
 ![pim_part routed (run 14): register files on the outer edge, sequencer (brown), MAC (orange), RX stream (blue), basis buffers (green)](runs/pim_part_routed.png)
 
 The design is not signed off. The partition `pim_part` is routed to GDS from this repository's flow
-and its sign-off run gives SIGNOFF PASS (run 14), with every own clock target of the partition met. The
-top level's clock trees meet at the tree step with a root a region (run 13), and its ranking unit,
-register file and status counters stand in an east region, but its global routing still does not
-converge, so the top has no routed database and no sign-off run, and `signoff/pending` lists its
-checks. The RTL is not frozen.
+and its sign-off run gives SIGNOFF PASS (run 14, rebuilt from an empty folder to the same figures in
+run 15), with every own clock target of the partition met. The top level's global routing converges
+since the burst trackers send their results over a narrow link (run 16), but its detailed routing
+has not finished, so the top has no routed database and no sign-off run, and `signoff/pending` lists
+its checks. At global route the top still misses its own clock targets (insertion and skew) and
+setup on four status paths, whose RTL fix came after that run. The RTL is not frozen.
 
 Targets and results
 -------------------
@@ -37,18 +38,19 @@ files' typical-only timing views are estimates, as the command notes.
 | pim_part sample insertion through its mux (own) | 300 ps | smp_w 227.2 ps, smp_d 230.6 ps at SS (run 07: 307.9 ps) | 14 | met |
 | smp_w and smp_d leg match (own) | 40 ps | 3.4 ps at SS, 1.6 ps at FF | 14 | met |
 | pim_part size | 27,000 cells planned | 51,004 placed cells routed (48,921 synthesized), MAC_UNITS = 1 | 14 | over the estimate |
-| cavally_pim size | 18,000 cells planned | 39,835 placed cells of its own (13,160 tap cells besides) | 06 | over the estimate |
+| cavally_pim size | 18,000 cells planned | 41,588 placed cells of its own (13,533 tap cells besides) | 16 | over the estimate |
 | Placed setup, cavally_pim, WIDE and DUAL | >= -51 ps | core_clk +74.1 ps, cfg_clk +92.6 ps, smp_w/smp_d +137.2 ps | 06 | met at placement |
-| Top clock tree: insertion 595 ps (core) and 700 ps (sample) flat, skew 100 ps across the block, legs within 40 ps | see limits | at the tree step, placement parasitics, mean arrival per root: the top's core_clk registers 574.7 to 585.4 ps, the partitions' registers 579.4 ps (pins plus 222.7 ps inside), cfg_clk 575.9 to 579.7 ps, sample registers 661.0 to 673.0 ps (run 13); run 10's single tree reached 721 ps | 13 | open: per register and routed not measured |
-| Top global route | no overflow | total overflow 12,233 after 5 extra iterations and 13,592 after 10, not converging (run 13); 23,187 after 15 with the ranking unit in the channel (run 10) | 13 | open |
+| Top clock tree: insertion 595 ps (core) and 700 ps (sample) flat, skew 100 ps across the block, legs within 40 ps | see limits | at global route, SS, router's estimate: the top's core_clk registers up to 684.8 ps with 116.0 ps skew, core_clk at the partitions' pins 392.3 ps (own target 325), cfg_clk 604.3 ps, sample registers 703.1 ps, legs within 5.8 ps | 16 | open: test-mux output unbuffered and leaves across columns (fixes in the flow, not yet routed) |
+| Top global route | no overflow | 0 after 20 extra iterations, with the result link (run 16); run 13 did not converge (13,592 after 10) | 16 | met |
+| Top setup after global route | slack >= 0 | -157.0 ps at 5 endpoints (ECC counts across the die to the status counters; RTL fixed after the run, and 2 basis-tree paths at -10 ps) | 16 | open |
 | pim_part rebuild before the clock fixes | SIGNOFF PASS | FAIL: IR drop 1.31% (VDD) at a clock leaf buffer, clock slew 94.0 ps at 19 pins (register-file clock hung behind another file) | 12 | fixed in run 14 |
 | SLVT share | 32% | pim_part 18.4% of cells and 16.1% of cell area (run 07); the top's own 22.9% and 18.0% (an earlier placement); overall 18.8% and 16.3% | 07 | met where measured; the top's routed share open |
 | Chain update | 512 / MAC units + 96 = 608 cycles | 515 (partition bench), 509 (top bench) | signoff bench | met |
 | MAC units | 1 to 2 | 1 | ID register, top bench | met |
 | Bench, coverage, mutants, both levels | pass | pass | CI | pass |
 | Four-state reset simulation (own) | no unknown control output | passes; fails with +no_reset | `scripts/reset_x.sh` | pass |
-| Scan shift through every chain (own) | every chain | pim_part 4 chains (7,189 flops) on the placed and routed database; the top's 36 chains on its placed database | 14, CI | partition met; top open until routed |
-| Mode-switch netlist simulation (own) | no phase under half the smp_w period, no lost or repeated sample | pim_part: 720 switches, shortest phase 1,017 ps, 49,280 beats once each, zero and unit delay; the top's mux only on a pre-tree netlist | 07 | partition met; top open |
+| Scan shift through every chain (own) | every chain | pim_part 4 chains (7,189 flops) on the placed and routed database; the top's 36 chains on its placed database | 15, CI | partition met; top open until routed |
+| Mode-switch netlist simulation (own) | no phase under half the smp_w period, no lost or repeated sample | pim_part routed: 80 runs in zero and unit delay, 720 switches, every phase at least 1,017 ps, 49,280 beats once each; the top's mux only on a pre-tree netlist | 15 | partition met; top open |
 | `signoff --early` | pass at each level | pim_part on its placed database, cavally_pim on its synthesized netlist | CI | pass |
 | Flat timing across the hierarchy (own) | slack >= 0 | not run: the top is not routed | | open |
 
@@ -60,29 +62,37 @@ the basis generator (11,162 instances), the ranking unit (10,193) and the TX FIF
 
 Measured areas, for the outlines that 52% utilization gives once the RTL is frozen: the partition
 holds 6,969 um2 of standard cells and 1,357.7 um2 of register files in a core of 15,504.5 um2 (54.2%,
-run 14); the top holds 5,707 um2 of its own standard cells (placed, before its tree, 39,861 cells),
-384 um2 of taps and 13,548 um2 of window SRAMs beside the eight partitions' 16,094.8 um2 each (run 06).
+runs 14 and 15); the top holds 6,506 um2 of its own standard cells (placed, before its tree, 41,588
+cells), 395 um2 of taps and 13,548 um2 of window SRAMs beside the eight partitions' 16,094.8 um2 each
+(run 16).
 
 Open items
 ----------
 
-- The top's routing. Over a partition the top has only north-south M7, so every east-west net runs
-  in the 12 um channel between the rows (about 525 tracks) or in a 5 um strip. With the ranking unit,
-  register file and status counters moved out of the channel into an east region (run 13), up to 570
-  signal nets still cross a line through the channel near its east end: the eight partitions'
-  results (320 nets), the basis bus, the status, configuration and scan nets. Global routing overflows
-  over the last two partition columns and does not converge. The nets along the channel must be cut:
-  the burst trackers at their columns, sending one 39-bit write per burst over a few wires, or wider
-  strips for part of the east-west nets. Routing, GDS and sign-off of the top follow.
-- The top's insertion delay per register and its skew are not measured; the roots' mean arrivals
-  meet at the tree step (run 13).
+- The top's detailed routing, GDS and sign-off. Global routing converges since each burst tracker
+  stands by its partition and sends one entry per burst to the ranking table over 9 wires (run 16):
+  the nets crossing the channel near its east end fell from 570 to 314, against about 525 tracks.
+  Detailed routing of run 16 was stopped at 4,468 violations after its second iteration.
+- The top's clock trees. At global route (run 16) the top's core_clk registers reach 684.8 ps with
+  116.0 ps of skew. The core_clk test mux drove the trunks itself at a 182 ps slew, and the stock
+  builder's tree under the channel root made leaves across partition columns. The flow now puts a
+  strong buffer at each test mux's output and a root at each partition column; at the tree step of a
+  trial on run 16's placement this gave 552.0 ps and 72.7 ps for the top's core_clk registers and
+  317.7 ps at the partitions' pins, not yet routed.
+- Setup across the die: the window's ECC counts to the status counters missed by up to 157 ps after
+  global route (run 16). The window now registers them beside the decoders (commit 474cded), not yet
+  in a layout.
 - SHIFT at the top reads the partition's functional timing views, so paths into a partition in
   shift are timed against its functional clocks; a shift view of the partition is needed.
-- Flat timing, the top's clock figures and the mode-switch netlist simulation need the routed top.
+- Flat timing, the top's routed clock figures, its scan shift and the mode-switch netlist simulation
+  need the routed top.
 
 Known weaknesses
 ----------------
 
+- The top's mutant check leaves four survivors in the partition's RTL. Each changes no output that
+  the top can reach (record 17 in runs/ gives the bound or the reset order behind each and a side-by-side bench
+  run), but none is proved by the command.
 - The reference model shows three numerical limits of the specified RLS arithmetic (design review
   S6 to S8): needless P reloads with a rank-1 basis and EXCITE at 0, an indefinite P after a long quiet
   period (kept as an expected-failure model test), and P saturation with FORGET = 2 and a high PMAX.
