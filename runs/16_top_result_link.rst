@@ -179,6 +179,12 @@ at FF. The top's core_clk skew is still over its own 40 ps, and the routed figur
 Detailed routing
 ----------------
 
-Detailed routing started on the converged global route at 6 threads beside other runs and was
-stopped unfinished, so the top has no final database, GDS or sign-off run yet. Its violations fell
-from 22,040 after iteration 0 to 4,468 after iteration 1.
+Detailed routing on the converged global route took 2 h 19 min at 6 threads beside other runs and
+ended clean, 544,460 um of wire::
+
+    violations by iteration: 22,040  4,468  3,911  367  36  16  16  0
+
+The flow's next step then stopped: the RTL had changed since synthesis (the ECC register above), so
+the stock flow began to synthesize the top again and failed on the netlist's signed ports, which the
+project's synthesis target mends. The fill and final report were started by hand on the routed
+database, with run 16's own synthesized netlist put back. No sign-off run of the top was made.

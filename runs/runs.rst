@@ -212,12 +212,12 @@ violations that sign-off counts.
      - 15
    * - result link, trackers by their partitions
      - cavally_pim
-     - detailed routing, stopped at the session's end
+     - detailed routing, 0 violations; no sign-off run
      - -157.0 after global route (5 endpoints, slow corner, router's estimate)
      - -491.5
      - +13.0
      - 0 (first convergence)
-     - 22,040 after iteration 0
+     - 0 (router)
      - 7,510 with taps (global route)
      - 16
 

@@ -14,9 +14,9 @@ modes WIDE, DUAL and SHIFT.
 The design is not signed off. The partition `pim_part` is routed to GDS from this repository's flow
 and its sign-off run gives SIGNOFF PASS (run 14, rebuilt from an empty folder to the same figures in
 run 15), with every own clock target of the partition met. The top level's global routing converges
-since the burst trackers send their results over a narrow link (run 16), but its detailed routing
-has not finished, so the top has no routed database and no sign-off run, and `signoff/pending` lists
-its checks. At global route the top still misses its own clock targets (insertion and skew) and
+since the burst trackers send their results over a narrow link, and its detailed routing ends with
+no violation (run 16), but no final database, GDS or sign-off run of the top followed, and
+`signoff/pending` lists its checks. At global route the top still misses its own clock targets (insertion and skew) and
 setup on four status paths, whose RTL fix came after that run. The RTL is not frozen.
 
 Targets and results
@@ -42,6 +42,7 @@ files' typical-only timing views are estimates, as the command notes.
 | Placed setup, cavally_pim, WIDE and DUAL | >= -51 ps | core_clk +74.1 ps, cfg_clk +92.6 ps, smp_w/smp_d +137.2 ps | 06 | met at placement |
 | Top clock tree: insertion 595 ps (core) and 700 ps (sample) flat, skew 100 ps across the block, legs within 40 ps | see limits | at global route, SS, router's estimate: the top's core_clk registers up to 684.8 ps with 116.0 ps skew, core_clk at the partitions' pins 392.3 ps (own target 325), cfg_clk 604.3 ps, sample registers 703.1 ps, legs within 5.8 ps | 16 | open: test-mux output unbuffered and leaves across columns (fixes in the flow, not yet routed) |
 | Top global route | no overflow | 0 after 20 extra iterations, with the result link (run 16); run 13 did not converge (13,592 after 10) | 16 | met |
+| Top detailed routing | no violation | 0 after 8 iterations (the router's count; the kit's DRC deck not run on the top) | 16 | met in the router |
 | Top setup after global route | slack >= 0 | -157.0 ps at 5 endpoints (ECC counts across the die to the status counters; RTL fixed after the run, and 2 basis-tree paths at -10 ps) | 16 | open |
 | pim_part rebuild before the clock fixes | SIGNOFF PASS | FAIL: IR drop 1.31% (VDD) at a clock leaf buffer, clock slew 94.0 ps at 19 pins (register-file clock hung behind another file) | 12 | fixed in run 14 |
 | SLVT share | 32% | pim_part 18.4% of cells and 16.1% of cell area (run 07); the top's own 22.9% and 18.0% (an earlier placement); overall 18.8% and 16.3% | 07 | met where measured; the top's routed share open |
@@ -72,7 +73,8 @@ Open items
 - The top's detailed routing, GDS and sign-off. Global routing converges since each burst tracker
   stands by its partition and sends one entry per burst to the ranking table over 9 wires (run 16):
   the nets crossing the channel near its east end fell from 570 to 314, against about 525 tracks.
-  Detailed routing of run 16 was stopped at 4,468 violations after its second iteration.
+  Detailed routing of run 16 ended with no violation after 8 iterations; its final step, GDS and
+  sign-off were not run.
 - The top's clock trees. At global route (run 16) the top's core_clk registers reach 684.8 ps with
   116.0 ps of skew. The core_clk test mux drove the trunks itself at a 182 ps slew, and the stock
   builder's tree under the channel root made leaves across partition columns. The flow now puts a
