@@ -186,5 +186,14 @@ ended clean, 544,460 um of wire::
 
 The flow's next step then stopped: the RTL had changed since synthesis (the ECC register above), so
 the stock flow began to synthesize the top again and failed on the netlist's signed ports, which the
-project's synthesis target mends. The fill and final report were started by hand on the routed
-database, with run 16's own synthesized netlist put back. No sign-off run of the top was made.
+project's synthesis target mends. The fill and final report were then run by hand on the routed
+database (the stock flow's ``do-finish``), with run 16's own synthesized netlist put back. Its report,
+with parasitics extracted by the flow at the slow corner and the flow's constraints::
+
+    finish report_wns     wns max -148.26
+    finish report_tns     tns max -17006.77
+    IR drop (the flow's own estimate, top grid only): VDD 1.66 %, VSS 1.86 %
+
+No GDS was written and no sign-off run of the top was made, so these are the flow's figures, not
+the sign-off's. The setup misses grew from 5 endpoints at global route to a TNS of -17.0 ns with
+extracted parasitics; those paths have not been read yet.

@@ -212,9 +212,9 @@ violations that sign-off counts.
      - 15
    * - result link, trackers by their partitions
      - cavally_pim
-     - detailed routing, 0 violations; no sign-off run
-     - -157.0 after global route (5 endpoints, slow corner, router's estimate)
-     - -491.5
+     - final report of the flow (no GDS, no sign-off run)
+     - -148.3 (flow's extraction, slow corner; -157.0 after global route)
+     - -17,006.8
      - +13.0
      - 0 (first convergence)
      - 0 (router)

@@ -43,7 +43,7 @@ files' typical-only timing views are estimates, as the command notes.
 | Top clock tree: insertion 595 ps (core) and 700 ps (sample) flat, skew 100 ps across the block, legs within 40 ps | see limits | at global route, SS, router's estimate: the top's core_clk registers up to 684.8 ps with 116.0 ps skew, core_clk at the partitions' pins 392.3 ps (own target 325), cfg_clk 604.3 ps, sample registers 703.1 ps, legs within 5.8 ps | 16 | open: test-mux output unbuffered and leaves across columns (fixes in the flow, not yet routed) |
 | Top global route | no overflow | 0 after 20 extra iterations, with the result link (run 16); run 13 did not converge (13,592 after 10) | 16 | met |
 | Top detailed routing | no violation | 0 after 8 iterations (the router's count; the kit's DRC deck not run on the top) | 16 | met in the router |
-| Top setup after global route | slack >= 0 | -157.0 ps at 5 endpoints (ECC counts across the die to the status counters; RTL fixed after the run, and 2 basis-tree paths at -10 ps) | 16 | open |
+| Top setup, routed | slack >= 0 | -148.3 ps, TNS -17.0 ns in the flow's final report (extracted, slow corner); after global route -157.0 ps at 5 endpoints (ECC counts across the die, RTL fixed after the run) | 16 | open |
 | pim_part rebuild before the clock fixes | SIGNOFF PASS | FAIL: IR drop 1.31% (VDD) at a clock leaf buffer, clock slew 94.0 ps at 19 pins (register-file clock hung behind another file) | 12 | fixed in run 14 |
 | SLVT share | 32% | pim_part 18.4% of cells and 16.1% of cell area (run 07); the top's own 22.9% and 18.0% (an earlier placement); overall 18.8% and 16.3% | 07 | met where measured; the top's routed share open |
 | Chain update | 512 / MAC units + 96 = 608 cycles | 515 (partition bench), 509 (top bench) | signoff bench | met |
@@ -53,7 +53,7 @@ files' typical-only timing views are estimates, as the command notes.
 | Scan shift through every chain (own) | every chain | pim_part 4 chains (7,189 flops) on the placed and routed database; the top's 36 chains on its placed database | 15, CI | partition met; top open until routed |
 | Mode-switch netlist simulation (own) | no phase under half the smp_w period, no lost or repeated sample | pim_part routed: 80 runs in zero and unit delay, 720 switches, every phase at least 1,017 ps, 49,280 beats once each; the top's mux only on a pre-tree netlist | 15 | partition met; top open |
 | `signoff --early` | pass at each level | pim_part on its placed database, cavally_pim on its synthesized netlist | CI | pass |
-| Flat timing across the hierarchy (own) | slack >= 0 | not run: the top is not routed | | open |
+| Flat timing across the hierarchy (own) | slack >= 0 | not run: the top has no final database (run 16 is routed, its final step was not run) | | open |
 
 `MAC_UNITS` is 1. The first synthesis with two MAC units gave 64,860 cells and one gave 48,045, so one
 unit comes nearer the 27,000-cell estimate; both are well over it. The largest parts of the partition
