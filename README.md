@@ -15,7 +15,7 @@ The design is not signed off. The partition `pim_part` is routed to GDS from thi
 and its sign-off run gives SIGNOFF PASS (run 14, rebuilt from an empty folder to the same figures in
 run 15), with every own clock target of the partition met. The top level's global routing converges
 since the burst trackers send their results over a narrow link, and its detailed routing ends with
-no violation (run 16), but no final database, GDS or sign-off run of the top followed, and
+no violation (run 16), but no GDS or sign-off run of the top followed, and
 `signoff/pending` lists its checks. At global route the top still misses its own clock targets (insertion and skew) and
 setup on four status paths, whose RTL fix came after that run. The RTL is not frozen.
 
@@ -53,7 +53,7 @@ files' typical-only timing views are estimates, as the command notes.
 | Scan shift through every chain (own) | every chain | pim_part 4 chains (7,189 flops) on the placed and routed database; the top's 36 chains on its placed database | 15, CI | partition met; top open until routed |
 | Mode-switch netlist simulation (own) | no phase under half the smp_w period, no lost or repeated sample | pim_part routed: 80 runs in zero and unit delay, 720 switches, every phase at least 1,017 ps, 49,280 beats once each; the top's mux only on a pre-tree netlist | 15 | partition met; top open |
 | `signoff --early` | pass at each level | pim_part on its placed database, cavally_pim on its synthesized netlist | CI | pass |
-| Flat timing across the hierarchy (own) | slack >= 0 | not run: the top has no final database (run 16 is routed, its final step was not run) | | open |
+| Flat timing across the hierarchy (own) | slack >= 0 | not run on run 16's routed top yet | | open |
 
 `MAC_UNITS` is 1. The first synthesis with two MAC units gave 64,860 cells and one gave 48,045, so one
 unit comes nearer the 27,000-cell estimate; both are well over it. The largest parts of the partition
@@ -73,8 +73,8 @@ Open items
 - The top's detailed routing, GDS and sign-off. Global routing converges since each burst tracker
   stands by its partition and sends one entry per burst to the ranking table over 9 wires (run 16):
   the nets crossing the channel near its east end fell from 570 to 314, against about 525 tracks.
-  Detailed routing of run 16 ended with no violation after 8 iterations; its final step, GDS and
-  sign-off were not run.
+  Detailed routing of run 16 ended with no violation after 8 iterations; no GDS or sign-off run
+  followed.
 - The top's clock trees. At global route (run 16) the top's core_clk registers reach 684.8 ps with
   116.0 ps of skew. The core_clk test mux drove the trunks itself at a 182 ps slew, and the stock
   builder's tree under the channel root made leaves across partition columns. The flow now puts a
