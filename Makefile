@@ -60,7 +60,8 @@ $(1)-final: $(1)-route
 $(1)-eco: $(1)-final
 	mkdir -p $$(call results_eco,$(1))
 	for ext in odb sdc spef; do cp $$(call results,$(1))/6_final.$$$$ext $$(call results_eco,$(1))/6_eco_in.$$$$ext; done
-	$$(call orfs,$(1)) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_INPUT=6_eco_in
+	$$(call orfs,$(1)) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_INPUT=6_eco_in \
+	  ECO_SDC=$$(abspath $$(wildcard constraints/$(1)/eco.sdc)) ECO_EDIT_TCL=$$(abspath $$(wildcard flow/$(1)/eco_edit.tcl))
 	python3 scripts/escape_reference_pins.py $$(call results_eco,$(1))/6_1_fill.sdc
 	cp $$(call results_eco,$(1))/6_1_fill.sdc $$(call results_eco,$(1))/6_final.sdc
 	$$(call orfs,$(1)) FLOW_VARIANT=eco do-6_report do-gds
@@ -157,7 +158,7 @@ signoff:
 	status=0; \
 	{ $(MAKE) pim_part-final && $(MAKE) pim_part-abstract PART_VIEW_SOURCE=6_final; } || status=1; \
 	signoff run -j $(NUM_CORES) signoff/pim_part.toml || status=1; \
-	$(MAKE) cavally_pim-final || status=1; \
+	$(MAKE) cavally_pim-eco || status=1; \
 	signoff run -j $(NUM_CORES) signoff/cavally_pim.toml || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
@@ -166,10 +167,11 @@ signoff:
 views:
 	$(MAKE) pim_part-final
 	$(MAKE) pim_part-abstract PART_VIEW_SOURCE=6_final
-	$(MAKE) cavally_pim-final
+	$(MAKE) cavally_pim-eco
 	for level in $(LEVELS); do \
+	  variant=base; [ $$level = cavally_pim ] && variant=eco; \
 	  mkdir -p $(BUILD)/views/$$level; \
-	  cp $(BUILD)/results/asap7/$$level/base/6_final.gds $(BUILD)/results/asap7/$$level/base/6_final.v $(BUILD)/views/$$level/; \
+	  cp $(BUILD)/results/asap7/$$level/$$variant/6_final.gds $(BUILD)/results/asap7/$$level/$$variant/6_final.v $(BUILD)/views/$$level/; \
 	  cp constraints/$$level/*.sdc $(BUILD)/views/$$level/; \
 	done
 	cp $(call results,pim_part)/pim_part.lef $(call results,pim_part)/pim_part_*.lib $(BUILD)/views/pim_part/

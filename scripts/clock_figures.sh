@@ -8,6 +8,8 @@ corners=${CORNERS:-slow fast}
 modes=${MODES:-WIDE DUAL SHIFT}
 threads=${THREADS:-2}
 results=build/flow/results/asap7
+# the final result of each level: the partition's flow run, the top's ECO round on its flow run
+final() { if [ "$1" = cavally_pim ]; then echo "$results/$1/eco"; else echo "$results/$1/base"; fi; }
 bad=tests/cases/clock_bad
 failures=0
 mkdir -p "$logs"
@@ -23,7 +25,7 @@ netlist() {
   elif [ -n "$folder" ]; then
     echo "$folder/layout/final.v"
   else
-    echo "$results/$level/base/6_final.v"
+    echo "$(final $level)/6_final.v"
   fi
 }
 
@@ -37,14 +39,14 @@ spef() {
   elif [ -n "$folder" ]; then
     echo "$folder/parasitics/$corner.spef"
   else
-    echo "$results/$level/base/6_final.spef"
+    echo "$(final $level)/6_final.spef"
   fi
 }
 
 part_netlist=$(netlist pim_part "${PART_NETLIST:-}" "${PART_SIGNOFF:-}")
 top_netlist=$(netlist cavally_pim "${TOP_NETLIST:-}" "${TOP_SIGNOFF:-}")
 part_database=${PART_DATABASE:-$results/pim_part/base/6_final.odb}
-top_database=${TOP_DATABASE:-$results/cavally_pim/base/6_final.odb}
+top_database=${TOP_DATABASE:-$(final cavally_pim)/6_final.odb}
 part_sdc="constraints/pim_part/common.sdc constraints/pim_part/boundary.sdc constraints/pim_part/wide.sdc"
 top_sdc="constraints/cavally_pim/common.sdc constraints/cavally_pim/boundary.sdc constraints/cavally_pim/wide.sdc"
 

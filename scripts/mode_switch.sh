@@ -36,7 +36,10 @@ esac
 case "${1:-}" in
   -*) usage ;;
 esac
-source_netlist=${1:-${MODE_SWITCH_NETLIST:-$root/build/flow/results/asap7/$level/base/6_final.odb}}
+# the final result of each level: the partition's flow run, the top's ECO round on its flow run
+variant=base
+[ "$level" = cavally_pim ] && variant=eco
+source_netlist=${1:-${MODE_SWITCH_NETLIST:-$root/build/flow/results/asap7/$level/$variant/6_final.odb}}
 
 # the partition's netlist runs its own testbench with the monitors and the neighbour variants; the
 # top's runs the top testbench, whose neighbours it draws itself, with the partitions as RTL

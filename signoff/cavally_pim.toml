@@ -8,8 +8,9 @@ related_clocks = [["cfg_clk", "core_clk"]]
 
 [files]
 synth = "build/flow/results/asap7/cavally_pim/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/cavally_pim/base/6_final.odb"
-gds = "build/flow/results/asap7/cavally_pim/base/6_final.gds"
+# the layout is the ECO round on the flow's routed database (make cavally_pim-eco)
+odb = "build/flow/results/asap7/cavally_pim/eco/6_final.odb"
+gds = "build/flow/results/asap7/cavally_pim/eco/6_final.gds"
 
 # the partition, hardened by its own run; its views are written from that run's final database
 [[macro]]

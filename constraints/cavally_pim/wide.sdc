@@ -16,11 +16,15 @@ set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n smp_rst_n smp_sel}]
 
 # a lockup latch drives only the scan input of the next flop in its chain, which scan_en held at 0
 # leaves unused (the equivalence check compares the netlist with scan_en at 0). The scan flop's SI
-# arcs carry no condition on SE, so the timer would still time the latch against the functional
-# clocks, across two clock trees. Before the flow stitches the chains there is no latch to cut.
+# arcs carry no condition on SE, so the timer would still time the latch's half-cycle path against
+# the functional clocks across two clock trees, with their full skew. The path carries data only in
+# SHIFT, which times it on scan_clk; here it is bounded to one core period from the latch's own
+# clock, without the trees' latency, and has no hold check. Before the flow stitches the chains
+# there is no latch.
 set lockups [get_pins -quiet scan_lockup_*/Q]
 if {[llength $lockups] > 0} {
-  set_false_path -through $lockups
+  set_max_delay 1017.253 -ignore_clock_latency -through $lockups
+  set_false_path -hold -through $lockups
 }
 
 source /opt/signoff/sdc.tcl
@@ -33,17 +37,6 @@ set_input_delay {*}$outside -max 1017.253 $streams_in
 set_input_delay {*}$outside -min 60.0 $streams_in
 set_output_delay {*}$outside -max 1017.253 $streams_out
 set_output_delay {*}$outside -min -60.0 $streams_out
-
-# each partition's sample mux passes one leg in each mode, but its view, written with both legs live,
-# also relates the stream pins to its smp_d pin, where nothing is captured or launched in this mode
-# the synthesized netlist holds the partitions as black boxes without views, so these apply once
-# the flow has built the layout (and stitched its lockup latches)
-if {[llength [get_cells -quiet scan_lockup_*]] > 0} {
-  set part_inputs [get_pins -of_objects [get_nets -of_objects [get_pins {u_part*/rx_tdata[*] u_part*/rx_tvalid u_part*/rx_tuser}]] -filter "direction == output"]
-  set part_outputs [get_pins u_part*/rx_tready]
-  set_false_path -from [get_clocks smp_w] -through $part_inputs -to [get_clocks smp_d]
-  set_false_path -from [get_clocks smp_d] -through $part_outputs -to [get_clocks smp_w]
-}
 
 # AXI4-Lite and irq: 45% of the cfg_clk period outside
 set outside [at_mean_arrival cfg_clk]

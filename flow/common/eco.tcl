@@ -1,6 +1,7 @@
 # ECO round on the routed database: slew, capacitance, setup and hold repaired against the flow's
 # own extraction, then only the new and resized cells legalized and only their nets routed again.
-# env: the flow's, plus ECO_INPUT (the routed database's stem in RESULTS_DIR, with .odb, .sdc, .spef)
+# env: the flow's, plus ECO_INPUT (the routed database's stem in RESULTS_DIR, with .odb, .sdc, .spef),
+# and optionally ECO_SDC (constraints added to the flow's) and ECO_EDIT_TCL (a level's own edits)
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_INPUT).odb $::env(ECO_INPUT).sdc
 set_propagated_clock [all_clocks]
@@ -9,6 +10,12 @@ set block [ord::get_db_block]
 set spef $::env(RESULTS_DIR)/$::env(ECO_INPUT).spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
+}
+
+# a level's additions to its implementation constraints, read once the tree is built
+if {[info exists ::env(ECO_SDC)] && $::env(ECO_SDC) ne ""} {
+  set ::clock_tree_built 1
+  read_sdc $::env(ECO_SDC)
 }
 
 # the partitions' pins have no slew limit in their views, and a long wire to one of them went
@@ -29,6 +36,11 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+
+# a level's own edits, inside the incremental route so that their nets are routed again
+if {[info exists ::env(ECO_EDIT_TCL)] && $::env(ECO_EDIT_TCL) ne ""} {
+  source $::env(ECO_EDIT_TCL)
+}
 
 repair_design_helper
 repair_timing_helper -setup

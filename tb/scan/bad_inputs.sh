@@ -9,7 +9,12 @@ default_netlist() {
   if [ -f "$root/build/signoff/$1/layout/final.v" ]; then
     echo "$root/build/signoff/$1/layout/final.v"
   else
-    echo "$root/build/flow/results/asap7/$1/base/6_final.odb"
+    # the final result: the partition's flow run, the top's ECO round on its flow run
+    if [ "$1" = cavally_pim ]; then
+      echo "$root/build/flow/results/asap7/$1/eco/6_final.odb"
+    else
+      echo "$root/build/flow/results/asap7/$1/base/6_final.odb"
+    fi
   fi
 }
 
