@@ -13,7 +13,7 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	PROJECT_DIR=$(PROJECT_DIR) SDC_DIR=$(SDC_DIR) NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS="$(DONT_USE)"
 results = $(BUILD)/results/asap7/$(1)/base
-results_eco = $(BUILD)/results/asap7/$(1)/eco
+results_variant = $(BUILD)/results/asap7/$(1)/$(2)
 logs = $(BUILD)/logs/asap7/$(1)/base
 unmatched = "STA-[0-9]+\] [a-z ]+ '[^']*' not found|no valid objects"
 
@@ -28,7 +28,7 @@ $(SDC_DIR)/%.sdc: constraints/%/common.sdc constraints/%/boundary.sdc constraint
 
 # stages per level
 define level_rules
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-final $(1)-eco $(1)-timing $(1)-check
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-final $(1)-eco1 $(1)-eco $(1)-timing $(1)-check
 # OpenSTA's Verilog reader rejects the signed port declarations that Yosys writes for kept modules,
 # and a netlist joins bits only, so the keyword is dropped before the netlist is read
 $(1)-synth: $(SDC_DIR)/$(1).sdc
@@ -55,15 +55,26 @@ $(1)-final: $(1)-route
 	$$(call orfs,$(1)) finish
 	python3 scripts/escape_reference_pins.py $$(call results,$(1))/6_final.sdc
 
-# ECO round on a level's routed database (FLOW_VARIANT eco): repair against the flow's extraction,
-# incremental routing, then the flow's final report and GDS
-$(1)-eco: $(1)-final
-	mkdir -p $$(call results_eco,$(1))
-	for ext in odb sdc spef; do cp $$(call results,$(1))/6_final.$$$$ext $$(call results_eco,$(1))/6_eco_in.$$$$ext; done
-	$$(call orfs,$(1)) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_INPUT=6_eco_in \
+# ECO rounds on a level's routed database: repair against the flow's extraction, incremental routing,
+# then the flow's final report and GDS. Round one (FLOW_VARIANT eco1) starts from the flow's run and
+# makes the level's own edits (flow/LEVEL/eco_edit.tcl) with its added constraints
+# (constraints/LEVEL/eco.sdc); their new nets have no extraction while it repairs, so round two
+# (FLOW_VARIANT eco) repairs again against the extraction of round one's routing. Round two's
+# result is the level's final one.
+$(1)-eco1: $(1)-final
+	mkdir -p $$(call results_variant,$(1),eco1)
+	for ext in odb sdc spef; do cp $$(call results_variant,$(1),base)/6_final.$$$$ext $$(call results_variant,$(1),eco1)/6_eco_in.$$$$ext; done
+	$$(call orfs,$(1)) FLOW_VARIANT=eco1 run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_INPUT=6_eco_in \
 	  ECO_SDC=$$(abspath $$(wildcard constraints/$(1)/eco.sdc)) ECO_EDIT_TCL=$$(abspath $$(wildcard flow/$(1)/eco_edit.tcl))
-	python3 scripts/escape_reference_pins.py $$(call results_eco,$(1))/6_1_fill.sdc
-	cp $$(call results_eco,$(1))/6_1_fill.sdc $$(call results_eco,$(1))/6_final.sdc
+	python3 scripts/escape_reference_pins.py $$(call results_variant,$(1),eco1)/6_1_fill.sdc
+	cp $$(call results_variant,$(1),eco1)/6_1_fill.sdc $$(call results_variant,$(1),eco1)/6_final.sdc
+	$$(call orfs,$(1)) FLOW_VARIANT=eco1 do-6_report do-gds
+$(1)-eco: $(1)-eco1
+	mkdir -p $$(call results_variant,$(1),eco)
+	for ext in odb sdc spef; do cp $$(call results_variant,$(1),eco1)/6_final.$$$$ext $$(call results_variant,$(1),eco)/6_eco_in.$$$$ext; done
+	$$(call orfs,$(1)) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_INPUT=6_eco_in
+	python3 scripts/escape_reference_pins.py $$(call results_variant,$(1),eco)/6_1_fill.sdc
+	cp $$(call results_variant,$(1),eco)/6_1_fill.sdc $$(call results_variant,$(1),eco)/6_final.sdc
 	$$(call orfs,$(1)) FLOW_VARIANT=eco do-6_report do-gds
 
 # setup and hold per mode, at the slow and fast corners, on the placed database unless DATABASE names

@@ -6,11 +6,15 @@ patience = 3
 # cfg_clk is core_clk divided by two upstream and keeps its phase (specification, Clocks and modes)
 related_clocks = [["cfg_clk", "core_clk"]]
 
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/flow/results/asap7/cavally_pim/base/1_2_yosys.v"
-# the layout is the ECO round on the flow's routed database (make cavally_pim-eco)
-odb = "build/flow/results/asap7/cavally_pim/eco/6_final.odb"
-gds = "build/flow/results/asap7/cavally_pim/eco/6_final.gds"
+# the layout is the last ECO round on the flow's routed database (make cavally_pim-eco); another
+# stage is judged with -D variant=NAME (base: the flow's run, eco1: the first ECO round)
+odb = "build/flow/results/asap7/cavally_pim/$variant/6_final.odb"
+gds = "build/flow/results/asap7/cavally_pim/$variant/6_final.gds"
 
 # the partition, hardened by its own run; its views are written from that run's final database
 [[macro]]

@@ -38,6 +38,24 @@ set_input_delay {*}$outside -min 60.0 $streams_in
 set_output_delay {*}$outside -max 1356.337 $streams_out
 set_output_delay {*}$outside -min -60.0 $streams_out
 
+# each partition's sample mux passes one leg in each mode, but its view, written with both legs live,
+# also relates the stream pins to its smp_w pin, where nothing is captured or launched in this mode. The
+# arcs to that pin stand for the running leg's, so the top's wires to and from the stream pins are
+# bounded to the running clock's period without the trees' latency, and their hold is checked only
+# against the running leg. Without these bounds the hand-over bound between the two sample clocks
+# (common constraints, one smp_w period) takes the paths: setup -120.5 ps at TT from rx4_tvalid to
+# u_part4 on the first ECO round's layout. The paths end on the partitions' pins.
+# the synthesized netlist holds the partitions as black boxes without views, so these apply once
+# the flow has built the layout (and stitched its lockup latches)
+if {[llength [get_cells -quiet scan_lockup_*]] > 0} {
+  set part_inputs [get_pins -of_objects [get_nets -of_objects [get_pins {u_part*/rx_tdata[*] u_part*/rx_tvalid u_part*/rx_tuser}]] -filter "direction == output"]
+  set part_outputs [get_pins u_part*/rx_tready]
+  set_max_delay 2712.674 -ignore_clock_latency -from [get_clocks smp_d] -through $part_inputs -to [get_clocks smp_w]
+  set_false_path -hold -from [get_clocks smp_d] -through $part_inputs -to [get_clocks smp_w]
+  set_max_delay 2712.674 -ignore_clock_latency -from [get_clocks smp_w] -through $part_outputs -to [get_clocks smp_d]
+  set_false_path -hold -from [get_clocks smp_w] -through $part_outputs -to [get_clocks smp_d]
+}
+
 # AXI4-Lite and irq: 45% of the cfg_clk period outside
 set outside [at_mean_arrival cfg_clk]
 set_input_delay {*}$outside -max 915.527 [get_ports {s_axil_*} -filter "direction == input"]

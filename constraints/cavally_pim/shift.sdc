@@ -23,14 +23,19 @@ set_false_path -hold -from [get_ports smp_sel]
 # in the functional modes, relates its sample ports to the sample clock pins, which clock nothing in
 # test. Those arcs stand in for the scan_clk ones, so the top's wires to the partitions are bounded
 # to the 6000 ps of the scan_clk period that the tester's 4000 ps leave, and the partition's own SHIFT
-# mode times its side. On run 19's layout no path ran from a partition's output on a sample clock to
-# a scan_clk register (the sign-off audit), so the outputs need no such bound.
+# mode times its side. The partitions' stream outputs (rx_tready), launched by their sample clock pins
+# in the views, reach ports that the tester samples on scan_clk: without this bound the sample mux's
+# bound between the sample clocks and scan_clk takes them (output setup -2.55 ns on the first ECO
+# round's layout).
 # the synthesized netlist holds the partitions as black boxes without views, so these apply once
 # the flow has built the layout (and stitched its lockup latches)
 if {[llength [get_cells -quiet scan_lockup_*]] > 0} {
   set part_inputs [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects [get_cells u_part*] -filter "direction == input"]] -filter "direction == output"]
   set_max_delay 6000.0 -ignore_clock_latency -from [get_clocks scan_clk] -through $part_inputs -to [get_clocks {smp_w smp_d}]
   set_false_path -hold -from [get_clocks scan_clk] -through $part_inputs -to [get_clocks {smp_w smp_d}]
+  set part_outputs [get_pins -of_objects [get_cells u_part*] -filter "direction == output"]
+  set_max_delay 6000.0 -ignore_clock_latency -from [get_clocks {smp_w smp_d}] -through $part_outputs -to [get_clocks scan_clk]
+  set_false_path -hold -from [get_clocks {smp_w smp_d}] -through $part_outputs -to [get_clocks scan_clk]
 }
 
 source /opt/signoff/sdc.tcl

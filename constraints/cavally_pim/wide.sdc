@@ -38,6 +38,12 @@ set_input_delay {*}$outside -min 60.0 $streams_in
 set_output_delay {*}$outside -max 1017.253 $streams_out
 set_output_delay {*}$outside -min -60.0 $streams_out
 
+# each partition's sample mux passes one leg in each mode, but its view, written with both legs live,
+# also relates the stream pins to its smp_d pin, where nothing is captured or launched in this mode.
+# The hand-over bound between the two sample clocks (common constraints, one smp_w period, no hold)
+# takes those arcs, which is the running leg's period here, so WIDE needs no bound of its own (DUAL
+# has one).
+
 # AXI4-Lite and irq: 45% of the cfg_clk period outside
 set outside [at_mean_arrival cfg_clk]
 set_input_delay {*}$outside -max 915.527 [get_ports {s_axil_*} -filter "direction == input"]
