@@ -90,7 +90,10 @@ The status column says what has been run, and is updated with each run record in
        registers) and 661.0 to 673.0 ps (sample); routed with the buffered test muxes and a root a
        partition column (run 19, SS, extracted): the top's core_clk registers 571.0 ps with 93.3 ps
        skew, the partitions' pins 324.2 ps, sample registers 675.5 ps with 68.3 ps skew, against the top's
-       own 40 ps: missed; flat skew across the block not measured on run 19
+       own 40 ps: missed; after the ECO rounds (run 21) 572.8 ps with 94.8 ps skew, the partitions' pins
+       324.1 ps, sample registers 678.7 ps with 64.3 ps skew: the own shares still missed; flat (WIDE,
+       SS) core_clk 572.8 ps with 94.8 ps skew across the block: met; sample skew across the block
+       184.4 ps: missed
    * - R9
      - The 36 um band between the partition rows is a channel and breaks the 12 um cap.
      - high
@@ -153,14 +156,16 @@ The status column says what has been run, and is updated with each run record in
      - The specification states the neighbour's minimum old-clock edges (E0 to E3) and latest new-clock
        start, sizes tready's fall and both waits from them (4 old edges, 12 new edges).
      - ``top:mode_switch`` with the source's mux at both extremes; mode-switch netlist simulation
-     - passed on RTL with the source mux at E3 and E7; netlist simulation not run yet
+     - passed on RTL with the source mux at E3 and E7; the mode-switch netlist simulation passed on the
+       routed partition (run 15) and on the top after the ECO rounds (record 21)
    * - S5
      - Scan capture (test_mode = 1, scan_en = 0) has no timing mode, so hold races between clock trees
        under scan_clk are never checked and good dies fail their patterns.
      - high
      - SHIFT leaves scan_en free, so capture paths between trees are timed and their hold repaired.
      - SHIFT constraints; sign-off timing in SHIFT at FF
-     - constraints written; SHIFT sign-off timing not run yet
+     - SHIFT sign-off timing at SS and FF: met on the partition (run 14); on the top after the ECO rounds
+       hold met at every corner and setup -371.6 ps on two scan_in wires into ``u_part4`` (record 21)
    * - S6
      - With a rank-1 basis and EXCITE = 0, alpha can come out negative through the rounding of pi while
        P is still positive definite, so P is reloaded without need (21 reloads in 16,000 model updates

@@ -253,6 +253,14 @@ bound. No chain ends on the first
 stage of a synchronizer. The partition has 7,189 scan flops in four chains of 1,797 or 1,798 and one
 lockup latch. The top's own chains run from ``scan_in[35:32]`` to ``scan_out[35:32]``.
 
+At the top ``scan_en`` reaches 6,935 pins (6,927 scan flops and the eight partitions). The flow's
+repair buffers it as a chain of about 50 BUFx24 that visits the pins in turn (5.7 ns at SS, record 19),
+so the ECO stage (``flow/cavally_pim/eco_edit.tcl``) replaces that chain with a tree built by recursive
+bisection: leaf buffers of at most 32 pins, then levels of at most four, each buffer at the centroid of
+what it drives (340 buffers in four levels, record 20). The root net, from the port's buffer to the
+four top buffers, spans the die and is left to the repair, which has not yet buffered it within the
+slew limit (record 21).
+
 Constraints
 -----------
 
@@ -362,5 +370,6 @@ multiplexer (interface, Registers) and the partition's final views, the top plac
 core_clk and +92.6 ps on cfg_clk (run 06).
 
 The top holds 53,626 instances, and its four scan chains hold its 6,526 scan flops. Its utilization is
-81% of the core, because the partitions count. SHIFT is not timed at the top yet: the partition's views
-are written for the functional modes, so the top sees no scan arc inside a partition.
+81% of the core, because the partitions count. The partition's views are written for the functional
+modes, so the top sees no scan arc inside a partition; in SHIFT the top bounds its wires to and from the
+partitions (constraints), and the partition's own SHIFT mode times its side.

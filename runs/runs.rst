@@ -241,6 +241,26 @@ violations that sign-off counts.
      - not run
      - not read
      - 19
+   * - first ECO round on run 19: scan-enable tree, sample-leg repeaters, repair
+     - cavally_pim
+     - GDS, sign-off of slack, slew and clocks (clocks not completed)
+     - -682.3 (scan_in[17] to u_part4, a repair wire left unbuffered)
+     - -14,240
+     - met
+     - not reported (incremental)
+     - 0 (router)
+     - not read
+     - 20
+   * - second ECO round
+     - cavally_pim
+     - GDS, sign-off without bench, mutants and DRC
+     - -882.4 (scan_in wires; core_clk -119.9)
+     - -10,320
+     - +12.1
+     - not reported (incremental)
+     - 0 (router)
+     - 7,198
+     - 21
 
 The clock-tree run used RTL between the first and the restructured version, and was stopped when the
 RTL changed. Its repair log shows the sample-domain paths into the RX FIFO failing (-392.9 ps before

@@ -5,6 +5,9 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_INPUT).odb $::env(ECO_INPUT).sdc
 set_propagated_clock [all_clocks]
+# the flow's own stages bar these cells (weak x1p and xp cells, scan flops, clock gates); without the
+# list the repair strung HB1xp67 and other barred cells on long wires (runs/21, 128 in the netlist)
+set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]
 set spef $::env(RESULTS_DIR)/$::env(ECO_INPUT).spef

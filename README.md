@@ -14,11 +14,16 @@ modes WIDE, DUAL and SHIFT.
 The design is not signed off. The partition `pim_part` is routed to GDS from this repository's flow
 and its sign-off run gives SIGNOFF PASS (run 14, rebuilt from an empty folder to the same figures in
 run 15), with every own clock target of the partition met. The top level is routed to GDS with the
-current RTL and clock plan (run 19, no routing violation) and `signoff run` has judged it (records 18
-and 19): logic, equivalence, crossings, placement, grid, macros, power and LVS pass, and the DRC deck
-passed on the previous layout (run 16). Timing, slew and supply drop are still open, and
-`signoff/pending` lists them with their figures. The ECO stage that repairs the routed top against
-its extraction exists (`make cavally_pim-eco`) but has not completed a route.
+current RTL and clock plan (run 19, no routing violation) and then repaired in two ECO rounds on the
+routed database (`make cavally_pim-eco`, runs 20 and 21, no routing violation), which built a
+scan-enable tree in place of the repair's 50-deep chain and repeaters on the sample mux legs' clock
+nets. `signoff run` on that layout (record 21): logic, equivalence, crossings, placement, grid,
+macros, power, routing and LVS pass, and no hold misses in any mode. Setup misses by 882.4 ps on long
+scan_in wires into the partitions, which the ECO rounds strung with weak cells that the flow bars,
+and by 119.9 ps from the configuration registers to the basis buffers; slew (135 pins), clock slew
+(69.2 ps at 3 pins), the sample clocks' skew across the block, the top's own clock shares, and two
+items where the sign-off command itself reads wrong (its point-load supply drop, and its exception
+audit) are open too. `signoff/pending` lists them with their figures.
 
 RTL freeze: the runs of this pass call for no further RTL change, so the RTL is frozen at commit
 474cded (`rtl/` as of that commit). After freeze an RTL change needs a reason from a report, a review or
@@ -45,21 +50,21 @@ files' typical-only timing views are estimates, as the command notes.
 | pim_part size | 27,000 cells planned | 51,004 placed cells routed (48,921 synthesized), MAC_UNITS = 1 | 14 | over the estimate |
 | cavally_pim size | 18,000 cells planned | 41,588 placed cells of its own (13,533 tap cells besides) | 16 | over the estimate |
 | Placed setup, cavally_pim, WIDE and DUAL | >= -51 ps | core_clk +74.1 ps, cfg_clk +92.6 ps, smp_w/smp_d +137.2 ps | 06 | met at placement |
-| Top clock tree: insertion 595 ps (core) and 700 ps (sample) flat, skew 100 ps across the block, legs within 40 ps | see limits | routed, SS, extracted: the top's core_clk registers up to 571.0 ps with 93.3 ps skew (own share 325 and 40), core_clk at the partitions' pins 324.2 ps, cfg_clk 540.1 ps, sample registers 675.5 ps with 68.3 ps skew, legs within 8.2 ps | 19 | own shares missed; flat figures measured on run 16 only (core 637.7 ps, sample skew 169.9 ps, missed) |
+| Top clock tree: insertion 595 ps (core) and 700 ps (sample) flat, skew 100 ps across the block, legs within 40 ps | see limits | after the ECO rounds, SS, the flow's extraction: the top's core_clk registers up to 572.8 ps with 94.8 ps skew (own share 325 and 40), core_clk at the partitions' pins 324.1 ps, cfg_clk 545.3 ps with 41.8 ps skew (40), sample registers 678.7 ps with 64.3 ps skew, legs within 8.9 ps | 21 | flat (WIDE, slow, the flow's extraction): core_clk 572.8 ps with 94.8 ps skew across the block, cfg_clk 545.3 ps with 41.8 ps, sample 676.6 and 678.7 ps, legs within 12.0 ps: met; sample skew across the block 184.4 ps (smp_w) and 176.4 ps (smp_d): missed; the top's own shares missed |
 | Top global route | no overflow | 0 (runs 16 and 19); run 13 did not converge (13,592 after 10) | 19 | met |
-| Top detailed routing | no violation | 0 after 14 iterations; the kit's DRC deck passed on run 16's layout | 19 | met |
-| Top setup and hold, routed (`signoff run`, extracted) | slack >= 0 | WIDE and DUAL setup -98.4 ps at 26 endpoints (cfg registers to the basis buffers), hold -3.7 ps at 16; SHIFT setup -142.9 ps at 280 scan-enable pins, SHIFT hold -22.4 ps at 470 endpoints; run 16's layout: -297.6 ps | 19 | open |
-| Top supply drop | 1% | `signoff run`: 3.03% (VDD), 3.10% (VSS), fed at each partition's centre; own check fed at the real crossings (partition grid only): 0.910% and 0.816% | 19 | open (tool) |
+| Top detailed routing | no violation | 0 after 14 iterations (run 19), 0 after each ECO round (14 and 7 iterations); the kit's DRC deck passed on run 16's layout and was not run since | 21 | met (router) |
+| Top setup and hold, routed (`signoff run`, extracted) | slack >= 0 | after the ECO rounds: hold met in every mode and corner; WIDE and DUAL setup -882.4 ps at 109 endpoints (scan_in wires into u_part0 and u_part4 behind weak repair cells, then -119.9 ps from `u_regs/ctrl_enable` on cfg_clk to the basis buffers), SHIFT setup -371.6 ps at 2 endpoints (scan_in wires); run 19 before them: -98.4 ps setup, -3.7 ps hold, SHIFT -142.9 ps (scan-enable chain) and -22.4 ps hold | 21 | open |
+| Top supply drop | 1% | `signoff run`: 3.03% (VDD), 3.10% (VSS), fed at each partition's centre (tried again with signoff 1.6d in run 21: the same); own check fed at the real crossings (partition grid only): 0.910% (VDD) and 0.719% (VSS) | 21 | open (tool) |
 | pim_part rebuild before the clock fixes | SIGNOFF PASS | FAIL: IR drop 1.31% (VDD) at a clock leaf buffer, clock slew 94.0 ps at 19 pins (register-file clock hung behind another file) | 12 | fixed in run 14 |
 | SLVT share | 32% | pim_part 18.5% of cells (16.1% of area), the top's own 22.0% (18.5%), overall 18.9% (16.4%) on run 16's layout | 18 | met |
 | Chain update | 512 / MAC units + 96 = 608 cycles | 515 (partition bench), 509 (top bench) | signoff bench | met |
 | MAC units | 1 to 2 | 1 | ID register, top bench | met |
 | Bench, coverage, mutants, both levels | pass | pass | CI | pass |
 | Four-state reset simulation (own) | no unknown control output | passes; fails with +no_reset | `scripts/reset_x.sh` | pass |
-| Scan shift through every chain (own) | every chain | pim_part 4 chains (7,189 flops) routed; the top's 36 chains (64,433 flops, 10 lockup latches) on run 16's routed netlist | 15, 18 | met on run 16's layout; not run on run 19 |
-| Mode-switch netlist simulation (own) | no phase under half the smp_w period, no lost or repeated sample | pim_part routed: 720 switches, every phase at least 1,017 ps, 49,280 beats once each; the top's routed netlist (run 16): 80 switches in zero and unit delay, shortest phase 1,017 ps | 15, 18 | met; not run on run 19 |
+| Scan shift through every chain (own) | every chain | pim_part 4 chains (7,189 flops) routed; the top's 36 chains (64,439 flops, 10 lockup latches) on the ECO rounds' netlist | 15, 21 | met |
+| Mode-switch netlist simulation (own) | no phase under half the smp_w period, no lost or repeated sample | pim_part routed: 720 switches, every phase at least 1,017 ps, 49,280 beats once each; the top's netlist after the ECO rounds: 80 switches in zero and unit delay, shortest phase 1,017 ps | 15, 21 | met |
 | `signoff --early` | pass at each level | pim_part on its placed database, cavally_pim on its synthesized netlist | CI | pass |
-| Flat timing across the hierarchy (own) | slack >= 0 | run 16's layout: setup -892.8 ps (scan_in wire), -144.4 ps core_clk, -165.4 ps SHIFT; hold -43.4 ps at 1,032 sample endpoints | 18 | open; not run on run 19 |
+| Flat timing across the hierarchy (own) | slack >= 0 | after the ECO rounds, WIDE at the slow corner only: core_clk -119.9 ps at 87 endpoints, bounded paths -1,126.3 ps at 16 (not traced); run 16's layout: setup -892.8 ps (scan_in wire), -144.4 ps core_clk, -165.4 ps SHIFT; hold -43.4 ps at 1,032 sample endpoints | 18, 21 | open; flat hold and the other modes not run since run 16 |
 
 `MAC_UNITS` is 1. The first synthesis with two MAC units gave 64,860 cells and one gave 48,045, so one
 unit comes nearer the 27,000-cell estimate; both are well over it. The largest parts of the partition
@@ -76,20 +81,30 @@ cells), 395 um2 of taps and 13,548 um2 of window SRAMs beside the eight partitio
 Open items
 ----------
 
-- Timing and slew of the routed top (run 19): setup from the configuration registers to the basis
-  buffers (-98.4 ps), the scan-enable net, which the flow buffers as a chain of about 50 buffers
-  (-142.9 ps in SHIFT and slew over 320 ps at its flops), hold at the TX FIFO in SHIFT (-22.4 ps) and
-  two wire buffers in the sample mux legs (598.8 ps of slew). `make cavally_pim-eco` repairs these
-  against the extraction; on run 16 its repair closed setup and hold by its own estimate, but its
-  routing was not completed.
+- Timing and slew of the top after the ECO rounds (record 21): the rounds repaired without the flow's
+  list of barred cells, so their repairs strung HB1xp67 and HB4xp67 cells (128 and 580 in the
+  netlist), and repaired new nets that had no extraction. Long scan_in wires into `u_part0` and
+  `u_part4` miss setup by up to 882.4 ps (WIDE, DUAL) and 371.6 ps (SHIFT), slew is over 320 ps at
+  135 pins (1.09 ns at the repeaters on the scan-enable tree's root net), and the configuration
+  registers miss the basis buffers by 119.9 ps. `flow/common/eco.tcl` now applies the barred list;
+  a round with it has not been run.
+- Hold, which missed by 22.4 ps in SHIFT and 3.7 ps in the functional modes on run 19, is met in every
+  mode after the ECO rounds; the scan-enable paths no longer miss in SHIFT.
 - The top's supply drop as the sign-off command reads it (3.03%, 3.10%) puts each partition's current
-  at its centre; the project's check fed at the real crossings gives 0.910% and 0.816% for the
-  partition's grid, without the V6 vias and the top's own drop (record 18).
-- The top's own clock shares: core_clk registers at 571.0 ps with 93.3 ps skew and sample registers
-  at 675.5 ps with 68.3 ps skew against 325, 400 and 40 ps (run 19). Flat timing, flat clock figures,
-  scan shift and mode switch were run on run 16's layout (record 18), not on run 19's.
+  at its centre; the project's check fed at the real crossings gives 0.910% (VDD) and 0.719% (VSS)
+  for the partition's grid on the ECO rounds' layout (0.816% on VSS with the database of record 18),
+  without the V6 vias and the top's own drop.
+- The sample clocks' skew across the block, flat: 184.4 ps (smp_w) and 176.4 ps (smp_d) against
+  100 ps, since the top's sample registers sit at about 677 ps and the partitions' earlier (record 21,
+  WIDE, slow). The top's own clock shares: core_clk registers at 572.8 ps with 94.8 ps skew, cfg_clk
+  skew 41.8 ps and sample registers at 678.7 ps with 64.3 ps skew against 325, 40, 400 and 40 ps.
+  Flat hold was measured on run 16's layout only (record 18); flat timing after the ECO rounds in
+  WIDE at the slow corner only.
 - Flat hold on run 16's layout misses by up to 44.6 ps at about a thousand sample endpoints that the
-  views-based sign-off does not see; not traced.
+  views-based sign-off does not see; not traced, and not measured on a later layout.
+- The sign-off command's exception audit finds no path for the bounds on the partitions' stream pins
+  (DUAL) and outputs (SHIFT), while its slack check applies them: without them the first ECO round's
+  layout missed by 120.5 ps and 2.55 ns (record 20). The item stays open with a 'tool:' reason.
 - In SHIFT the top times the partitions' sample ports through their functional views, bounded to
   6000 ps; the partitions' own SHIFT mode times their side.
 
