@@ -114,4 +114,12 @@ Own checks
        traced
    * - flat timing, WIDE, fast (hold)
      - core_clk +6.3 ps, cfg_clk +15.0 ps, smp_d +22.9 ps; smp_w -28.5 ps at 418 of 19,026 endpoints
-       (TNS -3.3 ns; run 16's layout: -43.4 ps at 1,032), not traced; DUAL and SHIFT were not run
+       (TNS -3.3 ns; run 16's layout: -43.4 ps at 1,032); DUAL and SHIFT were not run
+
+A trace of that flat hold miss (``sta`` on the same netlists, parasitics and WIDE constraints,
+``report_checks -path_delay min``) puts every failing endpoint in the TX FIFO's storage, each fed from
+``tx_tdata``: the input's budget hangs on the mean smp_w arrival, which flat takes over every smp_w
+register, the partitions' earlier ones included (299.5 ps at FF), while the FIFO's registers are
+clocked at 427.6 ps; ``tx_tdata[97]`` arrives at 414.5 ps against 443.0 ps required. The sign-off,
+with the partitions as views, takes the mean over the top's own registers, and its hold passes. The
+miss is the sample clocks' skew across the block (184.4 ps at SS) seen at the stream inputs.

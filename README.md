@@ -64,7 +64,7 @@ files' typical-only timing views are estimates, as the command notes.
 | Scan shift through every chain (own) | every chain | pim_part 4 chains (7,189 flops) routed; the top's 36 chains (64,439 flops, 10 lockup latches) on the ECO rounds' netlist | 15, 21 | met |
 | Mode-switch netlist simulation (own) | no phase under half the smp_w period, no lost or repeated sample | pim_part routed: 720 switches, every phase at least 1,017 ps, 49,280 beats once each; the top's netlist after the ECO rounds: 80 switches in zero and unit delay, shortest phase 1,017 ps | 15, 21 | met |
 | `signoff --early` | pass at each level | pim_part on its placed database, cavally_pim on its synthesized netlist | CI | pass |
-| Flat timing across the hierarchy (own) | slack >= 0 | after the ECO rounds, WIDE only: setup core_clk -119.9 ps at 87 endpoints, bounded paths -1,126.3 ps at 16 (not traced); hold smp_w -28.5 ps at 418 endpoints (not traced), other clocks met; run 16's layout: setup -892.8 ps (scan_in wire), -144.4 ps core_clk, -165.4 ps SHIFT; hold -43.4 ps at 1,032 sample endpoints | 18, 21 | open; DUAL and SHIFT not run flat since run 16 |
+| Flat timing across the hierarchy (own) | slack >= 0 | after the ECO rounds, WIDE only: setup core_clk -119.9 ps at 87 endpoints, bounded paths -1,126.3 ps at 16 (not traced); hold smp_w -28.5 ps at 418 endpoints (tx_tdata into the TX FIFO, against the mean arrival over every smp_w register), other clocks met; run 16's layout: setup -892.8 ps (scan_in wire), -144.4 ps core_clk, -165.4 ps SHIFT; hold -43.4 ps at 1,032 sample endpoints | 18, 21 | open; DUAL and SHIFT not run flat since run 16 |
 
 `MAC_UNITS` is 1. The first synthesis with two MAC units gave 64,860 cells and one gave 48,045, so one
 unit comes nearer the 27,000-cell estimate; both are well over it. The largest parts of the partition
@@ -100,7 +100,10 @@ Open items
   skew 41.8 ps and sample registers at 678.7 ps with 64.3 ps skew against 325, 40, 400 and 40 ps.
   Flat timing after the ECO rounds was run in WIDE only (record 21).
 - Flat hold misses by 28.5 ps at 418 smp_w endpoints after the ECO rounds (WIDE, FF; run 16's layout:
-  44.6 ps at about a thousand), which the views-based sign-off does not see; not traced.
+  44.6 ps at about a thousand), which the views-based sign-off does not see: every one is a `tx_tdata`
+  input into the TX FIFO, whose registers are clocked 128 ps after the mean smp_w arrival that flat
+  timing takes over the partitions' registers too (record 21), so it is the sample skew across the
+  block seen at the stream inputs.
 - The sign-off command's exception audit finds no path for the bounds on the partitions' stream pins
   (DUAL) and outputs (SHIFT), while its slack check applies them: without them the first ECO round's
   layout missed by 120.5 ps and 2.55 ns (record 20). The item stays open with a 'tool:' reason.
