@@ -257,9 +257,11 @@ At the top ``scan_en`` reaches 6,935 pins (6,927 scan flops and the eight partit
 repair buffers it as a chain of about 50 BUFx24 that visits the pins in turn (5.7 ns at SS, record 19),
 so the ECO stage (``flow/cavally_pim/eco_edit.tcl``) replaces that chain with a tree built by recursive
 bisection: leaf buffers of at most 32 pins, then levels of at most four, each buffer at the centroid of
-what it drives (340 buffers in four levels, record 20). The root net, from the port's buffer to the
-four top buffers, spans the die and is left to the repair, which has not yet buffered it within the
-slew limit (record 21).
+what it drives (340 buffers in four levels, record 20). The nets above the leaves span up to the die's
+length (the root net runs 880 um from the port's buffer on the east edge to the farthest top buffer),
+so each buffer farther than 80 um from its driver gets a chain of BUFx12f repeaters of its own at equal
+steps (36 repeaters, record 22); record 21 left the root net to the repair, which spaced its buffers
+for wires that it saw without parasitics.
 
 Constraints
 -----------

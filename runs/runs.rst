@@ -258,9 +258,29 @@ violations that sign-off counts.
      - -10,320
      - +12.1
      - not reported (incremental)
-     - 0 (router)
+     - 0 (router; the deck 0, record 22)
      - 7,198
      - 21
+   * - both ECO rounds again on run 19: barred cells, estimates on new nets, tree repeaters; first round
+     - cavally_pim
+     - GDS, sign-off timing
+     - -36.3 (cfg to basis)
+     - -281
+     - +13.7
+     - not reported (incremental)
+     - 0 (router)
+     - not read
+     - 22
+   * - second round of record 22
+     - cavally_pim
+     - detailed routing, not finished when recorded
+     - not run
+     - not run
+     - not run
+     - not reported (incremental)
+     - 809 after the 4th iteration
+     - not read
+     - 22
 
 The clock-tree run used RTL between the first and the restructured version, and was stopped when the
 RTL changed. Its repair log shows the sample-domain paths into the RX FIFO failing (-392.9 ps before

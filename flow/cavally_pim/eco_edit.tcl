@@ -5,7 +5,8 @@
 #    the 6,935 scan-enable pins in turn (5.7 ns from the port to the last pin, record 19), which
 #    misses SHIFT setup and the slew limit. Its buffers are removed and a tree is built by
 #    recursive bisection: leaf buffers of at most 32 pins, then groups of at most 4, each buffer at
-#    the centroid of what it drives.
+#    the centroid of what it drives. Every buffer of the tree farther than 80 um from its driver
+#    gets a chain of repeaters of its own.
 # 2. The sample mux legs' own registers. Each leg's clock reached its 20 registers about 300 um
 #    from the leg's buffer through two wire buffers, with 599 ps (smp_w) and 476 ps (smp_d) of slew
 #    at the second (record 19). Each leg gets a chain of buffers at most 40 um apart along the same
@@ -78,6 +79,54 @@ proc eco_output {inst} {
     if {[$iterm isOutputSignal]} { return $iterm }
   }
   error "ECO: [$inst getName] has no output"
+}
+
+# location of a net's driver: its output terminal's, else its port's
+proc eco_driver_xy {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [eco_pin_xy $iterm] }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  error "ECO: net [$net getName] has no driver"
+}
+
+# a load farther than spacing (um) from its net's driver is moved behind a chain of repeaters at
+# equal steps of at most spacing along the way from the driver to it, along x first, then y;
+# returns the number of repeaters
+proc eco_repeat_loads {net spacing master prefix} {
+  set units [$::eco_block getDbUnitsPerMicron]
+  lassign [eco_driver_xy $net] dx dy
+  set added 0
+  foreach iterm [eco_loads $net] {
+    lassign [eco_pin_xy $iterm] lx ly
+    set run [expr {abs($lx - $dx)}]
+    set length [expr {$run + abs($ly - $dy)}]
+    set count [expr {int(ceil(double($length) / ($spacing * $units))) - 1}]
+    if {$count < 1} continue
+    set name [[$iterm getInst] getName]
+    $iterm disconnect
+    set in $net
+    for {set i 1} {$i <= $count} {incr i} {
+      set at [expr {double($length) * $i / ($count + 1)}]
+      if {$at <= $run} {
+        set x [expr {$dx + ($lx >= $dx ? $at : -$at)}]
+        set y $dy
+      } else {
+        set x $lx
+        set y [expr {$dy + ($ly >= $dy ? $at - $run : $run - $at)}]
+      }
+      set out [odb::dbNet_create $::eco_block "${prefix}_${name}_$i"]
+      if {$out eq "NULL"} { error "ECO: could not create net ${prefix}_${name}_$i" }
+      eco_buffer "${prefix}_${name}_${i}_buf" $master [expr {int($x)}] [expr {int($y)}] $in $out
+      set in $out
+      incr added
+    }
+    $iterm connect $in
+  }
+  return $added
 }
 
 # ---- 1. scan-enable tree
@@ -153,6 +202,24 @@ proc eco_scan_enable_tree {} {
   }
   foreach p $parents { [lindex $p 2] connect $root }
   puts "ECO: scan_en tree of $count buffers in $level levels"
+
+  # the nets above the leaves span up to the die's length (the root from the port's buffer on the
+  # east edge to the four top buffers, 880 um to the farthest); each buffer farther than the
+  # spacing from its driver gets a chain of repeaters of its own (record 21: the repair's wire
+  # buffers on the root net were spaced for wires that it saw without parasitics, 1.09 ns of slew)
+  set repeaters 0
+  set upper [list $root]
+  for {set l 1} {$l < $level} {incr l} {
+    set index 0
+    while {[set net [$::eco_block findNet "scan_en_tree_${l}_$index"]] ne "NULL"} {
+      lappend upper $net
+      incr index
+    }
+  }
+  foreach net $upper {
+    incr repeaters [eco_repeat_loads $net 80 BUFx12f_ASAP7_75t_R scan_en_rep]
+  }
+  puts "ECO: scan_en tree, $repeaters repeaters on [llength $upper] nets above the leaves"
 }
 
 # ---- 2. repeaters on the sample mux legs' own clock nets

@@ -45,6 +45,35 @@ if {[info exists ::env(ECO_EDIT_TCL)] && $::env(ECO_EDIT_TCL) ne ""} {
   source $::env(ECO_EDIT_TCL)
 }
 
+# every net gets the placement estimate and then, where it has one, the extraction, which replaces
+# it; the nets of the edits' new cells keep or get the estimate. The repair then estimates each net
+# again from its placement as it changes it, where without an estimate its new nets had none and it
+# saw them as ideal wires (EST-0027; runs/21: 1.09 ns of slew on the scan-enable root net's new
+# buffers). The estimate comes after the edits, whose changes it would otherwise hold as pending
+# (EST-0104).
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+set added {}
+foreach inst [$block getInsts] {
+  if {![dict exists $masters [$inst getName]]} { lappend added [$inst getName] }
+}
+set edited {}
+if {[llength $added]} {
+  foreach net [get_nets -of_objects [get_pins -of_objects [get_cells $added]]] {
+    est::estimate_parasitic_net $net
+    lappend edited $net
+  }
+}
+puts "ECO: [llength $added] cells added by the edits, [llength $edited] of their nets estimated"
+report_tns
+report_wns
+report_check_types -max_slew -max_capacitance -violators
+
+# the repair keeps every buffer: removing one merges two nets' global routes, and with the edits'
+# nets not yet routed the merge finds no segment at a pin (GRT-0703, on a round with the estimate)
+set ::env(SKIP_BUFFER_REMOVAL) 1
 repair_design_helper
 repair_timing_helper -setup
 repair_timing_helper -hold

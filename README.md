@@ -15,15 +15,17 @@ The design is not signed off. The partition `pim_part` is routed to GDS from thi
 and its sign-off run gives SIGNOFF PASS (run 14, rebuilt from an empty folder to the same figures in
 run 15), with every own clock target of the partition met. The top level is routed to GDS with the
 current RTL and clock plan (run 19, no routing violation) and then repaired in two ECO rounds on the
-routed database (`make cavally_pim-eco`, runs 20 and 21, no routing violation), which built a
-scan-enable tree in place of the repair's 50-deep chain and repeaters on the sample mux legs' clock
-nets. `signoff run` on that layout (record 21): logic, equivalence, crossings, placement, grid,
-macros, power, routing and LVS pass, and no hold misses in any mode. Setup misses by 882.4 ps on long
-scan_in wires into the partitions, which the ECO rounds strung with weak cells that the flow bars,
-and by 119.9 ps from the configuration registers to the basis buffers; slew (135 pins), clock slew
-(69.2 ps at 3 pins), the sample clocks' skew across the block, the top's own clock shares, and two
-items where the sign-off command itself reads wrong (its point-load supply drop, and its exception
-audit) are open too. `signoff/pending` lists them with their figures.
+routed database (`make cavally_pim-eco`), which build a scan-enable tree in place of the repair's
+50-deep chain, repeaters on that tree's long nets and on the sample mux legs' clock nets, and repair
+with the flow's barred cells and with estimates on the nets that they add (record 22). Sign-off
+timing of the first round (record 22): hold met in every mode and corner, SHIFT setup met, WIDE and
+DUAL setup -36.3 ps at 15 endpoints (configuration registers to the basis buffers), slew over 320 ps
+at 10 pins (347.7 ps); the second round, which repairs those against the first round's extraction,
+had not finished routing when this was written, so the last full sign-off of the top is still record
+21's (setup -882.4 ps on scan_in wires strung with barred cells, which record 22 removed). The sample
+clocks' skew across the block, the top's own clock shares, and two items where the sign-off command
+itself reads wrong (its point-load supply drop, and its exception audit) are open too.
+`signoff/pending` lists them with their figures.
 
 RTL freeze: the runs of this pass call for no further RTL change, so the RTL is frozen at commit
 474cded (`rtl/` as of that commit). After freeze an RTL change needs a reason from a report, a review or
@@ -52,8 +54,8 @@ files' typical-only timing views are estimates, as the command notes.
 | Placed setup, cavally_pim, WIDE and DUAL | >= -51 ps | core_clk +74.1 ps, cfg_clk +92.6 ps, smp_w/smp_d +137.2 ps | 06 | met at placement |
 | Top clock tree: insertion 595 ps (core) and 700 ps (sample) flat, skew 100 ps across the block, legs within 40 ps | see limits | after the ECO rounds, SS, the flow's extraction: the top's core_clk registers up to 572.8 ps with 94.8 ps skew (own share 325 and 40), core_clk at the partitions' pins 324.1 ps, cfg_clk 545.3 ps with 41.8 ps skew (40), sample registers 678.7 ps with 64.3 ps skew, legs within 8.9 ps | 21 | flat (WIDE, slow, the flow's extraction): core_clk 572.8 ps with 94.8 ps skew across the block, cfg_clk 545.3 ps with 41.8 ps, sample 676.6 and 678.7 ps, legs within 12.0 ps: met; sample skew across the block 184.4 ps (smp_w) and 176.4 ps (smp_d): missed; the top's own shares missed |
 | Top global route | no overflow | 0 (runs 16 and 19); run 13 did not converge (13,592 after 10) | 19 | met |
-| Top detailed routing | no violation | 0 after 14 iterations (run 19), 0 after each ECO round (14 and 7 iterations); the kit's DRC deck passed on run 16's layout and was not run since | 21 | met (router) |
-| Top setup and hold, routed (`signoff run`, extracted) | slack >= 0 | after the ECO rounds: hold met in every mode and corner; WIDE and DUAL setup -882.4 ps at 109 endpoints (scan_in wires into u_part0 and u_part4 behind weak repair cells, then -119.9 ps from `u_regs/ctrl_enable` on cfg_clk to the basis buffers), SHIFT setup -371.6 ps at 2 endpoints (scan_in wires); run 19 before them: -98.4 ps setup, -3.7 ps hold, SHIFT -142.9 ps (scan-enable chain) and -22.4 ps hold | 21 | open |
+| Top detailed routing | no violation | 0 after 14 iterations (run 19), 0 after each ECO round of record 21 (14 and 7) and after record 22's first (9); the kit's DRC deck: 0 on run 16's layout and on record 21's (399 of 1,995 windows) | 22 | met (router); the deck not run on record 22's layouts |
+| Top setup and hold, routed (`signoff run`, extracted) | slack >= 0 | first ECO round of record 22: hold met in every mode and corner (+13.7 ps), SHIFT setup met, WIDE and DUAL setup -36.3 ps at 15 of 15,748 endpoints (`u_regs` on cfg_clk to `u_basis_tx/source_data` and `capture_index`); record 21's second round: -882.4 ps on scan_in wires behind barred repair cells, SHIFT -371.6 ps; run 19 before the ECO: -98.4 ps, -3.7 ps hold, SHIFT -142.9 ps and -22.4 ps hold | 22 | open (second round not yet signed off) |
 | Top supply drop | 1% | `signoff run`: 3.03% (VDD), 3.10% (VSS), fed at each partition's centre (tried again with signoff 1.6d in run 21: the same); own check fed at the real crossings (partition grid only): 0.910% (VDD) and 0.719% (VSS) | 21 | open (tool) |
 | pim_part rebuild before the clock fixes | SIGNOFF PASS | FAIL: IR drop 1.31% (VDD) at a clock leaf buffer, clock slew 94.0 ps at 19 pins (register-file clock hung behind another file) | 12 | fixed in run 14 |
 | SLVT share | 32% | pim_part 18.5% of cells (16.1% of area), the top's own 22.0% (18.5%), overall 18.9% (16.4%) on run 16's layout | 18 | met |
@@ -81,15 +83,17 @@ cells), 395 um2 of taps and 13,548 um2 of window SRAMs beside the eight partitio
 Open items
 ----------
 
-- Timing and slew of the top after the ECO rounds (record 21): the rounds repaired without the flow's
-  list of barred cells, so their repairs strung HB1xp67 and HB4xp67 cells (128 and 580 in the
-  netlist), and repaired new nets that had no extraction. Long scan_in wires into `u_part0` and
-  `u_part4` miss setup by up to 882.4 ps (WIDE, DUAL) and 371.6 ps (SHIFT), slew is over 320 ps at
-  135 pins (1.09 ns at the repeaters on the scan-enable tree's root net), and the configuration
-  registers miss the basis buffers by 119.9 ps. `flow/common/eco.tcl` now applies the barred list;
-  a round with it has not been run.
+- Timing and slew of the top after the ECO rounds. Record 21's rounds repaired without the flow's
+  list of barred cells and without parasitics on the nets that they added; record 22 runs both rounds
+  again with the list, with estimates on new nets, and with repeaters on the scan-enable tree's long
+  nets. Its first round misses WIDE and DUAL setup by 36.3 ps at 15 endpoints (configuration registers
+  to the basis buffers) and the slew limit at 10 pins (347.7 ps at `wire7635/A`, 338.7 ps at
+  `scan_en_tree_3_1_buf/A`, whose repeaters the legalizer moved off the partitions to the die's south
+  edge, since their chain runs along x before y through the bottom row of partitions). The second
+  round repairs against the first's extraction; it had not finished routing when this was written,
+  and its sign-off is the next step.
 - Hold, which missed by 22.4 ps in SHIFT and 3.7 ps in the functional modes on run 19, is met in every
-  mode after the ECO rounds; the scan-enable paths no longer miss in SHIFT.
+  mode after the ECO rounds (records 21 and 22).
 - The top's supply drop as the sign-off command reads it (3.03%, 3.10%) puts each partition's current
   at its centre; the project's check fed at the real crossings gives 0.910% (VDD) and 0.719% (VSS)
   for the partition's grid on the ECO rounds' layout (0.816% on VSS with the database of record 18),
