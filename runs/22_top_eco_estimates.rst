@@ -5,8 +5,8 @@ Runs: ``signoff run signoff/cavally_pim.toml --only drc`` on record 21's layout;
 ``make -o cavally_pim-final cavally_pim-eco NUM_CORES=8`` from run 19's routed database with the
 ECO stage of this record (``flow/common/eco.tcl``, ``flow/cavally_pim/eco_edit.tcl``);
 ``signoff run -j 4 signoff/cavally_pim.toml -D variant=eco1 --only timing`` on the first round's
-result (96 minutes). The second round was still routing when this record was written (below); its
-sign-off, the DRC deck on its GDS and the own checks on its netlist were not run.
+result (96 minutes). The second round did not converge in detailed routing and was stopped (below),
+so it has no sign-off, DRC or own checks.
 
 .. image:: cavally_pim_run22_eco1.png
 
@@ -122,8 +122,21 @@ Second round
      - stopped at half of its first iteration with ``DRT-1231 Pin
        u_rank/worst_energy[8]$_SDFFE_PN0P_/SE does not have access point``; the stage's fallback
        routed the nets of 272 cells beside the new ones again and started the router anew: 21,548
-       violations after the first iteration, 4,278, 3,639 and 809 after the next three (over an hour
-       so far, 16.5 GB peak); ROUND2_ROUTE
+       violations after the first iteration, 809 after the 4th, 450 after the 13th and still 450
+       after the 17th (shorts on M2 to M6 the most, 230; 17.0 GB peak). Stopped after 1 h 45 min as
+       not converging; the round left no result
 
 Which new cell took that scan-enable pin's access point, although new cells keep a site from their
-neighbours, was not traced; the first round did not meet the fallback.
+neighbours, and what the 450 violations that the router could not clear are, were not traced; the
+first round did not meet the fallback. Until a second round routes, ``make cavally_pim-eco`` stops
+there, and the top's last complete layout is record 22's first round (``-D variant=eco1``).
+
+Next
+----
+
+- Find the cell that blocks ``u_rank/worst_energy[8]$_SDFFE_PN0P_/SE`` in the second round and the
+  shorts that remain after the fallback (``6_eco_drc.rpt`` of the round), and route the round.
+- Route the scan-enable tree's repeater chains along the channel between the partition rows (y
+  first from the port's buffer), which takes ``scan_en_tree_3_1_buf``'s input under the slew limit.
+- The 15 configuration-to-basis endpoints (-36.3 ps) are the second round's to repair, which its own
+  estimate did (+0.7 ps) before it failed to route.

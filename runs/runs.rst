@@ -273,12 +273,12 @@ violations that sign-off counts.
      - 22
    * - second round of record 22
      - cavally_pim
-     - detailed routing, not finished when recorded
+     - detailed routing, stopped: not converging
      - not run
      - not run
      - not run
      - not reported (incremental)
-     - 809 after the 4th iteration
+     - 450 after the 17th iteration (router)
      - not read
      - 22
 

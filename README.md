@@ -20,9 +20,11 @@ routed database (`make cavally_pim-eco`), which build a scan-enable tree in plac
 with the flow's barred cells and with estimates on the nets that they add (record 22). Sign-off
 timing of the first round (record 22): hold met in every mode and corner, SHIFT setup met, WIDE and
 DUAL setup -36.3 ps at 15 endpoints (configuration registers to the basis buffers), slew over 320 ps
-at 10 pins (347.7 ps); the second round, which repairs those against the first round's extraction,
-had not finished routing when this was written, so the last full sign-off of the top is still record
-21's (setup -882.4 ps on scan_in wires strung with barred cells, which record 22 removed). The sample
+at 10 pins (347.7 ps). The second round, which repairs those against the first round's extraction,
+did not converge in detailed routing (450 violations after 17 iterations, after a pin-access
+failure made the stage route 272 neighbouring cells' nets again) and was stopped, so the top's last complete layout is the first round's
+(`signoff run -D variant=eco1`, after `make cavally_pim-eco1`). The top's last full sign-off is record 21's, on the layout that record 22 replaces (setup -882.4 ps on scan_in
+wires strung with barred cells, which record 22 removed). The sample
 clocks' skew across the block, the top's own clock shares, and two items where the sign-off command
 itself reads wrong (its point-load supply drop, and its exception audit) are open too.
 `signoff/pending` lists them with their figures.
@@ -55,7 +57,7 @@ files' typical-only timing views are estimates, as the command notes.
 | Top clock tree: insertion 595 ps (core) and 700 ps (sample) flat, skew 100 ps across the block, legs within 40 ps | see limits | after the ECO rounds, SS, the flow's extraction: the top's core_clk registers up to 572.8 ps with 94.8 ps skew (own share 325 and 40), core_clk at the partitions' pins 324.1 ps, cfg_clk 545.3 ps with 41.8 ps skew (40), sample registers 678.7 ps with 64.3 ps skew, legs within 8.9 ps | 21 | flat (WIDE, slow, the flow's extraction): core_clk 572.8 ps with 94.8 ps skew across the block, cfg_clk 545.3 ps with 41.8 ps, sample 676.6 and 678.7 ps, legs within 12.0 ps: met; sample skew across the block 184.4 ps (smp_w) and 176.4 ps (smp_d): missed; the top's own shares missed |
 | Top global route | no overflow | 0 (runs 16 and 19); run 13 did not converge (13,592 after 10) | 19 | met |
 | Top detailed routing | no violation | 0 after 14 iterations (run 19), 0 after each ECO round of record 21 (14 and 7) and after record 22's first (9); the kit's DRC deck: 0 on run 16's layout and on record 21's (399 of 1,995 windows) | 22 | met (router); the deck not run on record 22's layouts |
-| Top setup and hold, routed (`signoff run`, extracted) | slack >= 0 | first ECO round of record 22: hold met in every mode and corner (+13.7 ps), SHIFT setup met, WIDE and DUAL setup -36.3 ps at 15 of 15,748 endpoints (`u_regs` on cfg_clk to `u_basis_tx/source_data` and `capture_index`); record 21's second round: -882.4 ps on scan_in wires behind barred repair cells, SHIFT -371.6 ps; run 19 before the ECO: -98.4 ps, -3.7 ps hold, SHIFT -142.9 ps and -22.4 ps hold | 22 | open (second round not yet signed off) |
+| Top setup and hold, routed (`signoff run`, extracted) | slack >= 0 | first ECO round of record 22: hold met in every mode and corner (+13.7 ps), SHIFT setup met, WIDE and DUAL setup -36.3 ps at 15 of 15,748 endpoints (`u_regs` on cfg_clk to `u_basis_tx/source_data` and `capture_index`); record 21's second round: -882.4 ps on scan_in wires behind barred repair cells, SHIFT -371.6 ps; run 19 before the ECO: -98.4 ps, -3.7 ps hold, SHIFT -142.9 ps and -22.4 ps hold | 22 | open (second ECO round not routed) |
 | Top supply drop | 1% | `signoff run`: 3.03% (VDD), 3.10% (VSS), fed at each partition's centre (tried again with signoff 1.6d in run 21: the same); own check fed at the real crossings (partition grid only): 0.910% (VDD) and 0.719% (VSS) | 21 | open (tool) |
 | pim_part rebuild before the clock fixes | SIGNOFF PASS | FAIL: IR drop 1.31% (VDD) at a clock leaf buffer, clock slew 94.0 ps at 19 pins (register-file clock hung behind another file) | 12 | fixed in run 14 |
 | SLVT share | 32% | pim_part 18.5% of cells (16.1% of area), the top's own 22.0% (18.5%), overall 18.9% (16.4%) on run 16's layout | 18 | met |
@@ -90,8 +92,10 @@ Open items
   to the basis buffers) and the slew limit at 10 pins (347.7 ps at `wire7635/A`, 338.7 ps at
   `scan_en_tree_3_1_buf/A`, whose repeaters the legalizer moved off the partitions to the die's south
   edge, since their chain runs along x before y through the bottom row of partitions). The second
-  round repairs against the first's extraction; it had not finished routing when this was written,
-  and its sign-off is the next step.
+  round, which repairs against the first's extraction, stopped the router with a pin without access
+  point (`u_rank/worst_energy[8]`, its scan-enable pin); the stage's fallback routed the nets of 272
+  neighbouring cells again, and the router then stayed at 450 violations from its 13th to its 17th
+  iteration and was stopped. Neither cause has been traced.
 - Hold, which missed by 22.4 ps in SHIFT and 3.7 ps in the functional modes on run 19, is met in every
   mode after the ECO rounds (records 21 and 22).
 - The top's supply drop as the sign-off command reads it (3.03%, 3.10%) puts each partition's current
@@ -177,5 +181,6 @@ constraints, macros, supplies, floorplan targets), `signoff run --early` on the 
 on the top's synthesized netlist, the scan shift simulation of the placed partition, and a run of
 each own check on a bad input. `make signoff`
 rebuilds every level, runs the full sign-off of each and the own checks (`make own-checks`); it takes
-hours and runs outside CI. `make check-fails-layout` runs the bad inputs of the checks that read
+hours and runs outside CI; at present the top's second ECO round in it does not converge in detailed routing
+(record 22: 450 violations from the 13th iteration on, stopped after the 17th). `make check-fails-layout` runs the bad inputs of the checks that read
 routed designs.
