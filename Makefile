@@ -60,11 +60,15 @@ $(1)-final: $(1)-route
 # makes the level's own edits (flow/LEVEL/eco_edit.tcl) with its added constraints
 # (constraints/LEVEL/eco.sdc); their new nets have no extraction while it repairs, so round two
 # (FLOW_VARIANT eco) repairs again against the extraction of round one's routing. Round two's
-# result is the level's final one.
+# result is the level's final one. Round one repairs with margins for what the placement estimate
+# misses after routing: 40 ps of setup (record 22: endpoints that its repair took to +0.3 ps ended
+# at -36.3 ps) and 20% of slew (347.7 ps where it took every pin to 320 ps). Round two repairs only
+# what the extraction shows, with no margin, and routes nothing when it changes no cell.
 $(1)-eco1: $(1)-final
 	mkdir -p $$(call results_variant,$(1),eco1)
 	for ext in odb sdc spef; do cp $$(call results_variant,$(1),base)/6_final.$$$$ext $$(call results_variant,$(1),eco1)/6_eco_in.$$$$ext; done
 	$$(call orfs,$(1)) FLOW_VARIANT=eco1 run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_INPUT=6_eco_in \
+	  SETUP_SLACK_MARGIN=40 SLEW_MARGIN=20 \
 	  ECO_SDC=$$(abspath $$(wildcard constraints/$(1)/eco.sdc)) ECO_EDIT_TCL=$$(abspath $$(wildcard flow/$(1)/eco_edit.tcl))
 	python3 scripts/escape_reference_pins.py $$(call results_variant,$(1),eco1)/6_1_fill.sdc
 	cp $$(call results_variant,$(1),eco1)/6_1_fill.sdc $$(call results_variant,$(1),eco1)/6_final.sdc
@@ -72,7 +76,8 @@ $(1)-eco1: $(1)-final
 $(1)-eco: $(1)-eco1
 	mkdir -p $$(call results_variant,$(1),eco)
 	for ext in odb sdc spef; do cp $$(call results_variant,$(1),eco1)/6_final.$$$$ext $$(call results_variant,$(1),eco)/6_eco_in.$$$$ext; done
-	$$(call orfs,$(1)) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_INPUT=6_eco_in
+	$$(call orfs,$(1)) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_INPUT=6_eco_in \
+	  SETUP_SLACK_MARGIN=0 HOLD_SLACK_MARGIN=0
 	python3 scripts/escape_reference_pins.py $$(call results_variant,$(1),eco)/6_1_fill.sdc
 	cp $$(call results_variant,$(1),eco)/6_1_fill.sdc $$(call results_variant,$(1),eco)/6_final.sdc
 	$$(call orfs,$(1)) FLOW_VARIANT=eco do-6_report do-gds

@@ -11,6 +11,7 @@
 #    from the leg's buffer through two wire buffers, with 599 ps (smp_w) and 476 ps (smp_d) of slew
 #    at the second (record 19). Each leg gets a chain of buffers at most 40 um apart along the same
 #    route; both legs get the same spacing, so they stay matched.
+# 3. Clock nets with a register clock pin over the clock slew limit are split in two (below).
 
 set eco_db [ord::get_db]
 set eco_block [ord::get_db_block]
@@ -93,31 +94,120 @@ proc eco_driver_xy {net} {
   error "ECO: net [$net getName] has no driver"
 }
 
+# the hard macros' boxes (partitions and SRAMs), where no repeater can stand
+proc eco_macro_boxes {} {
+  set boxes {}
+  foreach inst [$::eco_block getInsts] {
+    if {![$inst isBlock]} continue
+    set box [$inst getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return $boxes
+}
+
+# the centre line of the horizontal channel between the two partition rows
+proc eco_channel_y {} {
+  set die [$::eco_block getDieArea]
+  set middle [expr {([$die yMin] + [$die yMax]) / 2}]
+  set south ""
+  set north ""
+  foreach inst [$::eco_block getInsts] {
+    if {![string match u_part* [$inst getName]]} continue
+    set box [$inst getBBox]
+    if {[$box yMax] <= $middle} {
+      if {$south eq "" || [$box yMax] > $south} { set south [$box yMax] }
+    } elseif {[$box yMin] >= $middle} {
+      if {$north eq "" || [$box yMin] < $north} { set north [$box yMin] }
+    }
+  }
+  if {$south eq "" || $north eq ""} { error "ECO: no channel between partition rows" }
+  return [expr {($south + $north) / 2}]
+}
+
+# count points equally spaced along a route of corners, at fractions i / (count + 1)
+proc eco_route_points {corners count} {
+  set length 0
+  foreach a [lrange $corners 0 end-1] b [lrange $corners 1 end] {
+    set length [expr {$length + abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
+  }
+  set points {}
+  for {set i 1} {$i <= $count} {incr i} {
+    set at [expr {double($length) * $i / ($count + 1)}]
+    set walked 0
+    foreach a [lrange $corners 0 end-1] b [lrange $corners 1 end] {
+      lassign $a ax ay
+      lassign $b bx by
+      set step [expr {abs($bx - $ax) + abs($by - $ay)}]
+      if {$walked + $step >= $at} {
+        set rest [expr {$at - $walked}]
+        set run [expr {abs($bx - $ax)}]
+        if {$rest <= $run} {
+          lappend points [list [expr {$ax + ($bx >= $ax ? $rest : -$rest)}] $ay]
+        } else {
+          lappend points [list $bx [expr {$ay + ($by >= $ay ? $rest - $run : $run - $rest)}]]
+        }
+        break
+      }
+      set walked [expr {$walked + $step}]
+    }
+  }
+  return $points
+}
+
+proc eco_route_length {corners} {
+  set length 0
+  foreach a [lrange $corners 0 end-1] b [lrange $corners 1 end] {
+    set length [expr {$length + abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
+  }
+  return $length
+}
+
 # a load farther than spacing (um) from its net's driver is moved behind a chain of repeaters at
-# equal steps of at most spacing along the way from the driver to it, along x first, then y;
-# returns the number of repeaters
+# equal steps of at most spacing along a route from the driver to it. Of three routes (x then y,
+# y then x, and by the channel between the partition rows: y to the channel, x along it, y to the
+# load) the one with the fewest repeaters over a hard macro is taken, the shorter on a tie.
+# Record 22: along x first, the root net's chains crossed the south partition row, the legalizer
+# moved their repeaters to the die's south edge, and the last hop of 120 um left 338.7 ps of slew.
+# Returns the number of repeaters.
 proc eco_repeat_loads {net spacing master prefix} {
   set units [$::eco_block getDbUnitsPerMicron]
+  set boxes [eco_macro_boxes]
+  set channel [eco_channel_y]
   lassign [eco_driver_xy $net] dx dy
   set added 0
   foreach iterm [eco_loads $net] {
     lassign [eco_pin_xy $iterm] lx ly
-    set run [expr {abs($lx - $dx)}]
-    set length [expr {$run + abs($ly - $dy)}]
-    set count [expr {int(ceil(double($length) / ($spacing * $units))) - 1}]
-    if {$count < 1} continue
+    set best ""
+    foreach corners [list \
+        [list [list $dx $dy] [list $lx $dy] [list $lx $ly]] \
+        [list [list $dx $dy] [list $dx $ly] [list $lx $ly]] \
+        [list [list $dx $dy] [list $dx $channel] [list $lx $channel] [list $lx $ly]]] {
+      set length [eco_route_length $corners]
+      set count [expr {int(ceil(double($length) / ($spacing * $units))) - 1}]
+      set points [eco_route_points $corners $count]
+      set blocked 0
+      foreach p $points {
+        lassign $p px py
+        foreach b $boxes {
+          if {$px >= [lindex $b 0] && $px <= [lindex $b 2] && $py >= [lindex $b 1] && $py <= [lindex $b 3]} {
+            incr blocked
+            break
+          }
+        }
+      }
+      if {$best eq "" || $blocked < [lindex $best 0] || ($blocked == [lindex $best 0] && $length < [lindex $best 1])} {
+        set best [list $blocked $length $points]
+      }
+    }
+    lassign $best blocked length points
+    if {![llength $points]} continue
     set name [[$iterm getInst] getName]
     $iterm disconnect
     set in $net
-    for {set i 1} {$i <= $count} {incr i} {
-      set at [expr {double($length) * $i / ($count + 1)}]
-      if {$at <= $run} {
-        set x [expr {$dx + ($lx >= $dx ? $at : -$at)}]
-        set y $dy
-      } else {
-        set x $lx
-        set y [expr {$dy + ($ly >= $dy ? $at - $run : $run - $at)}]
-      }
+    set i 0
+    foreach p $points {
+      incr i
+      lassign $p x y
       set out [odb::dbNet_create $::eco_block "${prefix}_${name}_$i"]
       if {$out eq "NULL"} { error "ECO: could not create net ${prefix}_${name}_$i" }
       eco_buffer "${prefix}_${name}_${i}_buf" $master [expr {int($x)}] [expr {int($y)}] $in $out
@@ -125,6 +215,7 @@ proc eco_repeat_loads {net spacing master prefix} {
       incr added
     }
     $iterm connect $in
+    puts "ECO: [$net getName] to $name, [llength $points] repeaters over [format %.1f [expr {double($length) / $units}]] um, $blocked over a macro"
   }
   return $added
 }
@@ -297,6 +388,65 @@ proc eco_leg_chain {leg spacing} {
   puts "ECO: leg $leg, [llength $chain] wire buffers replaced by $count repeaters over [format %.1f [expr {double($length) / $units}]] um to [llength $sinks] registers"
 }
 
+# ---- 3. clock nets with a sink over the clock slew limit
+# Record 22's first round: 5 register clock pins over 60 ps at TT (77.7 ps), on three nets of the
+# tree builder's (two leaf nets of core_clk's register tree, one of the sample register tree's west
+# branch), each with a few sinks far from its buffer. Such a net's sinks are split in two halves by
+# location; the half farther from the buffer moves to a copy of the buffer at its centroid, fed from
+# the same net as the buffer, so both halves see the same stage delay. Slew at the slow corner is
+# above that at TT, so the slow corner's figure selects the nets.
+proc eco_clock_split {limit} {
+  set nets [dict create]
+  foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $limit} continue
+    set net [get_nets -of_objects $pin]
+    dict set nets [get_full_name $net] $slew
+  }
+  set split 0
+  dict for {name slew} $nets {
+    set net [$::eco_block findNet $name]
+    if {$net eq "NULL"} { error "ECO: no net $name" }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || [[$driver getMaster] getName] ni {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}} {
+      error "ECO: clock net $name has no clock buffer driver"
+    }
+    set feed [[$driver findITerm A] getNet]
+    set points {}
+    foreach iterm [eco_loads $net] {
+      lappend points [concat [eco_pin_xy $iterm] [list $iterm]]
+    }
+    set halves [eco_bisect $points [expr {([llength $points] + 1) / 2}]]
+    if {[llength $halves] != 2} { error "ECO: clock net $name does not split in two" }
+    lassign [eco_pin_xy [eco_output $driver]] bx by
+    set far ""
+    set farthest -1
+    foreach half $halves {
+      lassign [eco_centroid $half] cx cy
+      set distance [expr {abs($cx - $bx) + abs($cy - $by)}]
+      if {$distance > $farthest} { set farthest $distance; set far $half }
+    }
+    set out [odb::dbNet_create $::eco_block "${name}_split"]
+    $out setSigType CLOCK
+    lassign [eco_centroid $far] cx cy
+    foreach p $far {
+      [lindex $p 2] disconnect
+      [lindex $p 2] connect $out
+    }
+    eco_buffer "[$driver getName]_split" [[$driver getMaster] getName] $cx $cy $feed $out
+    # the net keeps its wire to the pins that moved, which the router takes up again
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    puts "ECO: clock net $name ([format %.1f $slew] ps at the slow corner), [llength $far] of [llength $points] sinks to a copy of [$driver getName] at [format %.1f [expr {double($cx) / [$::eco_block getDbUnitsPerMicron]}]] [format %.1f [expr {double($cy) / [$::eco_block getDbUnitsPerMicron]}]] um"
+    incr split
+  }
+  puts "ECO: $split clock nets split"
+}
+
 eco_scan_enable_tree
 eco_leg_chain w 40
 eco_leg_chain d 40
+eco_clock_split 60
