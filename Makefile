@@ -63,7 +63,9 @@ $(1)-final: $(1)-route
 # result is the level's final one. Round one repairs with margins for what the placement estimate
 # misses after routing: 40 ps of setup (record 22: endpoints that its repair took to +0.3 ps ended
 # at -36.3 ps) and 20% of slew (347.7 ps where it took every pin to 320 ps). Round two repairs only
-# what the extraction shows, with no margin, and routes nothing when it changes no cell.
+# what the extraction shows, with no margin, and routes nothing when it changes no cell; it also
+# routes again the nets that round one's repair swapped between a cell's pins (eco_swapped_nets.py),
+# whose wires an ECO stage without the pin-net tracking of eco.tcl left on the old pins (record 23).
 $(1)-eco1: $(1)-final
 	mkdir -p $$(call results_variant,$(1),eco1)
 	for ext in odb sdc spef; do cp $$(call results_variant,$(1),base)/6_final.$$$$ext $$(call results_variant,$(1),eco1)/6_eco_in.$$$$ext; done
@@ -76,8 +78,14 @@ $(1)-eco1: $(1)-final
 $(1)-eco: $(1)-eco1
 	mkdir -p $$(call results_variant,$(1),eco)
 	for ext in odb sdc spef; do cp $$(call results_variant,$(1),eco1)/6_final.$$$$ext $$(call results_variant,$(1),eco)/6_eco_in.$$$$ext; done
+	DB=$$(call results_variant,$(1),eco1)/6_eco_in.odb OUT=$$(call results_variant,$(1),eco)/pins_before.txt \
+	  openroad -exit -no_init -threads 1 scripts/eco_pin_nets.tcl
+	DB=$$(call results_variant,$(1),eco1)/6_final.odb OUT=$$(call results_variant,$(1),eco)/pins_after.txt \
+	  openroad -exit -no_init -threads 1 scripts/eco_pin_nets.tcl
+	python3 scripts/eco_swapped_nets.py $$(call results_variant,$(1),eco)/pins_before.txt \
+	  $$(call results_variant,$(1),eco)/pins_after.txt > $$(call results_variant,$(1),eco)/swapped_nets.txt
 	$$(call orfs,$(1)) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_INPUT=6_eco_in \
-	  SETUP_SLACK_MARGIN=0 HOLD_SLACK_MARGIN=0
+	  SETUP_SLACK_MARGIN=0 HOLD_SLACK_MARGIN=0 ECO_REROUTE_FILE=$$(call results_variant,$(1),eco)/swapped_nets.txt
 	python3 scripts/escape_reference_pins.py $$(call results_variant,$(1),eco)/6_1_fill.sdc
 	cp $$(call results_variant,$(1),eco)/6_1_fill.sdc $$(call results_variant,$(1),eco)/6_final.sdc
 	$$(call orfs,$(1)) FLOW_VARIANT=eco do-6_report do-gds

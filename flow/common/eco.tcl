@@ -71,6 +71,22 @@ report_tns
 report_wns
 report_check_types -max_slew -max_capacitance -violators
 
+# each cell's nets by pin before the repair, which can swap the nets on a cell's pins without
+# resizing it (record 23: three such swaps in the first round that left the nets' wires on the old
+# pins, since only new or resized cells' nets were routed again)
+proc eco_pin_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return $nets
+}
+set pin_nets [dict create]
+foreach inst [$block getInsts] {
+  dict set pin_nets [$inst getName] [eco_pin_nets $inst]
+}
+
 # the repair keeps every buffer: removing one merges two nets' global routes, and with the edits'
 # nets not yet routed the merge finds no segment at a pin (GRT-0703, on a round with the estimate)
 set ::env(SKIP_BUFFER_REMOVAL) 1
@@ -102,7 +118,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# nets of every new or resized cell lose their wires, so that both routers take them again
+# nets of every new or resized cell lose their wires, so that both routers take them again; so do
+# the nets that the repair moved to another pin of a cell that kept its master, and the nets that
+# ECO_REROUTE_FILE names (one per line: nets whose wires an earlier round left on the wrong pins)
 set touched [dict create]
 foreach inst $moved {
   foreach iterm [$inst getITerms] {
@@ -110,6 +128,38 @@ foreach inst $moved {
     if {$net eq "NULL" || [$net isSpecial]} continue
     dict set touched [$net getName] $net
   }
+}
+set rewired 0
+set moved_names [dict create]
+foreach inst $moved { dict set moved_names [$inst getName] 1 }
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $moved_names $name] || ![dict exists $pin_nets $name]} continue
+  set before [dict get $pin_nets $name]
+  set after [eco_pin_nets $inst]
+  if {$before eq $after} continue
+  incr rewired
+  foreach old $before new $after {
+    if {$old eq $new} continue
+    foreach netname [list $old $new] {
+      if {$netname eq ""} continue
+      set net [$block findNet $netname]
+      if {$net ne "NULL" && ![$net isSpecial]} { dict set touched $netname $net }
+    }
+  }
+}
+puts "ECO: $rewired cells that kept their master with nets on other pins"
+if {[info exists ::env(ECO_REROUTE_FILE)] && $::env(ECO_REROUTE_FILE) ne ""} {
+  set fh [open $::env(ECO_REROUTE_FILE)]
+  set names [split [string trim [read $fh]] "\n"]
+  close $fh
+  foreach netname $names {
+    if {$netname eq ""} continue
+    set net [$block findNet $netname]
+    if {$net eq "NULL"} { error "ECO: no net $netname from $::env(ECO_REROUTE_FILE)" }
+    dict set touched $netname $net
+  }
+  puts "ECO: [llength $names] nets from $::env(ECO_REROUTE_FILE) routed again"
 }
 dict for {name net} $touched {
   set wire [$net getWire]
@@ -147,8 +197,8 @@ proc eco_clear_wires {inst} {
 }
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 -drc_report_iter_step 5]
-if {![llength $moved]} {
-  puts "ECO: no cell changed, no routing"
+if {![dict size $touched]} {
+  puts "ECO: no cell or net changed, no routing"
   set fh [open $::env(REPORTS_DIR)/6_eco_drc.rpt w]
   close $fh
 } else {
