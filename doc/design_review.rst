@@ -166,7 +166,8 @@ The status column says what has been run, and is updated with each run record in
      - SHIFT constraints; sign-off timing in SHIFT at FF
      - SHIFT sign-off timing at SS and FF: met on the partition (run 14); on the top after the ECO rounds
        hold met at every corner and setup -371.6 ps on two scan_in wires into ``u_part4`` (record 21);
-       setup and hold met at SS, TT and FF after record 22's first ECO round
+       setup and hold met at SS, TT and FF after record 22's first ECO round and after record 23's
+       second (worst setup +399.3 ps at SS, hold +5.5 ps at FF)
    * - S6
      - With a rank-1 basis and EXCITE = 0, alpha can come out negative through the rounding of pi while
        P is still positive definite, so P is reloaded without need (21 reloads in 16,000 model updates

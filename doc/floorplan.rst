@@ -261,7 +261,14 @@ what it drives (340 buffers in four levels, record 20). The nets above the leave
 length (the root net runs 880 um from the port's buffer on the east edge to the farthest top buffer),
 so each buffer farther than 80 um from its driver gets a chain of BUFx12f repeaters of its own at equal
 steps (36 repeaters, record 22); record 21 left the root net to the repair, which spaced its buffers
-for wires that it saw without parasitics.
+for wires that it saw without parasitics. A chain takes, of three routes (x then y, y then x, and
+along the channel between the partition rows), the one with the fewest repeaters over a hard macro
+(record 23), so the root net's chains run along the channel rather than through the bottom row of
+partitions, where the legalizer had moved record 22's repeaters to the die's south edge.
+
+The same stage splits a clock net of the tree builder's whose register clock pins see more than 60 ps
+of slew at the slow corner: the half of its sinks farther from its buffer moves to a copy of the
+buffer fed from the same net (three nets on run 19's database, record 23).
 
 Constraints
 -----------

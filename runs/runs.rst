@@ -281,6 +281,27 @@ violations that sign-off counts.
      - 450 after the 17th iteration (router)
      - not read
      - 22
+   * - both ECO rounds with repair margins, channel routes, clock splits; first round (flow's report;
+       three swapped pins kept their wires)
+     - cavally_pim
+     - GDS
+     - -12.7 (flow, cfg to basis)
+     - -50
+     - +4.3 (flow)
+     - not reported (incremental)
+     - 0 (router)
+     - not read
+     - 23
+   * - second round of record 23: the swapped nets routed again
+     - cavally_pim
+     - GDS, sign-off
+     - -20.7 (cfg to basis)
+     - -139
+     - +5.5
+     - not reported (incremental)
+     - 0 (router; the deck not finished)
+     - not read
+     - 23
 
 The clock-tree run used RTL between the first and the restructured version, and was stopped when the
 RTL changed. Its repair log shows the sample-domain paths into the RX FIFO failing (-392.9 ps before

@@ -16,15 +16,14 @@ and its sign-off run gives SIGNOFF PASS (run 14, rebuilt from an empty folder to
 run 15), with every own clock target of the partition met. The top level is routed to GDS with the
 current RTL and clock plan (run 19, no routing violation) and then repaired in two ECO rounds on the
 routed database (`make cavally_pim-eco`), which build a scan-enable tree in place of the repair's
-50-deep chain, repeaters on that tree's long nets and on the sample mux legs' clock nets, and repair
-with the flow's barred cells and with estimates on the nets that they add (record 22). Sign-off
-timing of the first round (record 22): hold met in every mode and corner, SHIFT setup met, WIDE and
-DUAL setup -36.3 ps at 15 endpoints (configuration registers to the basis buffers), slew over 320 ps
-at 10 pins (347.7 ps). The second round, which repairs those against the first round's extraction,
-did not converge in detailed routing (450 violations after 17 iterations, after a pin-access
-failure made the stage route 272 neighbouring cells' nets again) and was stopped, so the top's last complete layout is the first round's
-(`signoff run -D variant=eco1`, after `make cavally_pim-eco1`). The top's last full sign-off is record 21's, on the layout that record 22 replaces (setup -882.4 ps on scan_in
-wires strung with barred cells, which record 22 removed). The sample
+50-deep chain with repeaters along the channel, split the clock nets whose register pins see too
+much slew, put repeaters on the sample mux legs' clock nets, and repair with margins for the
+placement estimate's error in the first round and against the extraction in the second (record 23).
+Both rounds route to no violation. Sign-off of the second round (record 23): hold met in every mode
+and corner, SHIFT setup met, LVS, equivalence, routing and power checks pass; WIDE setup misses by
+20.7 ps at 18 endpoints (DUAL at 10), all on one configuration register's long wire to the basis
+buffers, and slew by 1.9 ps at one repeater of the smp_d leg. Clock slew is met at every register clock pin (45.6 ps at TT against
+60 ps; record 22: 77.7 ps at 5 pins). The sample
 clocks' skew across the block, the top's own clock shares, and two items where the sign-off command
 itself reads wrong (its point-load supply drop, and its exception audit) are open too.
 `signoff/pending` lists them with their figures.
@@ -54,21 +53,21 @@ files' typical-only timing views are estimates, as the command notes.
 | pim_part size | 27,000 cells planned | 51,004 placed cells routed (48,921 synthesized), MAC_UNITS = 1 | 14 | over the estimate |
 | cavally_pim size | 18,000 cells planned | 41,588 placed cells of its own (13,533 tap cells besides) | 16 | over the estimate |
 | Placed setup, cavally_pim, WIDE and DUAL | >= -51 ps | core_clk +74.1 ps, cfg_clk +92.6 ps, smp_w/smp_d +137.2 ps | 06 | met at placement |
-| Top clock tree: insertion 595 ps (core) and 700 ps (sample) flat, skew 100 ps across the block, legs within 40 ps | see limits | after the ECO rounds, SS, the flow's extraction: the top's core_clk registers up to 572.8 ps with 94.8 ps skew (own share 325 and 40), core_clk at the partitions' pins 324.1 ps, cfg_clk 545.3 ps with 41.8 ps skew (40), sample registers 678.7 ps with 64.3 ps skew, legs within 8.9 ps | 21 | flat (WIDE, slow, the flow's extraction): core_clk 572.8 ps with 94.8 ps skew across the block, cfg_clk 545.3 ps with 41.8 ps, sample 676.6 and 678.7 ps, legs within 12.0 ps: met; sample skew across the block 184.4 ps (smp_w) and 176.4 ps (smp_d): missed; the top's own shares missed |
+| Top clock tree: insertion 595 ps (core) and 700 ps (sample) flat, skew 100 ps across the block, legs within 40 ps | see limits | record 23, SS, the flow's extraction, flat (WIDE): core_clk 580.5 ps with 102.7 ps skew across the block, cfg_clk 543.9 ps with 39.9 ps, sample behind the muxes 675.2 and 677.4 ps, sample skew across the block 183.6 ps (smp_w) and 174.7 ps (smp_d), legs within 11.2 ps; the top's own shares: core_clk registers 580.5 ps with 102.7 ps skew (325 and 40), cfg_clk skew 39.9 ps (40), sample registers 675.2 ps with 74.8 ps skew (400 and 40); core_clk at the partitions' pins 324.9 ps | 23 | flat insertions, cfg_clk skew and legs met; core_clk skew across the block (record 21: 94.8 ps) and sample skew across the block missed; the top's own core_clk and sample shares missed |
 | Top global route | no overflow | 0 (runs 16 and 19); run 13 did not converge (13,592 after 10) | 19 | met |
-| Top detailed routing | no violation | 0 after 14 iterations (run 19), 0 after each ECO round of record 21 (14 and 7) and after record 22's first (9); the kit's DRC deck: 0 on run 16's layout and on record 21's (399 of 1,995 windows) | 22 | met (router); the deck not run on record 22's layouts |
-| Top setup and hold, routed (`signoff run`, extracted) | slack >= 0 | first ECO round of record 22: hold met in every mode and corner (+13.7 ps), SHIFT setup met, WIDE and DUAL setup -36.3 ps at 15 of 15,748 endpoints (`u_regs` on cfg_clk to `u_basis_tx/source_data` and `capture_index`); record 21's second round: -882.4 ps on scan_in wires behind barred repair cells, SHIFT -371.6 ps; run 19 before the ECO: -98.4 ps, -3.7 ps hold, SHIFT -142.9 ps and -22.4 ps hold | 22 | open (second ECO round not routed) |
-| Top supply drop | 1% | `signoff run`: 3.03% (VDD), 3.10% (VSS), fed at each partition's centre (tried again with signoff 1.6d in run 21: the same); own check fed at the real crossings (partition grid only): 0.910% (VDD) and 0.719% (VSS) | 21 | open (tool) |
+| Top detailed routing | no violation | 0 after 14 iterations (run 19), 0 after each ECO round of record 23 (17 and 6 iterations); the kit's DRC deck: 0 on run 16's layout and on record 21's (399 of 1,995 windows), the deck on record 23's layout not finished in this session | 23 | met (router); the deck not finished on record 23's layout |
+| Top setup and hold, routed (`signoff run`, extracted) | slack >= 0 | second ECO round of record 23: hold met in every mode and corner (worst +5.5 ps, SHIFT at FF), SHIFT setup met, WIDE setup -20.7 ps at 18 of 15,748 endpoints (TNS -139.1 ps) and DUAL at 10, all from `u_regs/lead[4]` (cfg_clk) to `u_basis_tx/capture_index` and `source_data`; record 22's first round: -36.3 ps at 15; run 19 before the ECO: -98.4 ps, -3.7 ps hold, SHIFT -142.9 ps and -22.4 ps hold | 23 | open |
+| Top supply drop | 1% | `signoff run`: 3.03% (VDD), 3.10% (VSS), fed at each partition's centre (tried again with signoff 1.6d in runs 21 and 23: the same); own check fed at the real crossings (partition grid only): 0.910% (VDD) and 0.719% (VSS) | 21, 23 | open (tool) |
 | pim_part rebuild before the clock fixes | SIGNOFF PASS | FAIL: IR drop 1.31% (VDD) at a clock leaf buffer, clock slew 94.0 ps at 19 pins (register-file clock hung behind another file) | 12 | fixed in run 14 |
 | SLVT share | 32% | pim_part 18.5% of cells (16.1% of area), the top's own 22.0% (18.5%), overall 18.9% (16.4%) on run 16's layout | 18 | met |
 | Chain update | 512 / MAC units + 96 = 608 cycles | 515 (partition bench), 509 (top bench) | signoff bench | met |
 | MAC units | 1 to 2 | 1 | ID register, top bench | met |
 | Bench, coverage, mutants, both levels | pass | pass | CI | pass |
 | Four-state reset simulation (own) | no unknown control output | passes; fails with +no_reset | `scripts/reset_x.sh` | pass |
-| Scan shift through every chain (own) | every chain | pim_part 4 chains (7,189 flops) routed; the top's 36 chains (64,439 flops, 10 lockup latches) on the ECO rounds' netlist | 15, 21 | met |
-| Mode-switch netlist simulation (own) | no phase under half the smp_w period, no lost or repeated sample | pim_part routed: 720 switches, every phase at least 1,017 ps, 49,280 beats once each; the top's netlist after the ECO rounds: 80 switches in zero and unit delay, shortest phase 1,017 ps | 15, 21 | met |
+| Scan shift through every chain (own) | every chain | pim_part 4 chains (7,189 flops) routed; the top's 36 chains (64,439 flops, 10 lockup latches) on record 23's netlist | 15, 23 | met |
+| Mode-switch netlist simulation (own) | no phase under half the smp_w period, no lost or repeated sample | pim_part routed: 720 switches, every phase at least 1,017 ps, 49,280 beats once each; the top's netlist of record 23: 80 switches in zero and unit delay, shortest phase 1,017 ps | 15, 23 | met |
 | `signoff --early` | pass at each level | pim_part on its placed database, cavally_pim on its synthesized netlist | CI | pass |
-| Flat timing across the hierarchy (own) | slack >= 0 | after the ECO rounds, WIDE only: setup core_clk -119.9 ps at 87 endpoints, bounded paths -1,126.3 ps at 16 (not traced); hold smp_w -28.5 ps at 418 endpoints (tx_tdata into the TX FIFO, against the mean arrival over every smp_w register), other clocks met; run 16's layout: setup -892.8 ps (scan_in wire), -144.4 ps core_clk, -165.4 ps SHIFT; hold -43.4 ps at 1,032 sample endpoints | 18, 21 | open; DUAL and SHIFT not run flat since run 16 |
+| Flat timing across the hierarchy (own) | slack >= 0 | record 23, WIDE only: setup core_clk -20.7 ps (the sign-off's cfg-to-basis paths), bounded paths met (+25.5 ps); hold smp_w -34.1 ps at 923 of 19,026 endpoints (record 21: -28.5 ps at 418, tx_tdata into the TX FIFO, against the mean arrival over every smp_w register), other clocks met; core_clk skew across the block 102.7 ps (limit 100; record 21: 94.8 ps) | 21, 23 | open; DUAL and SHIFT not run flat since run 16 |
 
 `MAC_UNITS` is 1. The first synthesis with two MAC units gave 64,860 cells and one gave 48,045, so one
 unit comes nearer the 27,000-cell estimate; both are well over it. The largest parts of the partition
@@ -85,33 +84,38 @@ cells), 395 um2 of taps and 13,548 um2 of window SRAMs beside the eight partitio
 Open items
 ----------
 
-- Timing and slew of the top after the ECO rounds. Record 21's rounds repaired without the flow's
-  list of barred cells and without parasitics on the nets that they added; record 22 runs both rounds
-  again with the list, with estimates on new nets, and with repeaters on the scan-enable tree's long
-  nets. Its first round misses WIDE and DUAL setup by 36.3 ps at 15 endpoints (configuration registers
-  to the basis buffers) and the slew limit at 10 pins (347.7 ps at `wire7635/A`, 338.7 ps at
-  `scan_en_tree_3_1_buf/A`, whose repeaters the legalizer moved off the partitions to the die's south
-  edge, since their chain runs along x before y through the bottom row of partitions). The second
-  round, which repairs against the first's extraction, stopped the router with a pin without access
-  point (`u_rank/worst_energy[8]`, its scan-enable pin); the stage's fallback routed the nets of 272
-  neighbouring cells again, and the router then stayed at 450 violations from its 13th to its 17th
-  iteration and was stopped. Neither cause has been traced.
+- Timing and slew of the top after the ECO rounds (record 23). WIDE setup misses by 20.7 ps at 18
+  endpoints (DUAL at 10): one path family from the configuration register `u_regs/lead[4]` in the east
+  region across the die to `u_basis_tx`, on three BUFx16f wire buffers with 140 to 251 ps of slew at
+  their inputs, where the repair's rebuffering fails on both drivers. The first round's setup margin
+  (40 ps) took it to +39.6 ps by the estimate, and routing left -12.7 ps; the second round found only
+  pin swaps. The slew limit misses by 1.9 ps at `clk_leg_smp_d_eco_5_buf/A`, a repeater of the smp_d
+  leg, whose chain follows the old wire buffers' route across `u_part1`. Repeaters at shorter spacing
+  on such long wires (the repair's wire-length bound) and the tree chains' route choice for the legs
+  are the next edits.
+- The first ECO round's repair swapped the nets on two pins of three cells, and the stage, which
+  routed again only the nets of new or resized cells, left four nets' wires on the old pins; the
+  second round routed them again, and the stage now tracks every cell's pins through the repair
+  (record 23). Earlier ECO layouts (records 20 to 22) were not checked for such swaps.
 - Hold, which missed by 22.4 ps in SHIFT and 3.7 ps in the functional modes on run 19, is met in every
-  mode after the ECO rounds (records 21 and 22).
+  mode after the ECO rounds (records 21 to 23).
 - The top's supply drop as the sign-off command reads it (3.03%, 3.10%) puts each partition's current
   at its centre; the project's check fed at the real crossings gives 0.910% (VDD) and 0.719% (VSS)
-  for the partition's grid on the ECO rounds' layout (0.816% on VSS with the database of record 18),
+  for the partition's grid on record 23's layout, as on record 21's (0.816% on VSS with the database of record 18),
   without the V6 vias and the top's own drop.
-- The sample clocks' skew across the block, flat: 184.4 ps (smp_w) and 176.4 ps (smp_d) against
-  100 ps, since the top's sample registers sit at about 677 ps and the partitions' earlier (record 21,
-  WIDE, slow). The top's own clock shares: core_clk registers at 572.8 ps with 94.8 ps skew, cfg_clk
-  skew 41.8 ps and sample registers at 678.7 ps with 64.3 ps skew against 325, 40, 400 and 40 ps.
-  Flat timing after the ECO rounds was run in WIDE only (record 21).
-- Flat hold misses by 28.5 ps at 418 smp_w endpoints after the ECO rounds (WIDE, FF; run 16's layout:
-  44.6 ps at about a thousand), which the views-based sign-off does not see: every one is a `tx_tdata`
-  input into the TX FIFO, whose registers are clocked 128 ps after the mean smp_w arrival that flat
-  timing takes over the partitions' registers too (record 21), so it is the sample skew across the
-  block seen at the stream inputs.
+- The sample clocks' skew across the block, flat: 183.6 ps (smp_w) and 174.7 ps (smp_d) against
+  100 ps, since the top's sample registers sit at about 676 ps and the partitions' earlier (record 23,
+  WIDE, slow; record 21: 184.4 and 176.4 ps). The top's own clock shares (record 23): core_clk registers at 580.5 ps with 102.7 ps
+  skew and sample registers at 675.2 ps with 74.8 ps skew against 325, 40, 400 and 40 ps; cfg_clk skew
+  39.9 ps, met. Flat timing after the ECO rounds was run in WIDE only (records 21 and 23).
+- Flat hold misses by 34.1 ps at 923 smp_w endpoints after record 23's ECO rounds (WIDE, FF; record
+  21: 28.5 ps at 418; run 16's layout: 44.6 ps at about a thousand), which the views-based sign-off
+  does not see. On record 21's layout every one was a `tx_tdata` input into the TX FIFO, whose
+  registers are clocked 128 ps after the mean smp_w arrival that flat timing takes over the
+  partitions' registers too, so it is the sample skew across the block seen at the stream inputs;
+  record 23's endpoints were not traced.
+- Flat core_clk skew across the block is 102.7 ps against 100 ps after record 23's clock-net splits
+  (record 21: 94.8 ps); not traced.
 - The sign-off command's exception audit finds no path for the bounds on the partitions' stream pins
   (DUAL) and outputs (SHIFT), while its slack check applies them: without them the first ECO round's
   layout missed by 120.5 ps and 2.55 ns (record 20). The item stays open with a 'tool:' reason.
@@ -181,6 +185,6 @@ constraints, macros, supplies, floorplan targets), `signoff run --early` on the 
 on the top's synthesized netlist, the scan shift simulation of the placed partition, and a run of
 each own check on a bad input. `make signoff`
 rebuilds every level, runs the full sign-off of each and the own checks (`make own-checks`); it takes
-hours and runs outside CI; at present the top's second ECO round in it does not converge in detailed routing
-(record 22: 450 violations from the 13th iteration on, stopped after the 17th). `make check-fails-layout` runs the bad inputs of the checks that read
+hours and runs outside CI; its top ECO rounds last ran as record 23 (the first round from commit
+bbf8ebe, before the stage tracked pin swaps, the second from 72e9afd). `make check-fails-layout` runs the bad inputs of the checks that read
 routed designs.
