@@ -2,7 +2,9 @@
 ===============================================================================================
 
 Runs: ``make -o cavally_pim-final cavally_pim-eco NUM_CORES=12`` from run 19's routed database. The
-first round ran with the ECO stage of commit bbf8ebe; after it, the stage gained the pin-net tracking
+first round ran with the ECO stage of commit bbf8ebe, except the handling of a pin without access
+point, which was written after the round had read the stage (the round never met that error); after
+it, the stage gained the pin-net tracking
 and the list of nets to route again (below), and the second round ran with that (``make -o
 cavally_pim-final -o cavally_pim-eco1 cavally_pim-eco NUM_CORES=12``). Sign-off, the kit's DRC deck
 and the project's own checks then ran on the second round's layout (below).

@@ -186,5 +186,6 @@ on the top's synthesized netlist, the scan shift simulation of the placed partit
 each own check on a bad input. `make signoff`
 rebuilds every level, runs the full sign-off of each and the own checks (`make own-checks`); it takes
 hours and runs outside CI; its top ECO rounds last ran as record 23 (the first round from commit
-bbf8ebe, before the stage tracked pin swaps, the second from 72e9afd). `make check-fails-layout` runs the bad inputs of the checks that read
+bbf8ebe with its earlier handling of a pin without access point, before the stage tracked pin
+swaps, the second from 72e9afd). `make check-fails-layout` runs the bad inputs of the checks that read
 routed designs.
