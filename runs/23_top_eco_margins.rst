@@ -166,7 +166,8 @@ under which nothing failed any more; the row is gone, and the rest is open on th
      - pass, pass, the same 6 lines
    * - the kit's DRC deck
      - not run (record 21's layout: 0)
-     - not finished: 294 of 399 windows done after 92 minutes at 4 jobs when this record was written
+     - 0 violations on 399 of 1,995 windows (130,452 markers in the 18 rules that stock blocks break
+       too, not judged); 128 minutes at 4 jobs
 
 Own checks on the second round
 ------------------------------

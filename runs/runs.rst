@@ -299,7 +299,7 @@ violations that sign-off counts.
      - -139
      - +5.5
      - not reported (incremental)
-     - 0 (router; the deck not finished)
+     - 0 (router and the deck)
      - not read
      - 23
 

@@ -55,7 +55,7 @@ files' typical-only timing views are estimates, as the command notes.
 | Placed setup, cavally_pim, WIDE and DUAL | >= -51 ps | core_clk +74.1 ps, cfg_clk +92.6 ps, smp_w/smp_d +137.2 ps | 06 | met at placement |
 | Top clock tree: insertion 595 ps (core) and 700 ps (sample) flat, skew 100 ps across the block, legs within 40 ps | see limits | record 23, SS, the flow's extraction, flat (WIDE): core_clk 580.5 ps with 102.7 ps skew across the block, cfg_clk 543.9 ps with 39.9 ps, sample behind the muxes 675.2 and 677.4 ps, sample skew across the block 183.6 ps (smp_w) and 174.7 ps (smp_d), legs within 11.2 ps; the top's own shares: core_clk registers 580.5 ps with 102.7 ps skew (325 and 40), cfg_clk skew 39.9 ps (40), sample registers 675.2 ps with 74.8 ps skew (400 and 40); core_clk at the partitions' pins 324.9 ps | 23 | flat insertions, cfg_clk skew and legs met; core_clk skew across the block (record 21: 94.8 ps) and sample skew across the block missed; the top's own core_clk and sample shares missed |
 | Top global route | no overflow | 0 (runs 16 and 19); run 13 did not converge (13,592 after 10) | 19 | met |
-| Top detailed routing | no violation | 0 after 14 iterations (run 19), 0 after each ECO round of record 23 (17 and 6 iterations); the kit's DRC deck: 0 on run 16's layout and on record 21's (399 of 1,995 windows), the deck on record 23's layout not finished in this session | 23 | met (router); the deck not finished on record 23's layout |
+| Top detailed routing | no violation | 0 after 14 iterations (run 19), 0 after each ECO round of record 23 (17 and 6 iterations); the kit's DRC deck: 0 on run 16's layout and on record 21's (399 of 1,995 windows), the deck on record 23's layout: 0 (399 of 1,995 windows) | 23 | met |
 | Top setup and hold, routed (`signoff run`, extracted) | slack >= 0 | second ECO round of record 23: hold met in every mode and corner (worst +5.5 ps, SHIFT at FF), SHIFT setup met, WIDE setup -20.7 ps at 18 of 15,748 endpoints (TNS -139.1 ps) and DUAL at 10, all from `u_regs/lead[4]` (cfg_clk) to `u_basis_tx/capture_index` and `source_data`; record 22's first round: -36.3 ps at 15; run 19 before the ECO: -98.4 ps, -3.7 ps hold, SHIFT -142.9 ps and -22.4 ps hold | 23 | open |
 | Top supply drop | 1% | `signoff run`: 3.03% (VDD), 3.10% (VSS), fed at each partition's centre (tried again with signoff 1.6d in runs 21 and 23: the same); own check fed at the real crossings (partition grid only): 0.910% (VDD) and 0.719% (VSS) | 21, 23 | open (tool) |
 | pim_part rebuild before the clock fixes | SIGNOFF PASS | FAIL: IR drop 1.31% (VDD) at a clock leaf buffer, clock slew 94.0 ps at 19 pins (register-file clock hung behind another file) | 12 | fixed in run 14 |
