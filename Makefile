@@ -3,6 +3,9 @@ BUILD := $(PROJECT_DIR)/build/flow
 SDC_DIR := $(BUILD)/sdc
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
+# the routers' results repeat only at the same thread count: the flow's stages run at NUM_CORES and
+# the ECO rounds at ECO_CORES (records 22 and 23 ran both rounds at 12)
+ECO_CORES ?= 12
 LEVELS := pim_part cavally_pim
 
 # the platform sets its own list, so the additions go on make's command line
@@ -62,19 +65,22 @@ $(1)-final: $(1)-route
 # (FLOW_VARIANT eco) repairs again against the extraction of round one's routing. Round two's
 # result is the level's final one. Round one repairs with margins for what the placement estimate
 # misses after routing: 40 ps of setup (record 22: endpoints that its repair took to +0.3 ps ended
-# at -36.3 ps) and 20% of slew (347.7 ps where it took every pin to 320 ps). Round two repairs only
+# at -36.3 ps) and 20% of slew (347.7 ps where it took every pin to 320 ps), and it buffers every wire
+# over 150 um, the length of least delay per um that the repair finds for the flow's wire RC (151 um;
+# record 23's second round missed setup on a path of long wires between its buffers, with 117 nets
+# in its layout that had a load over 150 um from the driver). Round two repairs only
 # what the extraction shows, with no margin, and routes nothing when it changes no cell; it also
 # routes again the nets that round one's repair swapped between a cell's pins (eco_swapped_nets.py),
 # whose wires an ECO stage without the pin-net tracking of eco.tcl left on the old pins (record 23).
 $(1)-eco1: $(1)-final
 	mkdir -p $$(call results_variant,$(1),eco1)
 	for ext in odb sdc spef; do cp $$(call results_variant,$(1),base)/6_final.$$$$ext $$(call results_variant,$(1),eco1)/6_eco_in.$$$$ext; done
-	$$(call orfs,$(1)) FLOW_VARIANT=eco1 run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_INPUT=6_eco_in \
-	  SETUP_SLACK_MARGIN=40 SLEW_MARGIN=20 \
+	$$(call orfs,$(1)) NUM_CORES=$(ECO_CORES) FLOW_VARIANT=eco1 run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_INPUT=6_eco_in \
+	  SETUP_SLACK_MARGIN=40 SLEW_MARGIN=20 ECO_MAX_WIRE_LENGTH=150 \
 	  ECO_SDC=$$(abspath $$(wildcard constraints/$(1)/eco.sdc)) ECO_EDIT_TCL=$$(abspath $$(wildcard flow/$(1)/eco_edit.tcl))
 	python3 scripts/escape_reference_pins.py $$(call results_variant,$(1),eco1)/6_1_fill.sdc
 	cp $$(call results_variant,$(1),eco1)/6_1_fill.sdc $$(call results_variant,$(1),eco1)/6_final.sdc
-	$$(call orfs,$(1)) FLOW_VARIANT=eco1 do-6_report do-gds
+	$$(call orfs,$(1)) NUM_CORES=$(ECO_CORES) FLOW_VARIANT=eco1 do-6_report do-gds
 $(1)-eco: $(1)-eco1
 	mkdir -p $$(call results_variant,$(1),eco)
 	for ext in odb sdc spef; do cp $$(call results_variant,$(1),eco1)/6_final.$$$$ext $$(call results_variant,$(1),eco)/6_eco_in.$$$$ext; done
@@ -84,11 +90,11 @@ $(1)-eco: $(1)-eco1
 	  openroad -exit -no_init -threads 1 scripts/eco_pin_nets.tcl
 	python3 scripts/eco_swapped_nets.py $$(call results_variant,$(1),eco)/pins_before.txt \
 	  $$(call results_variant,$(1),eco)/pins_after.txt > $$(call results_variant,$(1),eco)/swapped_nets.txt
-	$$(call orfs,$(1)) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_INPUT=6_eco_in \
+	$$(call orfs,$(1)) NUM_CORES=$(ECO_CORES) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_INPUT=6_eco_in \
 	  SETUP_SLACK_MARGIN=0 HOLD_SLACK_MARGIN=0 ECO_REROUTE_FILE=$$(call results_variant,$(1),eco)/swapped_nets.txt
 	python3 scripts/escape_reference_pins.py $$(call results_variant,$(1),eco)/6_1_fill.sdc
 	cp $$(call results_variant,$(1),eco)/6_1_fill.sdc $$(call results_variant,$(1),eco)/6_final.sdc
-	$$(call orfs,$(1)) FLOW_VARIANT=eco do-6_report do-gds
+	$$(call orfs,$(1)) NUM_CORES=$(ECO_CORES) FLOW_VARIANT=eco do-6_report do-gds
 
 # setup and hold per mode, at the slow and fast corners, on the placed database unless DATABASE names
 # another (PROPAGATED=1 once the tree is built)

@@ -9,8 +9,9 @@
 #    gets a chain of repeaters of its own.
 # 2. The sample mux legs' own registers. Each leg's clock reached its 20 registers about 300 um
 #    from the leg's buffer through two wire buffers, with 599 ps (smp_w) and 476 ps (smp_d) of slew
-#    at the second (record 19). Each leg gets a chain of buffers at most 40 um apart along the same
-#    route; both legs get the same spacing, so they stay matched.
+#    at the second (record 19). Each leg gets a chain of buffers at most 40 um apart along the
+#    route to its registers with the fewest buffers on a macro; both legs get the same spacing, so
+#    they stay matched.
 # 3. Clock nets with a register clock pin over the clock slew limit are split in two (below).
 
 set eco_db [ord::get_db]
@@ -162,44 +163,91 @@ proc eco_route_length {corners} {
   return $length
 }
 
+# the centre lines of the vertical channels between neighbouring partitions of a row
+proc eco_channel_xs {} {
+  set rows [dict create]
+  foreach inst [$::eco_block getInsts] {
+    if {![string match u_part* [$inst getName]]} continue
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  set xs {}
+  dict for {row spans} $rows {
+    set spans [lsort -integer -index 0 $spans]
+    foreach a [lrange $spans 0 end-1] b [lrange $spans 1 end] {
+      set x [expr {([lindex $a 1] + [lindex $b 0]) / 2}]
+      if {$x ni $xs} { lappend xs $x }
+    }
+  }
+  if {![llength $xs]} { error "ECO: no channel between partitions of a row" }
+  return [lsort -integer $xs]
+}
+
+# the number of points that fall on a hard macro
+proc eco_blocked_points {points boxes} {
+  set blocked 0
+  foreach p $points {
+    lassign $p px py
+    foreach b $boxes {
+      if {$px >= [lindex $b 0] && $px <= [lindex $b 2] && $py >= [lindex $b 1] && $py <= [lindex $b 3]} {
+        incr blocked
+        break
+      }
+    }
+  }
+  return $blocked
+}
+
+# the route from one point to another with the fewest repeaters on a hard macro, the shorter on a
+# tie, of: x then y, y then x, by the channel between the partition rows (y to the channel, x along
+# it, y to the end), and by each channel between the partitions of a row (x to the channel, y along
+# it, x to the end). Its repeaters stand at equal steps of at most spacing (um): with last 0 they
+# stand between the ends (the end is a load), with last 1 the last stands at the end (the end is a
+# group of loads that it drives). Returns {blocked length points}.
+proc eco_best_route {from to spacing last} {
+  set units [$::eco_block getDbUnitsPerMicron]
+  if {![info exists ::eco_boxes]} {
+    set ::eco_boxes [eco_macro_boxes]
+    set ::eco_row_channel [eco_channel_y]
+    set ::eco_column_channels [eco_channel_xs]
+  }
+  lassign $from fx fy
+  lassign $to tx ty
+  set candidates [list \
+      [list $from [list $tx $fy] $to] \
+      [list $from [list $fx $ty] $to] \
+      [list $from [list $fx $::eco_row_channel] [list $tx $::eco_row_channel] $to]]
+  foreach cx $::eco_column_channels {
+    lappend candidates [list $from [list $cx $fy] [list $cx $ty] $to]
+  }
+  set best ""
+  foreach corners $candidates {
+    set length [eco_route_length $corners]
+    set steps [expr {max(1, int(ceil(double($length) / ($spacing * $units))))}]
+    if {$last} {
+      set points [concat [eco_route_points $corners [expr {$steps - 1}]] [list $to]]
+    } else {
+      set points [eco_route_points $corners [expr {$steps - 1}]]
+    }
+    set blocked [eco_blocked_points $points $::eco_boxes]
+    if {$best eq "" || $blocked < [lindex $best 0] || ($blocked == [lindex $best 0] && $length < [lindex $best 1])} {
+      set best [list $blocked $length $points]
+    }
+  }
+  return $best
+}
+
 # a load farther than spacing (um) from its net's driver is moved behind a chain of repeaters at
-# equal steps of at most spacing along a route from the driver to it. Of three routes (x then y,
-# y then x, and by the channel between the partition rows: y to the channel, x along it, y to the
-# load) the one with the fewest repeaters over a hard macro is taken, the shorter on a tie.
+# equal steps of at most spacing along the route of eco_best_route from the driver to it.
 # Record 22: along x first, the root net's chains crossed the south partition row, the legalizer
 # moved their repeaters to the die's south edge, and the last hop of 120 um left 338.7 ps of slew.
 # Returns the number of repeaters.
 proc eco_repeat_loads {net spacing master prefix} {
   set units [$::eco_block getDbUnitsPerMicron]
-  set boxes [eco_macro_boxes]
-  set channel [eco_channel_y]
-  lassign [eco_driver_xy $net] dx dy
+  set from [eco_driver_xy $net]
   set added 0
   foreach iterm [eco_loads $net] {
-    lassign [eco_pin_xy $iterm] lx ly
-    set best ""
-    foreach corners [list \
-        [list [list $dx $dy] [list $lx $dy] [list $lx $ly]] \
-        [list [list $dx $dy] [list $dx $ly] [list $lx $ly]] \
-        [list [list $dx $dy] [list $dx $channel] [list $lx $channel] [list $lx $ly]]] {
-      set length [eco_route_length $corners]
-      set count [expr {int(ceil(double($length) / ($spacing * $units))) - 1}]
-      set points [eco_route_points $corners $count]
-      set blocked 0
-      foreach p $points {
-        lassign $p px py
-        foreach b $boxes {
-          if {$px >= [lindex $b 0] && $px <= [lindex $b 2] && $py >= [lindex $b 1] && $py <= [lindex $b 3]} {
-            incr blocked
-            break
-          }
-        }
-      }
-      if {$best eq "" || $blocked < [lindex $best 0] || ($blocked == [lindex $best 0] && $length < [lindex $best 1])} {
-        set best [list $blocked $length $points]
-      }
-    }
-    lassign $best blocked length points
+    lassign [eco_best_route $from [eco_pin_xy $iterm] $spacing 0] blocked length points
     if {![llength $points]} continue
     set name [[$iterm getInst] getName]
     $iterm disconnect
@@ -335,47 +383,27 @@ proc eco_leg_chain {leg spacing} {
   if {![llength $chain]} { error "ECO: no wire buffer on leg $leg" }
   set tail $net
   set sinks [eco_loads $tail]
-  set waypoints [list [eco_pin_xy [eco_output $driver]]]
-  foreach inst $chain { lappend waypoints [eco_pin_xy [$inst findITerm A]] }
-  lappend waypoints [eco_centroid [lmap it $sinks {eco_pin_xy $it}]]
+  set from [eco_pin_xy [eco_output $driver]]
+  set to [eco_centroid [lmap it $sinks {eco_pin_xy $it}]]
 
   # remove the wire buffers; the tail net keeps the registers
-  set first [lindex $chain 0]
   foreach inst $chain {
     set out [[eco_output $inst] getNet]
     odb::dbInst_destroy $inst
     if {$out ne $tail} { odb::dbNet_destroy $out }
   }
 
-  # the route's length, and buffers at equal steps along it, the last at the registers' centroid
-  set length 0
-  foreach a [lrange $waypoints 0 end-1] b [lrange $waypoints 1 end] {
-    set length [expr {$length + abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
-  }
+  # buffers at equal steps along the route with the fewest on a macro, the last at the registers'
+  # centroid. Record 23: along the old wire buffers' route, x first, a repeater of the smp_d leg fell
+  # on u_part1 and the legalizer moved it, which left 321.9 ps of slew at the next
   set units [$::eco_block getDbUnitsPerMicron]
-  set count [expr {int(ceil(double($length) / ($spacing * $units)))}]
+  lassign [eco_best_route $from $to $spacing 1] blocked length points
+  set count [llength $points]
   set in $head
-  for {set i 1} {$i <= $count} {incr i} {
-    set at [expr {double($length) * $i / $count}]
-    set walked 0
-    foreach a [lrange $waypoints 0 end-1] b [lrange $waypoints 1 end] {
-      set step [expr {abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
-      if {$walked + $step >= $at || $b eq [lindex $waypoints end]} {
-        # along x first, then y
-        set rest [expr {$at - $walked}]
-        set run [expr {abs([lindex $b 0] - [lindex $a 0])}]
-        if {$rest <= $run} {
-          set x [expr {[lindex $a 0] + ([lindex $b 0] >= [lindex $a 0] ? $rest : -$rest)}]
-          set y [lindex $a 1]
-        } else {
-          set rest [expr {min($rest - $run, abs([lindex $b 1] - [lindex $a 1]))}]
-          set x [lindex $b 0]
-          set y [expr {[lindex $a 1] + ([lindex $b 1] >= [lindex $a 1] ? $rest : -$rest)}]
-        }
-        break
-      }
-      set walked [expr {$walked + $step}]
-    }
+  set i 0
+  foreach p $points {
+    incr i
+    lassign $p x y
     if {$i == $count} {
       set out $tail
     } else {
@@ -385,7 +413,7 @@ proc eco_leg_chain {leg spacing} {
     eco_buffer "clk_leg_smp_${leg}_eco_${i}_buf" BUFx12f_ASAP7_75t_SL [expr {int($x)}] [expr {int($y)}] $in $out
     set in $out
   }
-  puts "ECO: leg $leg, [llength $chain] wire buffers replaced by $count repeaters over [format %.1f [expr {double($length) / $units}]] um to [llength $sinks] registers"
+  puts "ECO: leg $leg, [llength $chain] wire buffers replaced by $count repeaters over [format %.1f [expr {double($length) / $units}]] um to [llength $sinks] registers, $blocked over a macro"
 }
 
 # ---- 3. clock nets with a sink over the clock slew limit

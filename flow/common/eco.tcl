@@ -1,7 +1,8 @@
 # ECO round on the routed database: slew, capacitance, setup and hold repaired against the flow's
 # own extraction, then only the new and resized cells legalized and only their nets routed again.
 # env: the flow's, plus ECO_INPUT (the routed database's stem in RESULTS_DIR, with .odb, .sdc, .spef),
-# and optionally ECO_SDC (constraints added to the flow's) and ECO_EDIT_TCL (a level's own edits)
+# and optionally ECO_SDC (constraints added to the flow's), ECO_EDIT_TCL (a level's own edits),
+# ECO_MAX_WIRE_LENGTH (the repair's longest unbuffered wire, um) and ECO_REROUTE_FILE (below)
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_INPUT).odb $::env(ECO_INPUT).sdc
 set_propagated_clock [all_clocks]
@@ -90,7 +91,19 @@ foreach inst [$block getInsts] {
 # the repair keeps every buffer: removing one merges two nets' global routes, and with the edits'
 # nets not yet routed the merge finds no segment at a pin (GRT-0703, on a round with the estimate)
 set ::env(SKIP_BUFFER_REMOVAL) 1
-repair_design_helper
+# ECO_MAX_WIRE_LENGTH (um) also has the repair buffer every wire longer than that: record 23's
+# second round missed setup by 20.7 ps on one cfg-to-basis path whose wire buffers stood far apart
+# (140 to 251 ps of slew at their inputs), where the setup repair's rebuffering failed
+# (makeBufferedNet failed); the round's layout had 117 nets with a load over 150 um from its driver
+if {[info exists ::env(ECO_MAX_WIRE_LENGTH)] && $::env(ECO_MAX_WIRE_LENGTH) ne ""} {
+  set design_args [list -verbose -max_wire_length $::env(ECO_MAX_WIRE_LENGTH)]
+  append_env_var design_args CAP_MARGIN -cap_margin 1
+  append_env_var design_args SLEW_MARGIN -slew_margin 1
+  append_env_var design_args MATCH_CELL_FOOTPRINT -match_cell_footprint 0
+  log_cmd repair_design {*}$design_args
+} else {
+  repair_design_helper
+}
 repair_timing_helper -setup
 repair_timing_helper -hold
 
