@@ -4,9 +4,10 @@
 # - The partitions' core_clk pins: their registers sit the partition's internal insertion (its slow
 #   view's max_clock_tree_path) behind the pin, and meet the top's core_clk registers.
 # - cfg_clk is timed synchronously with core_clk, so its registers meet the core_clk registers too.
+# - The partitions' smp_w and smp_d pins: their registers meet the top's sample registers.
 # - In SHIFT all trees run on scan_clk and the capture paths between them are timed: the top's sample
-#   registers meet the core_clk registers where they come earlier, and the partitions' scan_clk pins
-#   meet their core_clk pins.
+#   registers meet the core_clk registers where they come earlier, by the sample test mux's own
+#   scan_clk buffer, and the partitions' scan_clk pins meet their core_clk pins.
 # Each step inserts buffers after a root until the mean arrival is within half a buffer of its aim.
 
 source [file join [file dirname [info script]] clock_plan.tcl]
@@ -42,7 +43,11 @@ proc register_clock_pins {clock} {
   return $pins
 }
 
-# internal core_clk insertion of the partition from its slow view
+# internal insertion of a partition clock pin from its slow view: the middle of its shortest and its
+# longest clock tree path. The top's registers are padded to a mean, so that the middle of the
+# partitions' span, not its end, meets them: with the longest path the partitions' registers spread
+# from about 60 ps before the top's mean up to it (158 to 219 ps behind the pins at the tree step),
+# and the block's core_clk skew reached 102.7 ps in record 23
 proc partition_insertion {pin} {
   set lib [lsearch -inline -glob $::env(SLOW_LIB_FILES) *pim_part_slow.lib]
   if {$lib eq ""} {
@@ -53,11 +58,17 @@ proc partition_insertion {pin} {
   if {$start < 0} {
     utl::error FLW 122 "no pin $pin in $lib"
   }
-  set rest [string range $text $start end]
-  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $rest -> value]} {
-    utl::error FLW 123 "no max_clock_tree_path for $pin in $lib"
+  # the pin's own group, up to the next pin
+  set next [string first "pin(\"" $text [expr {$start + 1}]]
+  set rest [string range $text $start [expr {$next < 0 ? "end" : $next - 1}]]
+  foreach kind {min max} {
+    set pattern [string map [list KIND $kind] {timing_type : KIND_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}]
+    if {![regexp $pattern $rest -> value($kind)]} {
+      utl::error FLW 123 "no ${kind}_clock_tree_path for $pin in $lib"
+    }
   }
-  return $value
+  utl::report [format "clock balance: partition %s inside %.1f to %.1f ps" $pin $value(min) $value(max)]
+  return [expr {($value(min) + $value(max)) / 2.0}]
 }
 
 # chain count buffers after the driver of net, at the driver's place; the loads move to the chain's end
@@ -164,24 +175,12 @@ proc balance_roots {} {
   }
   unset_case_analysis $test
 
-  # shift: the trees on scan_clk, from the test muxes at the centre
-  set_case_analysis 1 $test
-  set core [mean_arrival $::balance_core_pins]
-  foreach root [roots_of sample_clock_regs] {
-    set ::balance_pins($root) [root_pins $::balance_sample_pins $root]
-    pad_to $root $root "mean_arrival \$::balance_pins($root)" $core
-  }
-  pad_to clk_scan_parts_root scan_parts {mean_arrival [get_pins u_part*/scan_clk]} [mean_arrival $part_core]
-  utl::report [format "clock balance, shift: core_clk registers %.1f, sample registers %.1f, partitions' scan_clk pins %.1f, core_clk pins %.1f ps" \
-                 [mean_arrival $::balance_core_pins] [mean_arrival $::balance_sample_pins] \
-                 [mean_arrival $part_scan] [mean_arrival $part_core]]
-  unset_case_analysis $test
-
-  # the sample roots also meet the latest of them: the roots of a single register in a column came
-  # 35 ps early and skewed the sample registers by 60 ps in a trial on run 16's placement
+  # the sample roots meet the latest of them: the roots of a single register in a column came 35 ps
+  # early and skewed the sample registers by 60 ps in a trial on run 16's placement
   set_case_analysis 0 $test
   set latest 0.0
   foreach root [roots_of sample_clock_regs] {
+    set ::balance_pins($root) [root_pins $::balance_sample_pins $root]
     if {[llength $::balance_pins($root)]} {
       set latest [expr {max($latest, [mean_arrival $::balance_pins($root)])}]
     }
@@ -190,6 +189,39 @@ proc balance_roots {} {
     if {[llength $::balance_pins($root)]} {
       pad_to $root $root "mean_arrival \$::balance_pins($root)" $latest
     }
+  }
+  unset_case_analysis $test
+
+  # shift: the trees on scan_clk, from the test muxes at the centre. The sample registers meet the
+  # core_clk registers through the sample test mux's own scan_clk buffer (clock_plan.tcl), which
+  # only scan_clk passes: padded at the sample roots, as before, the shift balance also delayed the
+  # sample registers in WIDE and DUAL, by what the sample mux adds to their path (the top's sample
+  # registers 675.2 ps behind the mux in record 23, core_clk's 580.5 ps)
+  set_case_analysis 1 $test
+  set core [mean_arrival $::balance_core_pins]
+  pad_to clk_scan_sample scan_sample {mean_arrival $::balance_sample_pins} $core
+  pad_to clk_scan_parts_root scan_parts {mean_arrival [get_pins u_part*/scan_clk]} [mean_arrival $part_core]
+  utl::report [format "clock balance, shift: core_clk registers %.1f, sample registers %.1f, partitions' scan_clk pins %.1f, core_clk pins %.1f ps" \
+                 [mean_arrival $::balance_core_pins] [mean_arrival $::balance_sample_pins] \
+                 [mean_arrival $part_scan] [mean_arrival $part_core]]
+  unset_case_analysis $test
+
+  set_case_analysis 0 $test
+  # the partitions' sample registers meet the top's (those behind the top's mux): their pins are padded
+  # until the pins' mean arrival plus the partition's internal insertion reaches the top's sample
+  # registers' mean, at most up to the top's 400 ps share for its sample trunks less 10 ps for what
+  # the estimate can miss (record 23: 308.6 ps at the pins after routing, 317.4 ps estimated at the
+  # tree step on the same plan). Both pins of the matched pair get the same aim. Without it the
+  # partitions' sample registers came up to 184 ps before the top's behind the mux, which is the
+  # sample skew across the block in records 21 and 23 (183.6 ps against 100), and the stream ports'
+  # reference register sat 128 ps before the TX FIFO's in flat timing (hold -34.1 ps there)
+  set sample [mean_arrival $::balance_sample_pins]
+  foreach port {smp_w smp_d} {
+    set inside [partition_insertion $port]
+    set aim [expr {min($sample - $inside, 390.0)}]
+    utl::report [format "clock balance: partitions' %s registers %.1f ps (pins + %.1f ps), top's sample registers %.1f ps, pins' aim %.1f ps" \
+                   $port [expr {[mean_arrival [get_pins u_part*/$port]] + $inside}] $inside $sample $aim]
+    pad_to clk_${port}_parts_root ${port}_parts "mean_arrival \[get_pins u_part*/$port\]" $aim
   }
   utl::report [format "clock balance: %d buffers; core_clk registers %.1f, partitions' registers %.1f, cfg_clk registers %.1f, sample registers %.1f ps" \
                  $::balance_count [mean_arrival $::balance_core_pins] \

@@ -2,7 +2,8 @@
 #
 # - The clock pins enter at the north mouth of the channel between u_part1 and u_part2. core_clk,
 #   cfg_clk and the sample mux's output run down that channel to the die centre C, where the test
-#   muxes stand; scan_clk comes from its pin along the channel between the rows to C.
+#   muxes stand; scan_clk comes from its pin along the channel between the rows to C, where the
+#   sample test mux takes it from a buffer of its own.
 # - From C an H-tree with equal wire and buffers reaches the eight partitions' core_clk pins (C, two
 #   branch points in the channel, one point a column, which drives the north and the south pin), and
 #   a twin of it their scan_clk pins.
@@ -372,6 +373,18 @@ proc build_clock_plan {} {
   set first [plan_buffer clk_trunk_scan_clk_0 $net $start]
   set end [plan_line clk_trunk_scan_clk $first $start $::plan_centre]
   move_loads $rest $end
+  # the sample test mux takes scan_clk from a buffer of its own, which the shift balance pads
+  # (clock_balance.tcl) without delaying the sample clocks in the functional modes
+  set sample_scan {}
+  foreach iterm [net_loads $end] {
+    if {[string match u_smp_test_mux/* [[$iterm getInst] getName]]} {
+      lappend sample_scan $iterm
+    }
+  }
+  if {![llength $sample_scan]} {
+    utl::error FLW 113 "no pin of u_smp_test_mux on scan_clk"
+  }
+  move_loads $sample_scan [plan_buffer clk_scan_sample $end $::plan_centre]
   channel_tree clk_scan_parts $end scan_clk
 
   # core_clock at C: the top's registers on their own net for the stock builder, the partitions on the
