@@ -56,10 +56,14 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(BLOCK_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/place_repair.tcl
 
-# clock tree: the plan's trunks and partition trees by script, SLVT buffers of x12 and below, register
-# files hung on the register tree, timing repair against the constraints read again after the tree
+# clock tree: the plan's trunks and partition trees by script, SLVT BUFx12f in the builder's trees,
+# register files hung on the register tree, timing repair against the constraints read again after
+# the tree. With BUFx8 and BUFx4f also on the list, the builder drove ten leaf buffers of the west
+# sample tree from one BUFx8 at 72 ps of slew; with BUFx12f alone the top's registers came 10 to 14 ps
+# earlier at the tree step, at the same skew (records 24 and its trial; tighter sink clusters of 15
+# sinks and 25 um raised the sample skew from 72 to 89 ps)
 export PRE_CTS_TCL = $(BLOCK_DIR)/pre_cts.tcl
-export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL
 # the builder makes only the trees of the top's own registers; the trunks and the partitions' trees
 # come from clock_plan.tcl, and clock_balance.tcl pads their roots after the tree
 # pre_cts.tcl adds the roots (-clk_nets) that the plan made
