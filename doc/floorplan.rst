@@ -219,7 +219,7 @@ The top builds the plan's trees by script before the stock builder runs
 - smp_w and smp_d run from their pins down to C and split there into a matched pair of H-trees: up
   and down the mouth channel to the 5 um strips, along each strip to two branch points and on to the
   partitions' outer-edge pins. The two trees have the same buffers at the same points.
-- Repeaters stand at most 60 um apart (BUFx12f, SLVT). Each test mux drives one BUFx16f beside it,
+- Repeaters stand at most 100 um apart (BUFx12f, SLVT; 60 um up to record 23). Each test mux drives one BUFx16f beside it,
   which drives the trunks. The mux alone drove them at a 182 ps slew (run 16).
 - The top's own registers of each clock (core_clk, cfg_clk and the sample clock behind the test mux)
   hang on one root buffer a region, at the end of a trunk from C at the centroid of the region's
