@@ -416,13 +416,44 @@ proc eco_leg_chain {leg spacing} {
   puts "ECO: leg $leg, [llength $chain] wire buffers replaced by $count repeaters over [format %.1f [expr {double($length) / $units}]] um to [llength $sinks] registers, $blocked over a macro"
 }
 
+# two groups of {x y item} points by location: seeded with the point farthest from the driver at xy
+# and the point farthest from that one, each point then joins the nearer group centre, ten times
+# over. An even split by count (record 23) put a lockup latch 100 um from the rest of its net with
+# two of the five leaf buffers beside them, so that their copy of the buffer stood 68 um from the
+# latch (record 24's trial on the tree step)
+proc eco_distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+proc eco_two_groups {points xy} {
+  if {[llength $points] < 2} { error "ECO: fewer than two points to split" }
+  set first ""
+  foreach p $points {
+    if {$first eq "" || [eco_distance $p $xy] > [eco_distance $first $xy]} { set first $p }
+  }
+  set second ""
+  foreach p $points {
+    if {$second eq "" || [eco_distance $p $first] > [eco_distance $second $first]} { set second $p }
+  }
+  set centres [list [lrange $first 0 1] [lrange $second 0 1]]
+  for {set round 0} {$round < 10} {incr round} {
+    set groups [list {} {}]
+    foreach p $points {
+      set side [expr {[eco_distance $p [lindex $centres 0]] <= [eco_distance $p [lindex $centres 1]] ? 0 : 1}]
+      lset groups $side [concat [lindex $groups $side] [list $p]]
+    }
+    if {![llength [lindex $groups 0]] || ![llength [lindex $groups 1]]} { error "ECO: a split left a group empty" }
+    set centres [list [eco_centroid [lindex $groups 0]] [eco_centroid [lindex $groups 1]]]
+  }
+  return $groups
+}
+
 # ---- 3. clock nets with a sink over the clock slew limit
 # Record 22's first round: 5 register clock pins over 60 ps at TT (77.7 ps), on three nets of the
 # tree builder's (two leaf nets of core_clk's register tree, one of the sample register tree's west
-# branch), each with a few sinks far from its buffer. Such a net's sinks are split in two halves by
-# location; the half farther from the buffer moves to a copy of the buffer at its centroid, fed from
-# the same net as the buffer, so both halves see the same stage delay. Slew at the slow corner is
-# above that at TT, so the slow corner's figure selects the nets.
+# branch), each with a few sinks far from its buffer. Such a net's sinks are split in two groups by
+# location (eco_two_groups); the half farther from the buffer moves to a copy of the buffer at its
+# centroid, fed from the same net as the buffer, so both halves see the same stage delay. Slew at
+# the slow corner is above that at TT, so the slow corner's figure selects the nets.
 proc eco_clock_split {limit} {
   set nets [dict create]
   foreach pin [get_pins -hierarchical */CLK] {
@@ -439,7 +470,9 @@ proc eco_clock_split {limit} {
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
     }
-    if {$driver eq "" || [[$driver getMaster] getName] ni {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}} {
+    # the tree builder's and the plan's buffers, and the BUFx16f wire buffers that the builder's
+    # clock-net repair adds (a lockup latch hung on one at 170 ps in record 24's tree-step trial)
+    if {$driver eq "" || ![string match BUFx*_ASAP7_75t_SL [[$driver getMaster] getName]]} {
       error "ECO: clock net $name has no clock buffer driver"
     }
     set feed [[$driver findITerm A] getNet]
@@ -447,9 +480,8 @@ proc eco_clock_split {limit} {
     foreach iterm [eco_loads $net] {
       lappend points [concat [eco_pin_xy $iterm] [list $iterm]]
     }
-    set halves [eco_bisect $points [expr {([llength $points] + 1) / 2}]]
-    if {[llength $halves] != 2} { error "ECO: clock net $name does not split in two" }
     lassign [eco_pin_xy [eco_output $driver]] bx by
+    set halves [eco_two_groups $points [list $bx $by]]
     set far ""
     set farthest -1
     foreach half $halves {
@@ -459,7 +491,14 @@ proc eco_clock_split {limit} {
     }
     set out [odb::dbNet_create $::eco_block "${name}_split"]
     $out setSigType CLOCK
+    # the copy stands at its group's centroid, or halfway to it where that lies over 40 um from the
+    # buffer, so that a far group's wire is shared between the feed net and the copy's own net
     lassign [eco_centroid $far] cx cy
+    set reach [expr {40 * [$::eco_block getDbUnitsPerMicron]}]
+    if {[eco_distance [list $cx $cy] [list $bx $by]] > $reach} {
+      set cx [expr {($cx + $bx) / 2}]
+      set cy [expr {($cy + $by) / 2}]
+    }
     foreach p $far {
       [lindex $p 2] disconnect
       [lindex $p 2] connect $out
