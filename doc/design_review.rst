@@ -93,7 +93,11 @@ The status column says what has been run, and is updated with each run record in
        own 40 ps: missed; after the ECO rounds (run 21) 572.8 ps with 94.8 ps skew, the partitions' pins
        324.1 ps, sample registers 678.7 ps with 64.3 ps skew: the own shares still missed; flat (WIDE,
        SS) core_clk 572.8 ps with 94.8 ps skew across the block: met; sample skew across the block
-       184.4 ps: missed
+       184.4 ps: missed; record 24's reworked plan (repeaters 100 um apart, BUFx12f trees, the
+       partitions aimed at the middle of their internal paths, their sample pins padded to the top's
+       sample registers), routed before its ECO rounds (flat, WIDE, SS): core_clk 540.6 ps with
+       94.4 ps skew across the block, smp_w 78.4 ps and smp_d 68.0 ps across the block, legs 33.4 ps:
+       met; the top's own 40 ps (94.4 ps core_clk, 68.0 ps sample): missed
    * - R9
      - The 36 um band between the partition rows is a channel and breaks the 12 um cap.
      - high

@@ -219,8 +219,10 @@ The top builds the plan's trees by script before the stock builder runs
 - smp_w and smp_d run from their pins down to C and split there into a matched pair of H-trees: up
   and down the mouth channel to the 5 um strips, along each strip to two branch points and on to the
   partitions' outer-edge pins. The two trees have the same buffers at the same points.
-- Repeaters stand at most 100 um apart (BUFx12f, SLVT; 60 um up to record 23). Each test mux drives one BUFx16f beside it,
-  which drives the trunks. The mux alone drove them at a 182 ps slew (run 16).
+- Repeaters stand at most 100 um apart (BUFx12f, SLVT; 60 um up to record 23, where a stage took
+  about 28 ps for 48 um). Each test mux drives one BUFx16f beside it, which drives the trunks. The
+  mux alone drove them at a 182 ps slew (run 16). The stock builder's trees use BUFx12f alone
+  (record 24: with BUFx8 and BUFx4f it drove ten leaf buffers from one BUFx8 at 72 ps of slew).
 - The top's own registers of each clock (core_clk, cfg_clk and the sample clock behind the test mux)
   hang on one root buffer a region, at the end of a trunk from C at the centroid of the region's
   registers. The regions are the west region, each partition column out to the middle of the
@@ -233,10 +235,19 @@ The top builds the plan's trees by script before the stock builder runs
   tree to the middle of its loads, clones it for a far group and leaves the clone without a tree.
 - After the tree ``flow/cavally_pim/clock_balance.tcl`` pads roots with buffers until the trees meet
   (slow corner, placement parasitics): every core_clk root and the partitions' core_clk pins until
-  each group reaches the latest of them (a partition's registers count the view's internal insertion
-  behind the pin), each cfg_clk root to core_clk,
-  which it is timed with, and in test mode the top's sample registers to its core_clk registers and
-  the partitions' scan_clk pins to their core_clk pins.
+  each group reaches the latest of them (a partition's registers count the middle of the view's
+  shortest and longest internal path behind the pin; the longest, up to record 23, left the
+  partitions' span below the top's mean), each cfg_clk root to core_clk, which it is timed with, the
+  sample roots to the latest of them, the partitions' smp_w and smp_d pins until their registers meet
+  the top's sample registers (at most 390 ps at the pins, within the top's 400 ps share), and in test
+  mode the top's sample registers to its core_clk registers, by a buffer on the sample test mux's own
+  scan_clk input, and the partitions' scan_clk pins to their core_clk pins. Up to record 23 the shift
+  balance padded the sample roots, which delayed the sample registers in the functional modes too.
+- Record 24: on the routed layout the trees that the estimate balanced to a few ps came apart (the
+  partitions' core_clk pins 285.6 to 322.3 ps by column, the smp_w and smp_d pins of one partition
+  up to 30 ps apart, the top's core_clk roots' means 463.7 to 526.9 ps), since the estimate takes
+  every clock wire at M5's resistance and the router uses M4 to M7. Flat timing still meets the
+  skews across the block there; a balance against the routed arrivals is not yet written.
 
 Scan
 ----

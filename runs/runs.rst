@@ -302,6 +302,38 @@ violations that sign-off counts.
      - 0 (router and the deck)
      - not read
      - 23
+   * - rebuild on a new machine at the Makefile's 8 threads
+     - pim_part
+     - GDS, sign-off (SIGNOFF PASS, record check passed)
+     - +40.9
+     - 0
+     - +8.9 (sign-off)
+     - 0
+     - 0
+     - 6,969 (54.2% with files)
+     - 24
+   * - tree-step trials 1, 2, a, b, c on the partition's views after its tree (clock plan and
+       balance changes)
+     - cavally_pim
+     - tree step
+     - +0.05 to +0.34 (estimate, after repair)
+     - not read
+     - +15.0 (estimate, after 4,324 to 5,192 buffers)
+     - not run
+     - not run
+     - not read
+     - 24
+   * - new clock plan (repeaters 100 um apart, BUFx12f trees, balance to the partitions' middle path,
+       sample pins padded), before the ECO rounds
+     - cavally_pim
+     - GDS (flow's final report)
+     - -312.4 (flow; the placement's scan-enable chain)
+     - -129,273
+     - -16.1 (flow)
+     - 0
+     - 0 after 12 iterations (router)
+     - 7,485 (standard cells)
+     - 24
 
 The clock-tree run used RTL between the first and the restructured version, and was stopped when the
 RTL changed. Its repair log shows the sample-domain paths into the RX FIFO failing (-392.9 ps before

@@ -13,20 +13,22 @@ modes WIDE, DUAL and SHIFT.
 
 The design is not signed off. The partition `pim_part` is routed to GDS from this repository's flow
 and its sign-off run gives SIGNOFF PASS (run 14, rebuilt from an empty folder to the same figures in
-run 15), with every own clock target of the partition met. The top level is routed to GDS with the
-current RTL and clock plan (run 19, no routing violation) and then repaired in two ECO rounds on the
-routed database (`make cavally_pim-eco`), which build a scan-enable tree in place of the repair's
-50-deep chain with repeaters along the channel, split the clock nets whose register pins see too
-much slew, put repeaters on the sample mux legs' clock nets, and repair with margins for the
-placement estimate's error in the first round and against the extraction in the second (record 23).
-Both rounds route to no violation. Sign-off of the second round (record 23): hold met in every mode
-and corner, SHIFT setup met, LVS, equivalence, routing and power checks pass; WIDE setup misses by
-20.7 ps at 18 endpoints (DUAL at 10), all on one configuration register's long wire to the basis
-buffers, and slew by 1.9 ps at one repeater of the smp_d leg. Clock slew is met at every register clock pin (45.6 ps at TT against
-60 ps; record 22: 77.7 ps at 5 pins). The sample
-clocks' skew across the block, the top's own clock shares, and two items where the sign-off command
-itself reads wrong (its point-load supply drop, and its exception audit) are open too.
-`signoff/pending` lists them with their figures.
+run 15 and again on a new machine in record 24), with every own clock target of the partition met.
+The top level was routed and repaired in two ECO rounds on its routed database in record 23 (a
+scan-enable tree in place of the repair's 50-deep chain, clock-net splits, repeaters on the sample
+mux legs, repair with margins and then against the extraction); sign-off of that layout: hold met in
+every mode and corner, SHIFT setup met, LVS, equivalence, routing and power checks pass, WIDE setup
+missed by 20.7 ps at 18 endpoints on one configuration register's wire, slew by 1.9 ps at one leg
+repeater, and the sample clocks' skew across the block (183.6 ps) missed. Record 24 then reworked the
+top's clock plan and balance (repeaters 100 um apart, the tree builder on BUFx12f alone, the
+partitions aimed at the middle of their internal clock paths, the partitions' sample pins padded to
+meet the top's sample registers) and routed the top again with it (no routing violation): by flat
+timing on that layout, before its ECO rounds, the sample skew across the block is 78.4 ps (smp_w) and
+68.0 ps (smp_d) and core_clk's 94.4 ps, all met, with every insertion lower. The ECO rounds and the
+sign-off run have not yet run on that layout, so the top's sign-off figures below are still record
+23's, of the old plan; two items where the sign-off command itself reads wrong (its point-load supply
+drop, and its exception audit) stay open too. `signoff/pending` lists the open items with their
+figures.
 
 RTL freeze: the runs of this pass call for no further RTL change, so the RTL is frozen at commit
 474cded (`rtl/` as of that commit). After freeze an RTL change needs a reason from a report, a review or
@@ -45,7 +47,7 @@ files' typical-only timing views are estimates, as the command notes.
 | core_clk setup, pim_part, WIDE and DUAL | slack >= 0 at SS | +40.9 ps | 14 | met |
 | Hold, pim_part | >= 0 at FF | +9.2 ps | 14 | met |
 | SHIFT setup, pim_part | slack >= 0 | +1,341.4 ps | 14 | met |
-| `signoff run`, pim_part | SIGNOFF PASS | SIGNOFF PASS, 28 checks (IR drop 0.86%, DRC 0, 62.5 mW) | 14 | met |
+| `signoff run`, pim_part | SIGNOFF PASS | SIGNOFF PASS, 28 checks (IR drop 0.86%, DRC 0, 62.5 mW); the same figures rebuilt on a new machine | 14, 24 | met |
 | pim_part core_clk insertion (own, partition target) | 270 ps | 221.9 ps at SS, 153.6 ps at FF | 14 | met |
 | pim_part core_clk skew (own) | 60 ps | 43.6 ps at SS, 44.5 ps at FF | 14 | met |
 | pim_part sample insertion through its mux (own) | 300 ps | smp_w 227.2 ps, smp_d 230.6 ps at SS (run 07: 307.9 ps) | 14 | met |
@@ -53,9 +55,9 @@ files' typical-only timing views are estimates, as the command notes.
 | pim_part size | 27,000 cells planned | 51,004 placed cells routed (48,921 synthesized), MAC_UNITS = 1 | 14 | over the estimate |
 | cavally_pim size | 18,000 cells planned | 41,588 placed cells of its own (13,533 tap cells besides) | 16 | over the estimate |
 | Placed setup, cavally_pim, WIDE and DUAL | >= -51 ps | core_clk +74.1 ps, cfg_clk +92.6 ps, smp_w/smp_d +137.2 ps | 06 | met at placement |
-| Top clock tree: insertion 595 ps (core) and 700 ps (sample) flat, skew 100 ps across the block, legs within 40 ps | see limits | record 23, SS, the flow's extraction, flat (WIDE): core_clk 580.5 ps with 102.7 ps skew across the block, cfg_clk 543.9 ps with 39.9 ps, sample behind the muxes 675.2 and 677.4 ps, sample skew across the block 183.6 ps (smp_w) and 174.7 ps (smp_d), legs within 11.2 ps; the top's own shares: core_clk registers 580.5 ps with 102.7 ps skew (325 and 40), cfg_clk skew 39.9 ps (40), sample registers 675.2 ps with 74.8 ps skew (400 and 40); core_clk at the partitions' pins 324.9 ps | 23 | flat insertions, cfg_clk skew and legs met; core_clk skew across the block (record 21: 94.8 ps) and sample skew across the block missed; the top's own core_clk and sample shares missed |
-| Top global route | no overflow | 0 (runs 16 and 19); run 13 did not converge (13,592 after 10) | 19 | met |
-| Top detailed routing | no violation | 0 after 14 iterations (run 19), 0 after each ECO round of record 23 (17 and 6 iterations); the kit's DRC deck: 0 on run 16's layout and on record 21's (399 of 1,995 windows), the deck on record 23's layout: 0 (399 of 1,995 windows) | 23 | met |
+| Top clock tree: insertion 595 ps (core) and 700 ps (sample) flat, skew 100 ps across the block, legs within 40 ps | see limits | record 24, the new clock plan routed, before its ECO rounds (SS, the flow's extraction, flat, WIDE): core_clk 540.6 ps with 94.4 ps skew across the block, cfg_clk 497.6 ps with 49.5 ps, sample behind the muxes 618.5 and 624.6 ps with 78.4 ps (smp_w) and 68.0 ps (smp_d) across the block, legs within 33.4 ps; the top's own shares: core_clk registers 540.6 ps with 94.4 ps skew (325 and 40), cfg_clk skew 49.5 ps (40), sample registers 618.5 and 624.6 ps with 68.0 ps skew (400 and 40); core_clk at the partitions' pins 285.6 to 322.3 ps (325). Record 23 (old plan, after its ECO rounds): sample skew across the block 183.6 ps, core_clk's 102.7 ps | 23, 24 | on record 24's layout every flat figure met (fast corner: see record 24); the top's own core_clk, cfg_clk and sample shares missed; not yet through its ECO rounds |
+| Top global route | no overflow | 0 (runs 16, 19 and record 24); run 13 did not converge (13,592 after 10) | 19, 24 | met |
+| Top detailed routing | no violation | 0 after 14 iterations (run 19) and after 12 on record 24's new clock plan, 0 after each ECO round of record 23 (17 and 6 iterations); the kit's DRC deck: 0 on run 16's layout and on record 21's (399 of 1,995 windows), the deck on record 23's layout: 0 (399 of 1,995 windows) | 23, 24 | met |
 | Top setup and hold, routed (`signoff run`, extracted) | slack >= 0 | second ECO round of record 23: hold met in every mode and corner (worst +5.5 ps, SHIFT at FF), SHIFT setup met, WIDE setup -20.7 ps at 18 of 15,748 endpoints (TNS -139.1 ps) and DUAL at 10, all from `u_regs/lead[4]` (cfg_clk) to `u_basis_tx/capture_index` and `source_data`; record 22's first round: -36.3 ps at 15; run 19 before the ECO: -98.4 ps, -3.7 ps hold, SHIFT -142.9 ps and -22.4 ps hold | 23 | open |
 | Top supply drop | 1% | `signoff run`: 3.03% (VDD), 3.10% (VSS), fed at each partition's centre (tried again with signoff 1.6d in runs 21 and 23: the same); own check fed at the real crossings (partition grid only): 0.910% (VDD) and 0.719% (VSS) | 21, 23 | open (tool) |
 | pim_part rebuild before the clock fixes | SIGNOFF PASS | FAIL: IR drop 1.31% (VDD) at a clock leaf buffer, clock slew 94.0 ps at 19 pins (register-file clock hung behind another file) | 12 | fixed in run 14 |
@@ -84,15 +86,20 @@ cells), 395 um2 of taps and 13,548 um2 of window SRAMs beside the eight partitio
 Open items
 ----------
 
-- Timing and slew of the top after the ECO rounds (record 23). WIDE setup misses by 20.7 ps at 18
-  endpoints (DUAL at 10): one path family from the configuration register `u_regs/lead[4]` in the east
-  region across the die to `u_basis_tx`, on three BUFx16f wire buffers with 140 to 251 ps of slew at
-  their inputs, where the repair's rebuffering fails on both drivers. The first round's setup margin
-  (40 ps) took it to +39.6 ps by the estimate, and routing left -12.7 ps; the second round found only
-  pin swaps. The slew limit misses by 1.9 ps at `clk_leg_smp_d_eco_5_buf/A`, a repeater of the smp_d
-  leg, whose chain follows the old wire buffers' route across `u_part1`. Repeaters at shorter spacing
-  on such long wires (the repair's wire-length bound) and the tree chains' route choice for the legs
-  are the next edits.
+- The top's new clock plan (record 24) is routed, but its ECO rounds and sign-off have not run:
+  the first round was started on it and is recorded in record 24 as far as it went. Its stage now
+  buffers every wire over 150 um in the first round (record 23's last setup miss, 20.7 ps at 18
+  endpoints, was one configuration register's wire across the die, whose wire buffers stood far
+  apart), takes for the sample legs' repeater chains the route with fewest repeaters on a macro (the
+  last slew miss, 1.9 ps, was a leg repeater on `u_part1`), and splits clock nets into two groups by
+  location. The edits ran on the new plan's tree step without routing (record 24); the repair and
+  routing of these changes are not yet measured.
+- On the routed layout the clock trees that the estimate had balanced came apart: the partitions'
+  core_clk pins at 285.6 to 322.3 ps by column, smp_w and smp_d up to 30 ps apart at one partition
+  (flat leg match 33.4 ps against 40), the top's core_clk roots' means 463.7 to 526.9 ps. The top's
+  own shares miss: core_clk registers 540.6 ps with 94.4 ps skew, cfg_clk skew 49.5 ps, sample
+  registers 624.6 ps with 68.0 ps skew, against 325, 40, 40, 400 and 40 ps. A balance against the
+  routed arrivals in an ECO round is the next step and is not written.
 - The first ECO round's repair swapped the nets on two pins of three cells, and the stage, which
   routed again only the nets of new or resized cells, left four nets' wires on the old pins; the
   second round routed them again, and the stage now tracks every cell's pins through the repair
@@ -103,19 +110,15 @@ Open items
   at its centre; the project's check fed at the real crossings gives 0.910% (VDD) and 0.719% (VSS)
   for the partition's grid on record 23's layout, as on record 21's (0.816% on VSS with the database of record 18),
   without the V6 vias and the top's own drop.
-- The sample clocks' skew across the block, flat: 183.6 ps (smp_w) and 174.7 ps (smp_d) against
-  100 ps, since the top's sample registers sit at about 676 ps and the partitions' earlier (record 23,
-  WIDE, slow; record 21: 184.4 and 176.4 ps). The top's own clock shares (record 23): core_clk registers at 580.5 ps with 102.7 ps
-  skew and sample registers at 675.2 ps with 74.8 ps skew against 325, 40, 400 and 40 ps; cfg_clk skew
-  39.9 ps, met. Flat timing after the ECO rounds was run in WIDE only (records 21 and 23).
-- Flat hold misses by 34.1 ps at 923 smp_w endpoints after record 23's ECO rounds (WIDE, FF; record
-  21: 28.5 ps at 418; run 16's layout: 44.6 ps at about a thousand), which the views-based sign-off
-  does not see. On record 21's layout every one was a `tx_tdata` input into the TX FIFO, whose
-  registers are clocked 128 ps after the mean smp_w arrival that flat timing takes over the
-  partitions' registers too, so it is the sample skew across the block seen at the stream inputs;
-  record 23's endpoints were not traced.
-- Flat core_clk skew across the block is 102.7 ps against 100 ps after record 23's clock-net splits
-  (record 21: 94.8 ps); not traced.
+- The sample clocks' skew across the block, flat, was 183.6 ps (smp_w) and 174.7 ps (smp_d) after
+  record 23's ECO rounds, and core_clk's 102.7 ps; on record 24's new plan, routed before its ECO
+  rounds, they are 78.4, 68.0 and 94.4 ps (WIDE, slow), all under 100 ps. Flat timing was run in
+  WIDE only since run 16.
+- Flat hold missed by 34.1 ps at 923 smp_w endpoints after record 23's ECO rounds (WIDE, FF; record
+  21: 28.5 ps at 418), which the views-based sign-off does not see: `tx_tdata` into the TX FIFO,
+  whose registers were clocked 128 ps after the mean smp_w arrival over every register, flat. Record
+  24's plan pads the partitions' sample pins so that their registers meet the top's; its flat hold is
+  in record 24.
 - The sign-off command's exception audit finds no path for the bounds on the partitions' stream pins
   (DUAL) and outputs (SHIFT), while its slack check applies them: without them the first ECO round's
   layout missed by 120.5 ps and 2.55 ns (record 20). The item stays open with a 'tool:' reason.
@@ -185,7 +188,9 @@ constraints, macros, supplies, floorplan targets), `signoff run --early` on the 
 on the top's synthesized netlist, the scan shift simulation of the placed partition, and a run of
 each own check on a bad input. `make signoff`
 rebuilds every level, runs the full sign-off of each and the own checks (`make own-checks`); it takes
-hours and runs outside CI; its top ECO rounds last ran as record 23 (the first round from commit
-bbf8ebe with its earlier handling of a pin without access point, before the stage tracked pin
-swaps, the second from 72e9afd). `make check-fails-layout` runs the bad inputs of the checks that read
+hours and runs outside CI. Its partition step last ran in record 24 and gave run 14's figures; its
+top flow step last ran in record 24 on the new clock plan (commit 12bde25); its top ECO rounds last
+ran to the end as record 23, on the old plan and an earlier ECO stage (the first round from commit
+bbf8ebe, the second from 72e9afd). The ECO rounds run at 12 threads (`ECO_CORES`), the flow's
+stages at 8 (`NUM_CORES`). `make check-fails-layout` runs the bad inputs of the checks that read
 routed designs.
