@@ -247,7 +247,9 @@ The top builds the plan's trees by script before the stock builder runs
   partitions' core_clk pins 285.6 to 322.3 ps by column, the smp_w and smp_d pins of one partition
   up to 30 ps apart, the top's core_clk roots' means 463.7 to 526.9 ps), since the estimate takes
   every clock wire at M5's resistance and the router uses M4 to M7. Flat timing still meets the
-  skews across the block there; a balance against the routed arrivals is not yet written.
+  skews across the block there. The ECO edits pad the partitions' clock pins against the routed
+  arrivals: each core_clk pin and each smp_w and smp_d pin gets a BUFx4f for each whole 16 ps step
+  that it lies before the latest of its group.
 
 Scan
 ----

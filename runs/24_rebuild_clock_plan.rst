@@ -257,7 +257,16 @@ where record 23's missed, and every insertion falls (core_clk by 40 ps, sample b
 match has lost most of its margin. The partitions' own skews are unchanged (43.6 ps core_clk,
 7.9 ps sample).
 
-What this calls for next is a balance against the extraction after routing, in an ECO round that
-reads the routed arrivals: each partition's smp_w and smp_d pins padded to meet each other (the leg
-match), the partitions' core_clk pins to the latest of them, and the top's roots to the latest
-root's mean. None of it is written yet.
+What this calls for is a balance against the extraction after routing, in the ECO round that reads
+the routed arrivals. The ECO edits now pad the partitions' clock pins (``eco_pin_balance``): in each
+group (the eight core_clk pins; the sixteen smp_w and smp_d pins together, so that the legs match)
+every pin a whole step or more before the group's latest gets that many BUFx4f at the pin, with the
+step taken as 16 ps. In an edit trial on this routed layout with its extraction (``read_spef`` for
+both corners, the edits, the new nets estimated, no repair or routing), it added 6 buffers on
+core_clk and 24 on the sample pins, and took the core_clk pins from 285.6 to 322.3 ps to 317.1 to
+322.3 ps and the sample pins from 335.0 to 389.1 ps to 373.9 to 392.3 ps, with each partition's
+smp_w and smp_d within 16.4 ps (30.3 ps before). A buffer added 15.7 to 17.0 ps there; a first
+version that rounded to the nearest step took a pin to 399.8 ps, against the top's 400 ps share, so
+each pin now takes only whole steps. The top's own roots are not padded: their routed means (463.7
+to 526.9 ps) would come up to the east root's, which raises every insertion, while most of the top's
+own skew lies inside a root (62 ps in the west one), so that alone would not meet its 40 ps.

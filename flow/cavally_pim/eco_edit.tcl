@@ -13,6 +13,7 @@
 #    route to its registers with the fewest buffers on a macro; both legs get the same spacing, so
 #    they stay matched.
 # 3. Clock nets with a register clock pin over the clock slew limit are split in two (below).
+# 4. The partitions' clock pins that the routed trees reach early are padded (below).
 
 set eco_db [ord::get_db]
 set eco_block [ord::get_db_block]
@@ -513,7 +514,56 @@ proc eco_clock_split {limit} {
   puts "ECO: $split clock nets split"
 }
 
+# ---- 4. the partitions' clock pins against the routed arrivals
+# Record 24: the plan's H-tree and strip trees, within a few ps of each other by the placement
+# estimate at the tree step, reached the partitions' core_clk pins at 285.6 to 322.3 ps by column
+# after routing, and one partition's smp_w and smp_d pins 30 ps apart (the flat leg match 33.4 ps
+# against 40). Each pin of a group (core_clk; smp_w and smp_d together, so that the legs match) that
+# arrives a step or more before the group's latest, by the extraction that the round reads in the
+# functional modes, gets a chain of pad buffers at the pin, one for each whole step that it lacks, so
+# that no pin passes the latest (the sample pins stand near the top's 400 ps share). The step is the
+# balance buffer's delay at the slow corner: 15.7 to 17.0 ps a buffer in a trial on record 24's
+# routed layout, which took the core_clk pins from a spread of 36.8 ps to 5.3 ps.
+proc eco_pin_balance {pins tag step} {
+  set_case_analysis 0 [get_ports test_mode]
+  set arrivals {}
+  foreach name $pins {
+    set pin [get_pins $name]
+    if {$pin eq ""} { error "ECO: no pin $name" }
+    set a [get_property $pin arrival_max_rise]
+    if {$a eq "" || ![string is double -strict $a]} { error "ECO: no arrival at $name" }
+    lappend arrivals [list $name $a]
+  }
+  set latest [tcl::mathfunc::max {*}[lmap r $arrivals {lindex $r 1}]]
+  set added 0
+  foreach r $arrivals {
+    lassign $r name a
+    set count [expr {int(floor(($latest - $a) / $step))}]
+    puts [format "ECO: %s %s at %.1f ps, latest %.1f ps, %d pad buffers" $tag $name $a $latest $count]
+    if {$count <= 0} continue
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    lassign [eco_pin_xy $iterm] x y
+    set in [$iterm getNet]
+    $iterm disconnect
+    set base [string map {/ _} $name]
+    for {set i 1} {$i <= $count} {incr i} {
+      set out [odb::dbNet_create $::eco_block "clk_pad_eco_${base}_$i"]
+      if {$out eq "NULL"} { error "ECO: could not create net clk_pad_eco_${base}_$i" }
+      $out setSigType CLOCK
+      eco_buffer "clk_pad_eco_${base}_${i}_buf" BUFx4f_ASAP7_75t_SL $x $y $in $out
+      set in $out
+      incr added
+    }
+    $iterm connect $in
+  }
+  unset_case_analysis [get_ports test_mode]
+  puts "ECO: $tag, $added pad buffers"
+  return $added
+}
+
 eco_scan_enable_tree
 eco_leg_chain w 40
 eco_leg_chain d 40
 eco_clock_split 60
+eco_pin_balance [lmap i {0 1 2 3 4 5 6 7} {string cat u_part$i/core_clk}] core_clk 16.0
+eco_pin_balance [concat [lmap i {0 1 2 3 4 5 6 7} {string cat u_part$i/smp_w}] [lmap i {0 1 2 3 4 5 6 7} {string cat u_part$i/smp_d}]] sample 16.0

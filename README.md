@@ -98,8 +98,10 @@ Open items
   core_clk pins at 285.6 to 322.3 ps by column, smp_w and smp_d up to 30 ps apart at one partition
   (flat leg match 33.4 ps against 40), the top's core_clk roots' means 463.7 to 526.9 ps. The top's
   own shares miss: core_clk registers 540.6 ps with 94.4 ps skew, cfg_clk skew 49.5 ps, sample
-  registers 624.6 ps with 68.0 ps skew, against 325, 40, 40, 400 and 40 ps. A balance against the
-  routed arrivals in an ECO round is the next step and is not written.
+  registers 624.6 ps with 68.0 ps skew, against 325, 40, 40, 400 and 40 ps. The ECO edits now pad
+  the partitions' core_clk pins and each partition's smp_w and smp_d pins to the latest of their
+  group by the routed arrivals (in an edit trial on record 24's layout: core_clk pins within 5.2 ps,
+  each partition's legs within 16.4 ps); the top's own registers are not balanced after routing.
 - The first ECO round's repair swapped the nets on two pins of three cells, and the stage, which
   routed again only the nets of new or resized cells, left four nets' wires on the old pins; the
   second round routed them again, and the stage now tracks every cell's pins through the repair
