@@ -2,7 +2,7 @@
 ==================================================================================
 
 The build folder of records 15 to 23 was lost with its machine, so both levels were built again
-from an empty folder.
+from an empty folder. The tools' own lines behind the figures below are in ``24_excerpts.txt``.
 
 Partition
 ---------
@@ -251,10 +251,20 @@ slow), on this routed layout before any ECO round:
      - core_clk -20.7 ps
      - core_clk -51.8 ps at 16 endpoints, cfg_clk -17.2 ps at 2, bounded paths -594.5 ps at 5 (the
        layout before the ECO rounds, whose scan-enable tree and repair take these up)
+   * - hold, fast corner
+     - 0
+     - smp_w -34.1 ps at 923 of 19,026 endpoints, other clocks met
+     - smp_w -16.5 ps at 207, core_clk -15.7 ps at 49 (the flow's own report: -16.1 ps; before the
+       ECO rounds' hold repair), cfg_clk and smp_d met
+   * - skews across the block, fast corner
+     - 100 ps
+     - core_clk 95.0 ps, smp_w 145.5 ps, smp_d 137.9 ps
+     - core_clk 98.8 ps, cfg_clk 73.2 ps, smp_w 90.0 ps, smp_d 72.2 ps
 
-So on the routed layout the sample skew across the block and core_clk's are met by flat timing,
-where record 23's missed, and every insertion falls (core_clk by 40 ps, sample by 57 ps); the leg
-match has lost most of its margin. The partitions' own skews are unchanged (43.6 ps core_clk,
+So on the routed layout the sample skew across the block and core_clk's are met by flat timing at
+both corners, where record 23's missed, and every insertion falls (core_clk by 40 ps, sample by
+57 ps at the slow corner); core_clk's fast-corner skew (98.8 ps) and the leg match (33.4 ps) have
+little margin left. The flat smp_w hold misses were not traced. The partitions' own skews are unchanged (43.6 ps core_clk,
 7.9 ps sample).
 
 What this calls for is a balance against the extraction after routing, in the ECO round that reads

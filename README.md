@@ -55,7 +55,7 @@ files' typical-only timing views are estimates, as the command notes.
 | pim_part size | 27,000 cells planned | 51,004 placed cells routed (48,921 synthesized), MAC_UNITS = 1 | 14 | over the estimate |
 | cavally_pim size | 18,000 cells planned | 41,588 placed cells of its own (13,533 tap cells besides) | 16 | over the estimate |
 | Placed setup, cavally_pim, WIDE and DUAL | >= -51 ps | core_clk +74.1 ps, cfg_clk +92.6 ps, smp_w/smp_d +137.2 ps | 06 | met at placement |
-| Top clock tree: insertion 595 ps (core) and 700 ps (sample) flat, skew 100 ps across the block, legs within 40 ps | see limits | record 24, the new clock plan routed, before its ECO rounds (SS, the flow's extraction, flat, WIDE): core_clk 540.6 ps with 94.4 ps skew across the block, cfg_clk 497.6 ps with 49.5 ps, sample behind the muxes 618.5 and 624.6 ps with 78.4 ps (smp_w) and 68.0 ps (smp_d) across the block, legs within 33.4 ps; the top's own shares: core_clk registers 540.6 ps with 94.4 ps skew (325 and 40), cfg_clk skew 49.5 ps (40), sample registers 618.5 and 624.6 ps with 68.0 ps skew (400 and 40); core_clk at the partitions' pins 285.6 to 322.3 ps (325). Record 23 (old plan, after its ECO rounds): sample skew across the block 183.6 ps, core_clk's 102.7 ps | 23, 24 | on record 24's layout every flat figure met (fast corner: see record 24); the top's own core_clk, cfg_clk and sample shares missed; not yet through its ECO rounds |
+| Top clock tree: insertion 595 ps (core) and 700 ps (sample) flat, skew 100 ps across the block, legs within 40 ps | see limits | record 24, the new clock plan routed, before its ECO rounds (SS, the flow's extraction, flat, WIDE): core_clk 540.6 ps with 94.4 ps skew across the block, cfg_clk 497.6 ps with 49.5 ps, sample behind the muxes 618.5 and 624.6 ps with 78.4 ps (smp_w) and 68.0 ps (smp_d) across the block, legs within 33.4 ps; the top's own shares: core_clk registers 540.6 ps with 94.4 ps skew (325 and 40), cfg_clk skew 49.5 ps (40), sample registers 618.5 and 624.6 ps with 68.0 ps skew (400 and 40); core_clk at the partitions' pins 285.6 to 322.3 ps (325). Record 23 (old plan, after its ECO rounds): sample skew across the block 183.6 ps, core_clk's 102.7 ps | 23, 24 | on record 24's layout every flat figure met (FF: skews 98.8, 73.2, 90.0 and 72.2 ps); the top's own core_clk, cfg_clk and sample shares missed; not yet through its ECO rounds |
 | Top global route | no overflow | 0 (runs 16, 19 and record 24); run 13 did not converge (13,592 after 10) | 19, 24 | met |
 | Top detailed routing | no violation | 0 after 14 iterations (run 19) and after 12 on record 24's new clock plan, 0 after each ECO round of record 23 (17 and 6 iterations); the kit's DRC deck: 0 on run 16's layout and on record 21's (399 of 1,995 windows), the deck on record 23's layout: 0 (399 of 1,995 windows) | 23, 24 | met |
 | Top setup and hold, routed (`signoff run`, extracted) | slack >= 0 | second ECO round of record 23: hold met in every mode and corner (worst +5.5 ps, SHIFT at FF), SHIFT setup met, WIDE setup -20.7 ps at 18 of 15,748 endpoints (TNS -139.1 ps) and DUAL at 10, all from `u_regs/lead[4]` (cfg_clk) to `u_basis_tx/capture_index` and `source_data`; record 22's first round: -36.3 ps at 15; run 19 before the ECO: -98.4 ps, -3.7 ps hold, SHIFT -142.9 ps and -22.4 ps hold | 23 | open |
@@ -120,7 +120,8 @@ Open items
   21: 28.5 ps at 418), which the views-based sign-off does not see: `tx_tdata` into the TX FIFO,
   whose registers were clocked 128 ps after the mean smp_w arrival over every register, flat. Record
   24's plan pads the partitions' sample pins so that their registers meet the top's; its flat hold is
-  in record 24.
+  in record 24: on its layout before the ECO rounds, hold misses by 16.5 ps at 207 smp_w endpoints
+  and 15.7 ps at 49 core_clk endpoints (not traced), ahead of the ECO rounds' hold repair.
 - The sign-off command's exception audit finds no path for the bounds on the partitions' stream pins
   (DUAL) and outputs (SHIFT), while its slack check applies them: without them the first ECO round's
   layout missed by 120.5 ps and 2.55 ns (record 20). The item stays open with a 'tool:' reason.
