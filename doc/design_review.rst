@@ -97,7 +97,9 @@ The status column says what has been run, and is updated with each run record in
        partitions aimed at the middle of their internal paths, their sample pins padded to the top's
        sample registers), routed before its ECO rounds (flat, WIDE, SS): core_clk 540.6 ps with
        94.4 ps skew across the block, smp_w 78.4 ps and smp_d 68.0 ps across the block, legs 33.4 ps:
-       met; the top's own 40 ps (94.4 ps core_clk, 68.0 ps sample): missed
+       met; the top's own 40 ps (94.4 ps core_clk, 68.0 ps sample): missed; after its first ECO
+       round core_clk 100.2 ps across the block and the leg match 40.1 ps: missed by a little,
+       sample 90.4 ps: met
    * - R9
      - The 36 um band between the partition rows is a channel and breaks the 12 um cap.
      - high

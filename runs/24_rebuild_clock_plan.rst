@@ -280,3 +280,100 @@ version that rounded to the nearest step took a pin to 399.8 ps, against the top
 each pin now takes only whole steps. The top's own roots are not padded: their routed means (463.7
 to 526.9 ps) would come up to the east root's, which raises every insertion, while most of the top's
 own skew lies inside a root (62 ps in the west one), so that alone would not meet its 40 ps.
+
+First ECO round on the new layout
+---------------------------------
+
+Run: ``make -o cavally_pim-final cavally_pim-eco1`` (12 threads) on the routed layout above, with the
+ECO stage of commit f0e25e7: the edits as tried on the tree step, without the partitions' pin
+balance (committed after the round had read the edits), and the first round's 150 um wire bound.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - before (flow constraints with the test-mode additions, the flow's extraction)
+     - WNS -312.4 ps, TNS -129.3 ns, worst hold -15.7 ps
+   * - edits
+     - scan-enable tree of 340 buffers (99 of the repair's chain removed, 6,935 pins), 36 repeaters
+       on 85 nets above the leaves (the root's chain to ``scan_en_tree_3_0_buf`` with one repeater
+       over a macro, as in record 23); 8 repeaters on each sample leg over 307.2 and 310.5 um, none
+       over a macro; 3 clock nets split by location (``clknet_leaf_21_core_clock_regs_c1`` 2 of 11
+       sinks, ``clknet_leaf_23_core_clock_regs_west`` 1 of 20, ``clknet_3_5_0_sample_clock_regs_west``
+       1 of 6); 395 cells added; WNS -51.8 ps, TNS -367.8 ps by the estimate after the edits
+   * - repair
+     - slew (20% margin) and wires over 150 um (``RSZ-0065``: below the 151 um of least delay):
+       173 slew violations and 117 long wires, 350 buffers in 232 nets, 37 cells resized; setup
+       (40 ps margin): 154 endpoints, 13 buffers, 83 resized, 8 pin swaps, +33.2 ps by the estimate
+       with 3 endpoints under the margin (``RSZ-0062``); hold: 840 endpoints, 147 buffers; 1,627 new
+       or resized cells, 2,709 nets routed again. The stage's count of cells that kept their master
+       with nets on other pins (2,244) counts every load that a new buffer took over, not only
+       swaps
+   * - detailed route
+     - 21,278 violations after the first iteration, 569 after the 4th, 54 after the 10th, 0 after
+       the 20th; about 50 minutes at 12 threads
+   * - flow's final report (its extraction, slow)
+     - WNS -30.8 ps, TNS -38.4 ps at 2 endpoints; worst hold -2.0 ps at 1; no slew or capacitance
+       violation; flow IR 1.80% (VDD) and 1.88% (VSS); 62,619 cells, 7,649.5 um2 of standard cells
+
+The setup miss is record 23's path family again: ``u_regs`` (cfg_clk, east region, ``excite[9]``)
+through an inverter and four BUFx16f wire buffers that the wire bound placed about 150 um apart,
+with 117 to 227 ps of slew and 35 to 75 ps of wire delay at each input, to ``u_basis_tx/source_data``
+in the channel: 574 ps from the register's clock pin (494 ps) to the end of the wire buffers and
+928 ps to the capturing register, against one core_clk cycle for the cfg_clk to core_clk transfer. The repeater spacing of the repair's bound does not
+close it; the distance itself (the register file in the east region, the basis buffers at the die
+centre) does. A register of the configuration beside the basis buffers, or a bound on these
+quasi-static configuration paths with its proof, is what this calls for; neither is written.
+
+The project's clock check and flat timing on the first round's layout (``scripts/clock_figures.sh
+check``, WIDE, the round's own extraction; the slow and the fast corner in two runs side by side):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Before the round
+     - After the first round
+   * - setup, flat (slow)
+     - 0
+     - core_clk -51.8 ps, cfg_clk -17.2 ps, bounded paths -594.5 ps
+     - core_clk -30.8 ps at 2 endpoints (TNS -38.4 ps), cfg_clk +30.3 ps, bounded paths -1.4 ps
+       (TNS -2.7 ps)
+   * - hold, flat (fast)
+     - 0
+     - smp_w -16.5 ps at 207, core_clk -15.7 ps at 49
+     - core_clk -3.1 ps at 1, smp_w +4.0 ps (record 23: -34.1 ps at 923), cfg_clk and smp_d met
+   * - core_clk across the block, slow and fast
+     - 100 ps
+     - 94.4 and 98.8 ps
+     - 100.2 and 105.2 ps
+   * - sample across the block, slow (smp_w, smp_d) and fast
+     - 100 ps
+     - 78.4, 68.0; 90.0, 72.2 ps
+     - 90.4, 90.4; 87.2, 71.2 ps
+   * - leg match, flat, slow and fast
+     - 40 ps
+     - 33.4 and 24.1 ps
+     - 40.1 and 30.8 ps
+   * - the top's own core_clk registers (slow)
+     - 325 ps, 40 ps
+     - 540.6 ps, 94.4 ps
+     - 551.0 ps, 100.2 ps
+   * - the top's sample registers behind the mux (slow)
+     - 400 ps, 40 ps
+     - 624.6 ps, 68.0 ps
+     - 622.7 ps, 90.4 ps
+   * - the partitions' pins (slow)
+     - 325 ps core_clk, 400 ps sample
+     - 322.3 ps, 389.1 ps
+     - 316.8 ps, 394.5 ps
+
+The round took the flat hold misses away (smp_w +4.0 ps), but the clock edits cost skew: the
+clock-net splits moved sinks onto copies of their buffers fed from the net above (record 23 saw
+the same: 94.8 to 102.7 ps), and the legs' mismatch at the partitions' pins grew from 30.3 to
+36.7 ps (``u_part3``). core_clk's skew across the block (100.2 ps, slow; 105.2 ps, fast) and the
+flat leg match (40.1 ps, slow) now miss by a little. The pin balance of the ECO edits, which this
+round did not have, is meant for the legs and the partitions' pins; the splits' effect on the top's
+own skew is not yet addressed. The second round has not run on this layout.

@@ -334,6 +334,17 @@ violations that sign-off counts.
      - 0 after 12 iterations (router)
      - 7,485 (standard cells)
      - 24
+   * - first ECO round on the new plan's layout (150 um wire bound, leg routes, clock splits by
+       location; no pin balance yet)
+     - cavally_pim
+     - GDS (flow's final report)
+     - -30.8 (flow, cfg to basis)
+     - -38
+     - -2.0 (flow)
+     - not reported (incremental)
+     - 0 after 20 iterations (router)
+     - 7,649 (standard cells)
+     - 24
 
 The clock-tree run used RTL between the first and the restructured version, and was stopped when the
 RTL changed. Its repair log shows the sample-domain paths into the RX FIFO failing (-392.9 ps before

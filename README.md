@@ -24,9 +24,11 @@ top's clock plan and balance (repeaters 100 um apart, the tree builder on BUFx12
 partitions aimed at the middle of their internal clock paths, the partitions' sample pins padded to
 meet the top's sample registers) and routed the top again with it (no routing violation): by flat
 timing on that layout, before its ECO rounds, the sample skew across the block is 78.4 ps (smp_w) and
-68.0 ps (smp_d) and core_clk's 94.4 ps, all met, with every insertion lower. The ECO rounds and the
-sign-off run have not yet run on that layout, so the top's sign-off figures below are still record
-23's, of the old plan; two items where the sign-off command itself reads wrong (its point-load supply
+68.0 ps (smp_d) and core_clk's 94.4 ps, all met, with every insertion lower; after its first ECO
+round flat hold is met but for one endpoint (-3.1 ps), setup misses by 30.8 ps at 2 endpoints on the
+same cfg-to-basis paths, and core_clk's skew across the block (100.2 ps) and the leg match (40.1 ps)
+miss by a little. The second round and the sign-off run have not yet run on that layout, so the
+top's sign-off figures below are still record 23's, of the old plan; two items where the sign-off command itself reads wrong (its point-load supply
 drop, and its exception audit) stay open too. `signoff/pending` lists the open items with their
 figures.
 
@@ -86,14 +88,21 @@ cells), 395 um2 of taps and 13,548 um2 of window SRAMs beside the eight partitio
 Open items
 ----------
 
-- The top's new clock plan (record 24) is routed, but its ECO rounds and sign-off have not run:
-  the first round was started on it and is recorded in record 24 as far as it went. Its stage now
+- The top's new clock plan (record 24) is routed, and its first ECO round ran to GDS (flow's final
+  report: WNS -30.8 ps at 2 endpoints on record 23's cfg-to-basis path family, worst hold -2.0 ps,
+  no slew violation); its second round and the sign-off run have not run on it. Flat after that
+  round: hold met but for one core_clk endpoint (-3.1 ps; smp_w +4.0 ps, record 23: -34.1 ps),
+  sample skew across the block 90.4 ps, core_clk's 100.2 ps (slow) and 105.2 ps (fast), and the leg
+  match 40.1 ps, over their 100 and 40 ps by a little, since the clock-net splits and the rerouting
+  cost skew; the round ran without the pin balance below. The cfg-to-basis paths miss because of the
+  distance from the east region to the die centre (574 ps from the register's clock pin to the
+  wire buffers' end, 928 ps to the capturing register), which repeaters at the repair's 150 um bound do not close; a configuration register
+  beside the basis buffers, or a bound with its proof, is not yet written. The stage now
   buffers every wire over 150 um in the first round (record 23's last setup miss, 20.7 ps at 18
   endpoints, was one configuration register's wire across the die, whose wire buffers stood far
   apart), takes for the sample legs' repeater chains the route with fewest repeaters on a macro (the
   last slew miss, 1.9 ps, was a leg repeater on `u_part1`), and splits clock nets into two groups by
-  location. The edits ran on the new plan's tree step without routing (record 24); the repair and
-  routing of these changes are not yet measured.
+  location.
 - On the routed layout the clock trees that the estimate had balanced came apart: the partitions'
   core_clk pins at 285.6 to 322.3 ps by column, smp_w and smp_d up to 30 ps apart at one partition
   (flat leg match 33.4 ps against 40), the top's core_clk roots' means 463.7 to 526.9 ps. The top's
