@@ -97,12 +97,12 @@ What the trials showed:
   the die centre that took 282 ps in ten stages of 48 um (about 28 ps a stage) in trial 1; the
   west tree's spread of about 72 ps came mostly from one BUFx8 at the tree's third level that drove
   ten leaf buffers at 72 ps of slew, one of them 48 um away (679 ps where its neighbours had 621 to
-  638 ps, with the platform's clock wire estimate).
+  638 ps).
 - Aiming the partitions by their longest internal path put the partitions' span below the top's
   mean; the middle of the span took core_clk's span across the block from about 106 to 75 ps.
-- Tighter sink clusters (a) made the sample tree worse. BUFx12f alone (b) took every tree 10 to
-  14 ps earlier at the same skew. Repeaters 100 um apart (c) took the sample registers 47 ps and the
-  core_clk registers 25 ps earlier again; no trunk pin came among the clock pins over 46 ps of slew
+- Tighter sink clusters (a) made the sample tree worse. BUFx12f alone (b) took every tree 9 to
+  15 ps earlier than trial 2 at the same skew. Repeaters 100 um apart (c) took the sample registers
+  33 ps and the core_clk registers 15 ps earlier than trial b (47 and 24 ps earlier than trial 2); no trunk pin came among the clock pins over 46 ps of slew
   at the slow corner (the worst clock pins are the legs' own registers at 185 ps, which the ECO's
   leg chains repair, a lockup latch at 170.7 ps, and the window SRAMs' clock pins at 74 to 111 ps,
   on leaf nets).

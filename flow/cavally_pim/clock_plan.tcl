@@ -23,8 +23,9 @@ set ::plan_buffer BUFx12f_ASAP7_75t_SL
 set ::plan_driver BUFx16f_ASAP7_75t_SL
 # repeaters at most 100 um apart on M5: at 60 um each stage of BUFx12f took about 28 ps for 48 um
 # (about 0.58 ps a um), and the west sample trunk's ten stages 282 ps; at 100 um the top's sample
-# registers came 47 ps and its core_clk registers 25 ps earlier at the tree step, with no trunk pin
-# among the clock pins over 46 ps of slew at the slow corner (record 24)
+# registers came 33 ps and its core_clk registers 15 ps earlier at the tree step, with no trunk pin
+# among the clock pins over 46 ps of slew at the slow corner (record 24). After routing, the trees
+# that the estimate balanced came apart by up to 37 ps (record 24)
 set ::plan_step 100.0
 
 proc plan_block {} { return [ord::get_db_block] }

@@ -59,9 +59,9 @@ export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/place_repair.tcl
 # clock tree: the plan's trunks and partition trees by script, SLVT BUFx12f in the builder's trees,
 # register files hung on the register tree, timing repair against the constraints read again after
 # the tree. With BUFx8 and BUFx4f also on the list, the builder drove ten leaf buffers of the west
-# sample tree from one BUFx8 at 72 ps of slew; with BUFx12f alone the top's registers came 10 to 14 ps
-# earlier at the tree step, at the same skew (records 24 and its trial; tighter sink clusters of 15
-# sinks and 25 um raised the sample skew from 72 to 89 ps)
+# sample tree from one BUFx8 at 72 ps of slew; with BUFx12f alone the top's registers came 9 to 15 ps
+# earlier at the tree step, at the same skew (record 24's trials; tighter sink clusters of 15 sinks
+# and 25 um raised the sample skew from 72 to 89 ps)
 export PRE_CTS_TCL = $(BLOCK_DIR)/pre_cts.tcl
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL
 # the builder makes only the trees of the top's own registers; the trunks and the partitions' trees
