@@ -209,9 +209,10 @@ estimate had them within 1.6 ps; the smp_w and smp_d trees, built with the same 
 points, reach each partition 9 to 30 ps apart; the top's regions' core_clk registers, within 10 ps
 of each other by the estimate, have routed means of 463.7 ps (west), 484.3, 491.5, 483.2 and
 494.3 ps (columns 0 to 3) and 526.9 ps (east), and within one region they spread up to 62 ps (west).
-The estimate takes every clock wire at M5's resistance, while the router puts the clock nets on M4
-to M7 (the platform's clock layers), so that at repeaters 100 um apart the wire's share of each
-stage follows the layers and detours that each branch gets. Record 19's routed figures on the old
+The estimate takes every clock wire at M5's resistance, while the router may put the clock nets on
+any of M4 to M7 (the platform's clock layers) and detour them, and at repeaters 100 um apart the
+wire carries more of each stage's delay; that is the likely cause, but the layers and lengths that
+each branch got were not read. Record 19's routed figures on the old
 plan give only the latest pin (324.2 ps), so this run does not show whether 60 um repeaters came
 apart less.
 
