@@ -246,8 +246,8 @@ The top builds the plan's trees by script before the stock builder runs
 - Record 24: on the routed layout the trees that the estimate balanced to a few ps came apart (the
   partitions' core_clk pins 285.6 to 322.3 ps by column, the smp_w and smp_d pins of one partition
   up to 30 ps apart, the top's core_clk roots' means 463.7 to 526.9 ps); the estimate takes every
-  clock wire at M5's resistance, while the router may use any of M4 to M7 (the routed layers were
-  not read). Flat timing still meets the
+  clock wire at M5's resistance, while the router uses any of M4 to M7: the core_clk H-tree's west
+  branch runs on M6 and its east twin on M4. Flat timing still meets the
   skews across the block there. The ECO edits pad the partitions' clock pins against the routed
   arrivals: each core_clk pin and each smp_w and smp_d pin gets a BUFx4f for each whole 16 ps step
   that it lies before the latest of its group.

@@ -209,10 +209,14 @@ estimate had them within 1.6 ps; the smp_w and smp_d trees, built with the same 
 points, reach each partition 9 to 30 ps apart; the top's regions' core_clk registers, within 10 ps
 of each other by the estimate, have routed means of 463.7 ps (west), 484.3, 491.5, 483.2 and
 494.3 ps (columns 0 to 3) and 526.9 ps (east), and within one region they spread up to 62 ps (west).
-The estimate takes every clock wire at M5's resistance, while the router may put the clock nets on
-any of M4 to M7 (the platform's clock layers) and detour them, and at repeaters 100 um apart the
-wire carries more of each stage's delay; that is the likely cause, but the layers and lengths that
-each branch got were not read. Record 19's routed figures on the old
+The estimate takes every clock wire at M5's resistance, while the router puts the clock nets on any
+of M4 to M7 (the platform's clock layers). Reading the routed wires of the plan's nets (an odb
+script over the final database, lengths by layer) shows it: the core_clk H-tree's west branch
+``clk_core_parts_w_1`` runs 96 um on M6, its east twin ``clk_core_parts_e_1`` 94 um on M4, which
+matches the partitions' pins arriving earlier in the west columns; the sample strip trees run on M4
+throughout (``clk_smp_w_parts_n_1`` and ``clk_smp_d_parts_n_1`` 190 um each). Each branching net of
+the H-trees is driven by one BUFx12f over about 190 um, both ways from its buffer. Why smp_w and
+smp_d reach one partition up to 30 ps apart on trees routed on the same layer was not traced. Record 19's routed figures on the old
 plan give only the latest pin (324.2 ps), so this run does not show whether 60 um repeaters came
 apart less.
 
