@@ -28,9 +28,9 @@ timing on that layout, before its ECO rounds, the sample skew across the block i
 round flat hold is met but for one endpoint (-3.1 ps), setup misses by 30.8 ps at 2 endpoints on the
 same cfg-to-basis paths, and core_clk's skew across the block (100.2 ps) and the leg match (40.1 ps)
 miss by a little. The second round and the sign-off run have not yet run on that layout, so the
-top's sign-off figures below are still record 23's, of the old plan; two items where the sign-off command itself reads wrong (its point-load supply
-drop, and its exception audit) stay open too. `signoff/pending` lists the open items with their
-figures.
+top's sign-off figures below are still record 23's, of the old plan; two items where the sign-off
+command itself reads wrong (its point-load supply drop, and its exception audit) stay open too.
+`signoff/pending` lists the open items with their figures.
 
 RTL freeze: the runs of this pass call for no further RTL change, so the RTL is frozen at commit
 474cded (`rtl/` as of that commit). After freeze an RTL change needs a reason from a report, a review or
