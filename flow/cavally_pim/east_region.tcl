@@ -122,6 +122,16 @@ proc place_east {pass} {
     utl::report "east region: $restored of $count cells back at their first places"
     return
   }
+  # the registers that the core domain reads go out toward their readers (far_register), from the
+  # loads' places of the first placement, before any east cell moves
+  set targets {}
+  foreach cell $cells {
+    set inst [lindex $cell 0]
+    if {[string match $::far_pattern [$inst getName]] && [[$inst getMaster] isSequential]} {
+      lassign [far_loads $inst] loads followers
+      lappend targets $inst [list $loads [concat $followers [own_logic $inst]]]
+    }
+  }
   set file [open $saved w]
   set i 0
   foreach cell [lsort -integer -index 2 $cells] {
@@ -133,6 +143,159 @@ proc place_east {pass} {
     puts $file [list [$inst getName] $x $y]
     incr i
   }
+  set moved 0
+  foreach {inst trace} $targets {
+    lassign $trace loads followers
+    set place [far_place $inst $loads]
+    if {[llength $place]} {
+      # the inverters and buffers between the register and its outside loads, and its own
+      # next-state logic, go with it
+      foreach cell [concat [list $inst] $followers] {
+        $cell setLocation {*}$place
+        puts $file [list [$cell getName] {*}$place]
+      }
+      incr moved
+    }
+  }
   close $file
-  utl::report "east region: $count cells moved in"
+  utl::report "east region: $count cells moved in, $moved registers of $::far_pattern out toward their readers"
+}
+
+# The register file's configuration registers (cfg_clk) are written from the AXI4-Lite ports, with
+# 45% of the cfg_clk period outside, and read by the round logic of u_basis_tx (core_clk) in the
+# channel by the SRAM window, across the die: one core period between aligned edges for that read,
+# where a register in the east band left its comparator and adder behind about 600 um of wire
+# (records 23 and 24 missed setup there by 20.7 and 30.8 ps). Such a register goes
+# far_share of the way from its band place to the centroid of its loads outside the east set, with
+# the inverters and buffers that lead there (record 25's first placement trial left them behind) and
+# the logic that feeds only its D input (the second trial left CTRL's restart and step logic behind,
+# so that restart_taken crossed the die and came back), so that the longer wire falls on its write
+# path (about 1.1 ns from the port, with the byte merge and address decode) and its read back (a full
+# cfg_clk period). Only registers whose outside loads lie more than far_distance um away move.
+set ::far_pattern u_regs/*
+set ::far_share 0.65
+set ::far_distance 150.0
+
+proc east_member {name} {
+  foreach pattern $::east_exempt {
+    if {[string match $pattern $name]} {
+      return 0
+    }
+  }
+  foreach pattern $::east_patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# places of the loads outside the east set of a register's outputs, followed through the inverters
+# and buffers of the east set (a scan flop has QN only, so its value leaves through an inverter),
+# and those inverters and buffers: {places cells}
+proc far_loads {inst {depth 0}} {
+  set places {}
+  set cells {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      set other [$load getInst]
+      if {$other eq $inst || ![$load isInputSignal]} {
+        continue
+      }
+      if {![east_member [$other getName]]} {
+        lappend places [$other getLocation]
+      } elseif {$depth < 3 && [single_input [$other getMaster]]} {
+        lassign [far_loads $other [expr {$depth + 1}]] more followers
+        if {[llength $more]} {
+          lappend places {*}$more
+          lappend cells $other {*}$followers
+        }
+      }
+    }
+  }
+  return [list $places $cells]
+}
+
+# the combinational cells of the east set that feed only a register's D input, directly or through
+# one another: the register's own next-state logic
+proc own_logic {inst} {
+  set cells {}
+  set front {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] eq "D" && [$iterm getNet] ne "NULL"} {
+      lappend front [$iterm getNet]
+    }
+  }
+  set owners [list $inst]
+  for {set depth 0} {$depth < 4 && [llength $front]} {incr depth} {
+    set next {}
+    foreach net $front {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || [lsearch -exact $owners $driver] >= 0 || ![east_member [$driver getName]] ||
+          [[$driver getMaster] isSequential] || [[$driver getMaster] isBlock]} {
+        continue
+      }
+      set own 1
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [lsearch -exact $owners [$iterm getInst]] < 0} {
+          set own 0
+        }
+      }
+      if {!$own} {
+        continue
+      }
+      lappend cells $driver
+      lappend owners $driver
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend next [$iterm getNet]
+        }
+      }
+    }
+    set front $next
+  }
+  return $cells
+}
+
+# a combinational cell of one signal input: an inverter or a buffer
+proc single_input {master} {
+  if {[$master isSequential]} {
+    return 0
+  }
+  set inputs 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+      incr inputs
+    }
+  }
+  return [expr {$inputs == 1}]
+}
+
+# the place of a register from its band place and its outside loads, or none where they are near
+proc far_place {inst loads} {
+  if {![llength $loads]} {
+    return {}
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set sx 0.0
+  set sy 0.0
+  foreach xy $loads {
+    set sx [expr {$sx + [lindex $xy 0]}]
+    set sy [expr {$sy + [lindex $xy 1]}]
+  }
+  set cx [expr {$sx / [llength $loads]}]
+  set cy [expr {$sy / [llength $loads]}]
+  lassign [$inst getLocation] x y
+  if {hypot($cx - $x, $cy - $y) / $dbu <= $::far_distance} {
+    return {}
+  }
+  return [list [expr {round($x + $::far_share * ($cx - $x))}] [expr {round($y + $::far_share * ($cy - $y))}]]
 }

@@ -232,7 +232,7 @@ if {![dict size $touched]} {
     set bx [expr {([$box xMin] + [$box xMax]) / 2}]
     set reach [expr {5 * [$block getDbUnitsPerMicron]}]
     set step [expr {4 * [$block getDbUnitsPerMicron]}]
-    set height [$box dy]
+    set height [$box getDY]
     set beside {}
     foreach inst $moved {
       set cell [$inst getBBox]
@@ -240,7 +240,8 @@ if {![dict size $touched]} {
       if {[$cell xMax] < [$box xMin] - $reach || [$cell xMin] > [$box xMax] + $reach} continue
       lappend beside $inst
     }
-    if {![llength $beside]} { error "ECO: pin $pin without access point and no new cell beside it" }
+    # with no new cell beside it, the pin's own cell loses its wires and is routed again (a pin of a
+    # cell that the round did not touch, record 25)
     global_route -start_incremental
     foreach inst $moved { $inst setPlacementStatus PLACED }
     foreach inst [$block getInsts] {
