@@ -29,12 +29,32 @@ $(SDC_DIR)/%.sdc: constraints/%/common.sdc constraints/%/boundary.sdc constraint
 	mkdir -p $(SDC_DIR)
 	cat $^ > $@
 
+# what a level's base run reads: its RTL, constraints and flow scripts, and for the top the partition's
+# views and layout. The ECO rounds and the partition views run again at each call, so their scripts
+# are left out, and so is this Makefile (its flow arguments: clean-flow starts afresh after a change
+# there). The checkout is laid anew for each build, so the stages follow the content of these files,
+# not their dates: where it changed, the level's base run is removed and built again.
+level_inputs = $(sort $(wildcard rtl/*.vh rtl/common/*.v rtl/$(if $(filter pim_part,$(1)),part,top)/*.v) \
+	$(filter-out %/eco.sdc %/views.sdc,$(wildcard constraints/$(1)/*.sdc)) \
+	$(filter-out %/eco_edit.tcl,$(wildcard flow/$(1)/*)) \
+	$(filter-out %/eco.tcl %/write_views.tcl,$(wildcard flow/common/*)) scripts/escape_reference_pins.py) \
+	$(if $(filter cavally_pim,$(1)),$(addprefix $(call results,pim_part)/,pim_part.lef pim_part_slow.lib pim_part_fast.lib 6_final.gds))
+
 # stages per level
 define level_rules
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-final $(1)-eco1 $(1)-eco $(1)-timing $(1)-check
+.PHONY: $(1)-inputs $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-final $(1)-eco1 $(1)-eco $(1)-timing $(1)-check
+$(1)-inputs:
+	mkdir -p $(BUILD)/stamps
+	cat $$(call level_inputs,$(1)) > /dev/null || exit 1; \
+	sum=$$$$(cat $$(call level_inputs,$(1)) | sha1sum | cut -d' ' -f1); \
+	if [ "$$$$(cat $(BUILD)/stamps/$(1) 2>/dev/null)" != "$$$$sum" ]; then \
+	  echo "$(1): inputs changed, the base run is built again"; \
+	  for kind in results logs objects reports; do rm -rf $(BUILD)/$$$$kind/asap7/$(1)/base; done; \
+	  echo $$$$sum > $(BUILD)/stamps/$(1); \
+	fi
 # OpenSTA's Verilog reader rejects the signed port declarations that Yosys writes for kept modules,
 # and a netlist joins bits only, so the keyword is dropped before the netlist is read
-$(1)-synth: $(SDC_DIR)/$(1).sdc
+$(1)-synth: $(SDC_DIR)/$(1).sdc | $(1)-inputs
 	$$(call orfs,$(1)) $$(call results,$(1))/1_2_yosys.v
 	! grep -q -E '^\s*(input|output|wire) signed ' $$(call results,$(1))/1_2_yosys.v || \
 	  sed -i -E 's/^(\s*(input|output|wire)) signed /\1 /' $$(call results,$(1))/1_2_yosys.v
