@@ -279,6 +279,9 @@ uncorrectable, or E_b < EXCITE. Skipped rounds count in SKIPS.
 Beats are marked by ``bas_valid`` and need not be consecutive. The bus is registered at its source in the
 top and at the partition's port, and 5 core cycles at most pass between the two registers (the register
 tree of ``basis_tx``). The restart bit is set in the first header sent after software writes CTRL.RESTART.
+LEAD, DELAY, FORGET, PMAX, P0, LEAK, EXCITE and CTRL's ENABLE, RESTART and STEP reach the round
+logic through a core_clk register of their own in ``basis_tx``, one core cycle after the register file
+takes the write.
 
 LEAD must be at least 8 plus the largest lead, in samples, of any RX stream's index over the TX stream's
 index at the ports. The 8 samples cover the header's path (at most 7 core cycles to the capture) and the

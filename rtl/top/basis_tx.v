@@ -46,10 +46,30 @@ module basis_tx (
       free_arrived <= res_free;
   end
 
+  // CTRL's requests (cfg_clk), copied into core_clk registers like the configuration values below, so
+  // that their crossing is wire alone. A request is held until its taken flag has been seen on a
+  // cfg_clk edge, and a round that has started takes no other before its trailer, so the copy's core
+  // cycle of delay neither loses a request nor lets one round take it twice.
+  reg enable_q;
+  reg restart_q;
+  reg step_q;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      enable_q <= 1'b0;
+      restart_q <= 1'b0;
+      step_q <= 1'b0;
+    end else begin
+      enable_q <= enable;
+      restart_q <= restart_request;
+      step_q <= step_request;
+    end
+  end
+
   // credits, two a partition after reset
   wire [7:0] credit_available;
   wire [7:0] credit_full;
-  wire round_start = !round_active && (enable || step_request) && tx_aligned && &credit_available;
+  wire round_start = !round_active && (enable_q || step_q) && tx_aligned && &credit_available;
 
   assign credits_full = &credit_full;
 
@@ -70,6 +90,29 @@ module basis_tx (
     end
   endgenerate
 
+  // The configuration registers (cfg_clk) stand with the register file at the AXI4-Lite ports, across
+  // the die from this unit, and their paths to the round state had one core period of wire and logic:
+  // the routed top missed setup there by 20.7 to 32.5 ps (records 23 to 25). Each value is copied
+  // into a core_clk register here first, so that the crossing is wire alone. A round takes the value
+  // one core cycle later; a round's header and skip decision still read one consistent value.
+  reg [3:0] forget_q;
+  reg [15:0] lead_q;
+  reg [10:0] delay_q;
+  reg [31:0] excite_q;
+  reg [14:0] pmax_q;
+  reg [14:0] p0_q;
+  reg [3:0] leak_q;
+
+  always @(posedge clk) begin
+    forget_q <= forget;
+    lead_q <= lead;
+    delay_q <= delay;
+    excite_q <= excite;
+    pmax_q <= pmax;
+    p0_q <= p0;
+    leak_q <= leak;
+  end
+
   // round state
   reg address_pending;
   reg [15:0] capture_index;
@@ -77,8 +120,8 @@ module basis_tx (
   reg round_invalid;
   reg round_uncorrectable;
   reg [31:0] term_even;
-  wire [15:0] capture_next = newest + lead;
-  wire skip = round_invalid || round_uncorrectable || energy < excite;
+  wire [15:0] capture_next = newest + lead_q;
+  wire skip = round_invalid || round_uncorrectable || energy < excite_q;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -102,7 +145,7 @@ module basis_tx (
   always @(posedge clk) begin
     if (round_start) begin
       capture_index <= capture_next;
-      round_delay <= delay;
+      round_delay <= delay_q;
     end
     if (address_pending)
       read_index <= capture_index - {5'd0, round_delay};
@@ -125,8 +168,8 @@ module basis_tx (
     end else begin
       taken_again <= round_start;
       if (round_start) begin
-        restart_taken <= restart_request;
-        step_taken <= step_request;
+        restart_taken <= restart_q;
+        step_taken <= step_q;
       end else if (!taken_again) begin
         restart_taken <= 1'b0;
         step_taken <= 1'b0;
@@ -154,7 +197,7 @@ module basis_tx (
 
   always @(posedge clk) begin
     if (round_start)
-      source_data <= {1'b0, p0, 1'b0, pmax, 6'd0, leak, 1'b0, restart_request, forget, capture_next};
+      source_data <= {1'b0, p0_q, 1'b0, pmax_q, 6'd0, leak_q, 1'b0, restart_q, forget_q, capture_next};
     else if (term_valid && term_index[0])
       source_data <= {term_data, term_even};
     else if (energy_valid)
