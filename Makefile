@@ -33,7 +33,9 @@ $(SDC_DIR)/%.sdc: constraints/%/common.sdc constraints/%/boundary.sdc constraint
 # views and layout. The ECO rounds and the partition views run again at each call, so their scripts
 # are left out, and so is this Makefile (its flow arguments: clean-flow starts afresh after a change
 # there). The checkout is laid anew for each build, so the stages follow the content of these files,
-# not their dates: where it changed, the level's base run is removed and built again.
+# not their dates: where it changed, the level's base run is removed and built again, and where it
+# did not, the run's files are dated after the checkout, in the order of the stages, so that the
+# flow goes on from the last stage that it finished.
 level_inputs = $(sort $(wildcard rtl/*.vh rtl/common/*.v rtl/$(if $(filter pim_part,$(1)),part,top)/*.v) \
 	$(filter-out %/eco.sdc %/views.sdc,$(wildcard constraints/$(1)/*.sdc)) \
 	$(filter-out %/eco_edit.tcl,$(wildcard flow/$(1)/*)) \
@@ -51,6 +53,10 @@ $(1)-inputs:
 	  echo "$(1): inputs changed, the base run is built again"; \
 	  for kind in results logs objects reports; do rm -rf $(BUILD)/$$$$kind/asap7/$(1)/base; done; \
 	  echo $$$$sum > $(BUILD)/stamps/$(1); \
+	else \
+	  for kind in objects results; do \
+	    [ ! -d $(BUILD)/$$$$kind/asap7/$(1)/base ] || find $(BUILD)/$$$$kind/asap7/$(1)/base -type f | sort | xargs -r touch; \
+	  done; \
 	fi
 # OpenSTA's Verilog reader rejects the signed port declarations that Yosys writes for kept modules,
 # and a netlist joins bits only, so the keyword is dropped before the netlist is read
