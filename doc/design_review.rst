@@ -99,7 +99,9 @@ The status column says what has been run, and is updated with each run record in
        94.4 ps skew across the block, smp_w 78.4 ps and smp_d 68.0 ps across the block, legs 33.4 ps:
        met; the top's own 40 ps (94.4 ps core_clk, 68.0 ps sample): missed; after its first ECO
        round core_clk 100.2 ps across the block and the leg match 40.1 ps: missed by a little,
-       sample 90.4 ps: met
+       sample 90.4 ps: met; record 25's first ECO round with the partitions' pins padded to the
+       routed arrivals (flat, slow): legs 24.7 ps and sample 90.1 ps across the block: met; core_clk
+       105.2 ps across the block, from the top's own west to east register trees: missed
    * - R9
      - The 36 um band between the partition rows is a channel and breaks the 12 um cap.
      - high

@@ -147,6 +147,13 @@ places that global placement gives them near their partitions' result pins, and 
 to the table over 9 wires (a valid and 8 data bits, specification,
 Results and ranking). The table, its read port and the sweep stand in the east region beside the
 register file.
+The register file's configuration and CTRL values are read by the round logic of ``basis_tx`` beside
+the SRAM window, about 600 um west along the channel, with one core period for the crossing (cfg_clk
+to core_clk). With the compare and add of the round logic behind that wire the routed top missed
+setup there (records 23 to 25). Moving those registers with their next-state logic toward their
+readers met setup at placement but added their write data and read back to the channel, which then
+overflowed by 250 at global route (record 25); so the registers stay in the region, and ``basis_tx``
+copies the values into core_clk registers of its own, which leaves the crossing as wire alone.
 The cells fill a band 46 um wide and about 99 um high at half density, centred on the channel between
 the rows, which every connection to the partitions passes. They are moved there after global placement (``flow/cavally_pim/east_region.tcl``) in the order that the placement
 gave them, with the channel's direction turned upright. A fence from global placement on would be

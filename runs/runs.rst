@@ -345,6 +345,38 @@ violations that sign-off counts.
      - 0 after 20 iterations (router)
      - 7,649 (standard cells)
      - 24
+   * - first ECO round on record 24's layout with the partitions' clock pins padded to the routed
+       arrivals (commit 983fa86), signed off
+     - cavally_pim
+     - GDS, sign-off (timing, layout, LVS, logic)
+     - -32.5 (sign-off, cfg to basis)
+     - -41.8
+     - -4.5 (sign-off, FF, one scan input)
+     - not reported (incremental)
+     - 0 (router); deck: see record 25
+     - 7,258 (sign-off)
+     - 25
+   * - second ECO round on it
+     - cavally_pim
+     - detailed routing, stopped
+     - +3.5 (repair's estimate)
+     - not read
+     - not read
+     - not reported (incremental)
+     - 109 after 20 iterations (router), not converging
+     - not read
+     - 25
+   * - the register file's registers that basis_tx reads moved 0.65 of the way toward it (placement
+       trial g, then the base run)
+     - cavally_pim
+     - global routing, stopped
+     - cfg_clk to core_clk +226.0 at placement (record 24's placement: -9.9)
+     - -425 (placement)
+     - not read
+     - 250
+     - not run
+     - not read
+     - 25
 
 The clock-tree run used RTL between the first and the restructured version, and was stopped when the
 RTL changed. Its repair log shows the sample-domain paths into the RX FIFO failing (-392.9 ps before

@@ -22,19 +22,22 @@ missed by 20.7 ps at 18 endpoints on one configuration register's wire, slew by 
 repeater, and the sample clocks' skew across the block (183.6 ps) missed. Record 24 then reworked the
 top's clock plan and balance (repeaters 100 um apart, the tree builder on BUFx12f alone, the
 partitions aimed at the middle of their internal clock paths, the partitions' sample pins padded to
-meet the top's sample registers) and routed the top again with it (no routing violation): by flat
-timing on that layout, before its ECO rounds, the sample skew across the block is 78.4 ps (smp_w) and
-68.0 ps (smp_d) and core_clk's 94.4 ps, all met, with every insertion lower; after its first ECO
-round flat hold is met but for one endpoint (-3.1 ps), setup misses by 30.8 ps at 2 endpoints on the
-same cfg-to-basis paths, and core_clk's skew across the block (100.2 ps) and the leg match (40.1 ps)
-miss by a little. The second round and the sign-off run have not yet run on that layout, so the
-top's sign-off figures below are still record 23's, of the old plan; two items where the sign-off
-command itself reads wrong (its point-load supply drop, and its exception audit) stay open too.
-`signoff/pending` lists the open items with their figures.
+meet the top's sample registers) and routed the top again with it (no routing violation). Record 25
+ran the first ECO round on that layout with the partitions' clock pins padded to the routed arrivals
+and signed it off: hold met but at one scan input (-4.5 ps at FF), setup missed by 32.5 ps at 2
+endpoints on the configuration registers' paths across the die to `basis_tx`, slew, capacitance,
+LVS, equivalence, routing, clocks and constraints pass; flat, the sample skew across the block
+(90.1 and 90.0 ps) and the leg match (24.7 ps) are met and core_clk's skew across the block (105.2 ps,
+from the top's own west to east register trees) is missed. Its second round did not route (109
+violations, not converging). The RTL now copies the configuration and CTRL values into core_clk
+registers beside `basis_tx` (record 25), so that those paths are wire alone, and the ECO edits pad the
+top's own register trees against the routed arrivals; neither has been through a routed run yet. Two
+items where the sign-off command itself reads wrong (its point-load supply drop, and its exception
+audit) stay open too. `signoff/pending` lists the open items with their figures.
 
-RTL freeze: the runs of this pass call for no further RTL change, so the RTL is frozen at commit
-474cded (`rtl/` as of that commit). After freeze an RTL change needs a reason from a report, a review or
-a failing test.
+RTL freeze: the RTL was frozen at commit 474cded. After freeze an RTL change needs a reason from a
+report, a review or a failing test. One change followed: commit 57dbac8 (`rtl/top/basis_tx.v`, core_clk
+copies of the configuration and CTRL values), for the setup misses of records 23 to 25 on those paths.
 
 Targets and results
 -------------------
@@ -57,21 +60,21 @@ files' typical-only timing views are estimates, as the command notes.
 | pim_part size | 27,000 cells planned | 51,004 placed cells routed (48,921 synthesized), MAC_UNITS = 1 | 14 | over the estimate |
 | cavally_pim size | 18,000 cells planned | 41,588 placed cells of its own (13,533 tap cells besides) | 16 | over the estimate |
 | Placed setup, cavally_pim, WIDE and DUAL | >= -51 ps | core_clk +74.1 ps, cfg_clk +92.6 ps, smp_w/smp_d +137.2 ps | 06 | met at placement |
-| Top clock tree: insertion 595 ps (core) and 700 ps (sample) flat, skew 100 ps across the block, legs within 40 ps | see limits | record 24, the new clock plan routed, before its ECO rounds (SS, the flow's extraction, flat, WIDE): core_clk 540.6 ps with 94.4 ps skew across the block, cfg_clk 497.6 ps with 49.5 ps, sample behind the muxes 618.5 and 624.6 ps with 78.4 ps (smp_w) and 68.0 ps (smp_d) across the block, legs within 33.4 ps; the top's own shares: core_clk registers 540.6 ps with 94.4 ps skew (325 and 40), cfg_clk skew 49.5 ps (40), sample registers 618.5 and 624.6 ps with 68.0 ps skew (400 and 40); core_clk at the partitions' pins 285.6 to 322.3 ps (325). Record 23 (old plan, after its ECO rounds): sample skew across the block 183.6 ps, core_clk's 102.7 ps | 23, 24 | on record 24's layout every flat figure met (FF: skews 98.8, 73.2, 90.0 and 72.2 ps); the top's own core_clk, cfg_clk and sample shares missed; not yet through its ECO rounds |
+| Top clock tree: insertion 595 ps (core) and 700 ps (sample) flat, skew 100 ps across the block, legs within 40 ps | see limits | record 25, first ECO round on record 24's layout with the partitions' pins padded (SS / FF, extracted, flat, WIDE): core_clk 556.4 ps with 105.2 / 109.2 ps skew across the block (the top's west root from 451.2 ps, east root to 556.4 ps), cfg_clk 501.6 ps with 53.2 ps, sample behind the muxes 617.0 and 622.5 ps with 90.1 and 90.0 / 71.2 ps across the block, legs within 24.7 / 17.7 ps; the top's own shares: core_clk registers 556.4 ps with 105.2 ps skew (325 and 40), partitions' core_clk pins up to 328.2 ps (325), cfg_clk skew 53.2 ps (40), sample registers 617.0 and 622.5 ps with 90.0 ps skew (400 and 40), partitions' sample pins up to 402.5 ps (400). Record 24 before its ECO rounds: core_clk 94.4 ps and sample 78.4 and 68.0 ps across the block; record 23: sample 183.6 ps | 24, 25 | sample skew, legs and insertions met; core_clk's skew across the block and the top's own shares missed |
 | Top global route | no overflow | 0 (runs 16, 19 and record 24); run 13 did not converge (13,592 after 10) | 19, 24 | met |
 | Top detailed routing | no violation | 0 after 14 iterations (run 19) and after 12 on record 24's new clock plan, 0 after each ECO round of record 23 (17 and 6 iterations); the kit's DRC deck: 0 on run 16's layout and on record 21's (399 of 1,995 windows), the deck on record 23's layout: 0 (399 of 1,995 windows) | 23, 24 | met |
-| Top setup and hold, routed (`signoff run`, extracted) | slack >= 0 | second ECO round of record 23: hold met in every mode and corner (worst +5.5 ps, SHIFT at FF), SHIFT setup met, WIDE setup -20.7 ps at 18 of 15,748 endpoints (TNS -139.1 ps) and DUAL at 10, all from `u_regs/lead[4]` (cfg_clk) to `u_basis_tx/capture_index` and `source_data`; record 22's first round: -36.3 ps at 15; run 19 before the ECO: -98.4 ps, -3.7 ps hold, SHIFT -142.9 ps and -22.4 ps hold | 23 | open |
-| Top supply drop | 1% | `signoff run`: 3.03% (VDD), 3.10% (VSS), fed at each partition's centre (tried again with signoff 1.6d in runs 21 and 23: the same); own check fed at the real crossings (partition grid only): 0.910% (VDD) and 0.719% (VSS) | 21, 23 | open (tool) |
+| Top setup and hold, routed (`signoff run`, extracted) | slack >= 0 | record 25, first ECO round on record 24's layout: WIDE and DUAL setup -32.5 ps at 2 of 15,748 endpoints (`u_regs/excite[9]` to `u_basis_tx/source_data[0]`), hold -4.5 ps at FF at 1 endpoint in every mode (a scan input in `u_rank`), SHIFT setup +377.9 ps; record 23's second round: hold met, WIDE setup -20.7 ps at 18 from `u_regs/lead[4]`; run 19 before any ECO: -98.4 ps | 23, 25 | open; the configuration paths are cut in the RTL since (not yet routed) |
+| Top supply drop | 1% | `signoff run`: 3.03% (VDD), 3.10% (VSS), fed at each partition's centre (tried again with signoff 1.6d in runs 21, 23 and record 25: the same); own check fed at the real crossings (partition grid only): 0.910% (VDD) and 0.719% (VSS) | 21, 23, 25 | open (tool) |
 | pim_part rebuild before the clock fixes | SIGNOFF PASS | FAIL: IR drop 1.31% (VDD) at a clock leaf buffer, clock slew 94.0 ps at 19 pins (register-file clock hung behind another file) | 12 | fixed in run 14 |
 | SLVT share | 32% | pim_part 18.5% of cells (16.1% of area), the top's own 22.0% (18.5%), overall 18.9% (16.4%) on run 16's layout | 18 | met |
 | Chain update | 512 / MAC units + 96 = 608 cycles | 515 (partition bench), 509 (top bench) | signoff bench | met |
 | MAC units | 1 to 2 | 1 | ID register, top bench | met |
 | Bench, coverage, mutants, both levels | pass | pass | CI | pass |
 | Four-state reset simulation (own) | no unknown control output | passes; fails with +no_reset | `scripts/reset_x.sh` | pass |
-| Scan shift through every chain (own) | every chain | pim_part 4 chains (7,189 flops) routed; the top's 36 chains (64,439 flops, 10 lockup latches) on record 23's netlist | 15, 23 | met |
+| Scan shift through every chain (own) | every chain | pim_part 4 chains (7,189 flops) routed; the top's 36 chains (64,439 flops, 10 lockup latches) on record 23's netlist and on record 25's first ECO round | 15, 23, 25 | met |
 | Mode-switch netlist simulation (own) | no phase under half the smp_w period, no lost or repeated sample | pim_part routed: 720 switches, every phase at least 1,017 ps, 49,280 beats once each; the top's netlist of record 23: 80 switches in zero and unit delay, shortest phase 1,017 ps | 15, 23 | met |
 | `signoff --early` | pass at each level | pim_part on its placed database, cavally_pim on its synthesized netlist | CI | pass |
-| Flat timing across the hierarchy (own) | slack >= 0 | record 23, WIDE only: setup core_clk -20.7 ps (the sign-off's cfg-to-basis paths), bounded paths met (+25.5 ps); hold smp_w -34.1 ps at 923 of 19,026 endpoints (record 21: -28.5 ps at 418, tx_tdata into the TX FIFO, against the mean arrival over every smp_w register), other clocks met; core_clk skew across the block 102.7 ps (limit 100; record 21: 94.8 ps) | 21, 23 | open; DUAL and SHIFT not run flat since run 16 |
+| Flat timing across the hierarchy (own) | slack >= 0 | record 25, first ECO round on record 24's layout, WIDE only: setup core_clk -32.5 ps (the sign-off's configuration paths), bounded paths -1.7 ps, cfg_clk +30.3 ps; hold at FF core_clk -4.5 ps at 1 endpoint (the sign-off's scan input), smp_w +13.6 ps, smp_d +22.9 ps; record 23: hold smp_w -34.1 ps at 923 endpoints | 23, 25 | open; DUAL and SHIFT not run flat since run 16 |
 
 `MAC_UNITS` is 1. The first synthesis with two MAC units gave 64,860 cells and one gave 48,045, so one
 unit comes nearer the 27,000-cell estimate; both are well over it. The largest parts of the partition
@@ -88,29 +91,24 @@ cells), 395 um2 of taps and 13,548 um2 of window SRAMs beside the eight partitio
 Open items
 ----------
 
-- The top's new clock plan (record 24) is routed, and its first ECO round ran to GDS (flow's final
-  report: WNS -30.8 ps at 2 endpoints on record 23's cfg-to-basis path family, worst hold -2.0 ps,
-  no slew violation); its second round and the sign-off run have not run on it. Flat after that
-  round: hold met but for one core_clk endpoint (-3.1 ps; smp_w +4.0 ps, record 23: -34.1 ps),
-  sample skew across the block 90.4 ps, core_clk's 100.2 ps (slow) and 105.2 ps (fast), and the leg
-  match 40.1 ps, over their 100 and 40 ps by a little, since the clock-net splits and the rerouting
-  cost skew; the round ran without the pin balance below. The cfg-to-basis paths miss because of the
-  distance from the east region to the die centre (574 ps from the register's clock pin to the
-  wire buffers' end, 928 ps to the capturing register), which repeaters at the repair's 150 um bound do not close; a configuration register
-  beside the basis buffers, or a bound with its proof, is not yet written. The stage now
-  buffers every wire over 150 um in the first round (record 23's last setup miss, 20.7 ps at 18
-  endpoints, was one configuration register's wire across the die, whose wire buffers stood far
-  apart), takes for the sample legs' repeater chains the route with fewest repeaters on a macro (the
-  last slew miss, 1.9 ps, was a leg repeater on `u_part1`), and splits clock nets into two groups by
-  location.
-- On the routed layout the clock trees that the estimate had balanced came apart: the partitions'
-  core_clk pins at 285.6 to 322.3 ps by column, smp_w and smp_d up to 30 ps apart at one partition
-  (flat leg match 33.4 ps against 40), the top's core_clk roots' means 463.7 to 526.9 ps. The top's
-  own shares miss: core_clk registers 540.6 ps with 94.4 ps skew, cfg_clk skew 49.5 ps, sample
-  registers 624.6 ps with 68.0 ps skew, against 325, 40, 40, 400 and 40 ps. The ECO edits now pad
-  the partitions' core_clk pins and each partition's smp_w and smp_d pins to the latest of their
-  group by the routed arrivals (in an edit trial on record 24's layout: core_clk pins within 5.2 ps,
-  each partition's legs within 16.4 ps); the top's own registers are not balanced after routing.
+- The top's setup misses only on the paths from the register file's configuration and CTRL registers
+  (cfg_clk, east region) across the die to `basis_tx`'s round state (core_clk): -32.5 ps at 2
+  endpoints in record 25's sign-off, -20.7 ps at 18 in record 23's. Moving those registers toward
+  their readers by placement closed them at placement (+226 ps) but overflowed the channel by 250 at
+  global route, and was taken out again; the RTL now copies the values into core_clk registers beside
+  `basis_tx` (commit 57dbac8), whose top base run started in record 25 and has not reached a signed
+  layout. The second ECO round on record 24's layout did not route (109 violations after 20
+  iterations, after a pin-access stop that the stage now handles by rerouting the pin's cell).
+- On the routed layout the clock trees that the estimate had balanced came apart (record 24). The ECO
+  edits pad the partitions' clock pins to the routed arrivals: in record 25's first round the leg
+  match fell from 40.1 to 24.7 ps and the sample skew across the block stayed under 100 ps (90.1 ps),
+  but the pads took the latest pins a few ps over the top's shares (core_clk pins 328.2 ps against
+  325, sample pins 402.5 ps against 400). core_clk's skew across the block (105.2 ps) comes from the
+  top's own register trees (west root from 451.2 ps, east root to 556.4 ps); the ECO edits now pad
+  those roots too (edit trial only). The top's own shares (325, 40, 40, 400 and 40 ps) miss.
+- Restricting the clock nets to M5 to M7 at global route (a probe on record 24's tree step) took the
+  trees 25 to 36 ps earlier and the top's core_clk spread from 84.8 to 76.2 ps, with the worst setup
+  slack 39 ps lower; the flow keeps M4 to M7 until those paths are read.
 - The first ECO round's repair swapped the nets on two pins of three cells, and the stage, which
   routed again only the nets of new or resized cells, left four nets' wires on the old pins; the
   second round routed them again, and the stage now tracks every cell's pins through the repair
@@ -201,8 +199,10 @@ on the top's synthesized netlist, the scan shift simulation of the placed partit
 each own check on a bad input. `make signoff`
 rebuilds every level, runs the full sign-off of each and the own checks (`make own-checks`); it takes
 hours and runs outside CI. Its partition step last ran in record 24 and gave run 14's figures; its
-top flow step last ran in record 24 on the new clock plan (commit 12bde25); its top ECO rounds last
-ran to the end as record 23, on the old plan and an earlier ECO stage (the first round from commit
-bbf8ebe, the second from 72e9afd). The ECO rounds run at 12 threads (`ECO_CORES`), the flow's
+top flow step last ran to the end in record 24 on the new clock plan (commit 12bde25); its top ECO
+rounds last ran to the end as record 23, on the old plan and an earlier ECO stage (the first round from
+commit bbf8ebe, the second from 72e9afd); record 25 ran the first round on record 24's layout (commit
+983fa86) and its second round did not route. The Makefile follows the content of each level's inputs
+(a hash under `build/flow/stamps`) and builds a level's base run again only where it changed. The ECO rounds run at 12 threads (`ECO_CORES`), the flow's
 stages at 8 (`NUM_CORES`). `make check-fails-layout` runs the bad inputs of the checks that read
 routed designs.
