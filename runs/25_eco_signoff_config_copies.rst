@@ -36,7 +36,9 @@ Sign-off of the first round's layout
 
 ``signoff run -j 5 signoff/cavally_pim.toml -D variant=eco1 --only
 lock,design,size,logic,timing,layout,lvs,levels`` (43 minutes, beside the flow and the deck), and the
-DRC deck apart (``--only drc -j 3``; its result is in the table of runs once it has ended)::
+DRC deck apart (``--only drc -j 3``, 85 minutes: PASS, no marker in the judged rules on 399 of the
+die's 1,995 windows; 131,470 markers in 18 rules that stock blocks break too, which the command does
+not judge)::
 
     SIGNOFF FAIL cavally_pim (not signed off): 19 passed; failed: electrical; open: ir, slack, exception
 
@@ -162,7 +164,8 @@ Flow changes of this record
   wires destroyed and routed again (49338f3).
 - ``flow/cavally_pim/eco_edit.tcl``: the root balance (5ff65b2).
 
-Not done in this record: the second ECO round's sign-off (it did not route), the flat DUAL and SHIFT
-runs (last run 16), the scan shift simulation, mode switch and partition drop checks on the top's
-new layout, and the DRC deck's result if it had not ended when the session closed (see the table of
-runs).
+The own scan shift simulation of the first round's netlist passes (36 chains, 64,439 flops, 10
+lockup latches). Not applicable in the sign-off run: frozen (no ECO configuration) and antenna (the kit
+has no antenna rules). Not run in this record: the second ECO round's sign-off (it did not route),
+gatesim, the flat DUAL and SHIFT runs (last run 16), and the mode switch and partition drop checks on
+the top's new layout.

@@ -353,7 +353,7 @@ violations that sign-off counts.
      - -41.8
      - -4.5 (sign-off, FF, one scan input)
      - not reported (incremental)
-     - 0 (router); deck: see record 25
+     - 0 (router), 0 (deck, 399 of 1,995 windows)
      - 7,258 (sign-off)
      - 25
    * - second ECO round on it

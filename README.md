@@ -62,7 +62,7 @@ files' typical-only timing views are estimates, as the command notes.
 | Placed setup, cavally_pim, WIDE and DUAL | >= -51 ps | core_clk +74.1 ps, cfg_clk +92.6 ps, smp_w/smp_d +137.2 ps | 06 | met at placement |
 | Top clock tree: insertion 595 ps (core) and 700 ps (sample) flat, skew 100 ps across the block, legs within 40 ps | see limits | record 25, first ECO round on record 24's layout with the partitions' pins padded (SS / FF, extracted, flat, WIDE): core_clk 556.4 ps with 105.2 / 109.2 ps skew across the block (the top's west root from 451.2 ps, east root to 556.4 ps), cfg_clk 501.6 ps with 53.2 ps, sample behind the muxes 617.0 and 622.5 ps with 90.1 and 90.0 / 71.2 ps across the block, legs within 24.7 / 17.7 ps; the top's own shares: core_clk registers 556.4 ps with 105.2 ps skew (325 and 40), partitions' core_clk pins up to 328.2 ps (325), cfg_clk skew 53.2 ps (40), sample registers 617.0 and 622.5 ps with 90.0 ps skew (400 and 40), partitions' sample pins up to 402.5 ps (400). Record 24 before its ECO rounds: core_clk 94.4 ps and sample 78.4 and 68.0 ps across the block; record 23: sample 183.6 ps | 24, 25 | sample skew, legs and insertions met; core_clk's skew across the block and the top's own shares missed |
 | Top global route | no overflow | 0 (runs 16, 19 and record 24); run 13 did not converge (13,592 after 10) | 19, 24 | met |
-| Top detailed routing | no violation | 0 after 14 iterations (run 19) and after 12 on record 24's new clock plan, 0 after each ECO round of record 23 (17 and 6 iterations); the kit's DRC deck: 0 on run 16's layout and on record 21's (399 of 1,995 windows), the deck on record 23's layout: 0 (399 of 1,995 windows) | 23, 24 | met |
+| Top detailed routing | no violation | 0 after 14 iterations (run 19) and after 12 on record 24's new clock plan, 0 after each ECO round of record 23 (17 and 6 iterations); the kit's DRC deck: 0 on run 16's layout and on record 21's (399 of 1,995 windows), the deck on record 23's layout: 0 (399 of 1,995 windows); record 25's first ECO round: 0 after the router, the deck 0 (399 of 1,995 windows); its second round 109 after 20 iterations, stopped | 23, 24, 25 | met on every signed layout |
 | Top setup and hold, routed (`signoff run`, extracted) | slack >= 0 | record 25, first ECO round on record 24's layout: WIDE and DUAL setup -32.5 ps at 2 of 15,748 endpoints (`u_regs/excite[9]` to `u_basis_tx/source_data[0]`), hold -4.5 ps at FF at 1 endpoint in every mode (a scan input in `u_rank`), SHIFT setup +377.9 ps; record 23's second round: hold met, WIDE setup -20.7 ps at 18 from `u_regs/lead[4]`; run 19 before any ECO: -98.4 ps | 23, 25 | open; the configuration paths are cut in the RTL since (not yet routed) |
 | Top supply drop | 1% | `signoff run`: 3.03% (VDD), 3.10% (VSS), fed at each partition's centre (tried again with signoff 1.6d in runs 21, 23 and record 25: the same); own check fed at the real crossings (partition grid only): 0.910% (VDD) and 0.719% (VSS) | 21, 23, 25 | open (tool) |
 | pim_part rebuild before the clock fixes | SIGNOFF PASS | FAIL: IR drop 1.31% (VDD) at a clock leaf buffer, clock slew 94.0 ps at 19 pins (register-file clock hung behind another file) | 12 | fixed in run 14 |
