@@ -165,7 +165,7 @@ Flow changes of this record
 - ``flow/cavally_pim/eco_edit.tcl``: the root balance (5ff65b2).
 
 The own scan shift simulation of the first round's netlist passes (36 chains, 64,439 flops, 10
-lockup latches). Not applicable in the sign-off run: frozen (no ECO configuration) and antenna (the kit
+lockup latches). Not applicable in the sign-off run: frozen (the configuration freezes nothing) and antenna (the kit
 has no antenna rules). Not run in this record: the second ECO round's sign-off (it did not route),
 gatesim, the flat DUAL and SHIFT runs (last run 16), and the mode switch and partition drop checks on
 the top's new layout.
