@@ -5,7 +5,8 @@ This record runs the ECO rounds on record 24's routed top (its base from commit 
 ECO stage of commit 983fa86, which pads the partitions' clock pins against the routed arrivals, and
 signs off the first round's layout. It then takes on the configuration paths that missed setup in
 records 23 and 24, first by placement and then in the RTL. The tools' own lines are in
-``25_excerpts.txt``; ``cavally_pim_run25_eco1.png`` is the first round's layout.
+``25_excerpts.txt``; ``cavally_pim_run25_eco1.png`` is the first round's layout and
+``cavally_pim_run25_routed.png`` the base run on the new RTL.
 
 ECO rounds on record 24's layout
 --------------------------------
@@ -152,7 +153,14 @@ The top's base run on that RTL (``make cavally_pim-final`` on commit 57dbac8, 8 
 placement (placement parasitics, ideal clocks) cfg_clk to core_clk +224.5 ps, its worst path now
 ``u_regs/ctrl_step`` to the copy ``u_basis_tx/step_q`` (four BUFx16f wire buffers and nothing else);
 the tree step's setup repair met with 26 resized cells (record 24: 145) and its hold repair added
-4,412 buffers (record 24: 4,456). Its later stages are in the table of runs.
+4,412 buffers (record 24: 4,456). Global routing ended with no overflow (setup -2.3 ps, hold
++13.8 ps by the flow's estimate there), and detailed routing with 0 violations after 13 iterations.
+The flow's final report (before any ECO round): WNS -68.4 ps on the scan-enable port's path into the
+TX FIFO (scan_clk; the placement's scan-enable chain, which the first ECO round replaces), core_clk
+-19.7 ps inside ``u_basis_gen`` (``tag_number[3][3]`` to ``energy[21]``), hold -22.4 ps, 408 slew
+violations, 7,504.6 um2 of standard cells. A probe on its final database and the flow's extraction
+(slow corner) gives cfg_clk to core_clk +55.9 ps, at ``u_basis_tx/step_q`` (records 23 and 24's
+layouts: -20.7 and -32.5 ps after their ECO rounds). Its ECO rounds and sign-off have not run.
 
 Flow changes of this record
 ---------------------------

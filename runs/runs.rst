@@ -377,6 +377,17 @@ violations that sign-off counts.
      - not run
      - not read
      - 25
+   * - configuration and CTRL copies in basis_tx (RTL of commit 57dbac8), before the ECO rounds
+     - cavally_pim
+     - GDS (flow's final report)
+     - -68.4 (flow; the placement's scan-enable chain), core_clk -19.7, cfg_clk to core_clk +55.9
+       (probe)
+     - -3,064
+     - -22.4 (flow)
+     - 0
+     - 0 after 13 iterations (router)
+     - 7,505 (standard cells)
+     - 25
 
 The clock-tree run used RTL between the first and the restructured version, and was stopped when the
 RTL changed. Its repair log shows the sample-domain paths into the RX FIFO failing (-392.9 ps before

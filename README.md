@@ -30,8 +30,10 @@ LVS, equivalence, routing, clocks and constraints pass; flat, the sample skew ac
 (90.1 and 90.0 ps) and the leg match (24.7 ps) are met and core_clk's skew across the block (105.2 ps,
 from the top's own west to east register trees) is missed. Its second round did not route (109
 violations, not converging). The RTL now copies the configuration and CTRL values into core_clk
-registers beside `basis_tx` (record 25), so that those paths are wire alone, and the ECO edits pad the
-top's own register trees against the routed arrivals; neither has been through a routed run yet. Two
+registers beside `basis_tx` (record 25), so that those paths are wire alone: the top's base run on it
+routed with no overflow and no routing violation, with those paths at +55.9 ps by the flow's
+extraction; its ECO rounds (which now also pad the top's own register trees against the routed
+arrivals) and its sign-off have not run. Two
 items where the sign-off command itself reads wrong (its point-load supply drop, and its exception
 audit) stay open too. `signoff/pending` lists the open items with their figures.
 
@@ -96,8 +98,8 @@ Open items
   endpoints in record 25's sign-off, -20.7 ps at 18 in record 23's. Moving those registers toward
   their readers by placement closed them at placement (+226 ps) but overflowed the channel by 250 at
   global route, and was taken out again; the RTL now copies the values into core_clk registers beside
-  `basis_tx` (commit 57dbac8), whose top base run started in record 25 and has not reached a signed
-  layout. The second ECO round on record 24's layout did not route (109 violations after 20
+  `basis_tx` (commit 57dbac8); the top's base run on it routed clean with those paths at +55.9 ps
+  (flow's extraction, before its ECO rounds), which have not run, so no signed layout has it yet. The second ECO round on record 24's layout did not route (109 violations after 20
   iterations, after a pin-access stop that the stage now handles by rerouting the pin's cell).
 - On the routed layout the clock trees that the estimate had balanced came apart (record 24). The ECO
   edits pad the partitions' clock pins to the routed arrivals: in record 25's first round the leg
@@ -202,7 +204,8 @@ hours and runs outside CI. Its partition step last ran in record 24 and gave run
 top flow step last ran to the end in record 24 on the new clock plan (commit 12bde25); its top ECO
 rounds last ran to the end as record 23, on the old plan and an earlier ECO stage (the first round from
 commit bbf8ebe, the second from 72e9afd); record 25 ran the first round on record 24's layout (commit
-983fa86) and its second round did not route. The Makefile follows the content of each level's inputs
+983fa86) and its second round did not route, and ran the top flow step to GDS on the RTL of commit
+57dbac8. The Makefile follows the content of each level's inputs
 (a hash under `build/flow/stamps`) and builds a level's base run again only where it changed. The ECO rounds run at 12 threads (`ECO_CORES`), the flow's
 stages at 8 (`NUM_CORES`). `make check-fails-layout` runs the bad inputs of the checks that read
 routed designs.
