@@ -74,9 +74,14 @@ proc place_east {pass} {
   if {!$count} {
     utl::error FLW 130 "no instance matches $::east_patterns"
   }
-  # the cells fill a band at half density about the channel between the rows, which all their
+  # the cells fill a band at 40% density about the channel between the rows, which all their
   # connections to the partitions pass; a band over the whole height sent nets from its ends across
-  # the last column of partitions, where the top has no east-west track
+  # the last column of partitions, where the top has no east-west track. At half density (a band
+  # 77 um high) every routing violation left after the 5th iteration of record 25's base run, and of
+  # the first ECO round tried on it in record 26, lay in the band's lower half (x 900 to 940 um, y 60
+  # to 100 um), where the register file, the status counters and the ranking table meet; that round's
+  # detailed routing stalled there at 1,776 violations. At 40% the band is 96 um high and global
+  # routing has no overflow (record 26's trial)
   lassign [east_box] x0 y0 x1 y1
   set dbu [$block getDbUnitsPerMicron]
   set area 0.0
@@ -86,7 +91,7 @@ proc place_east {pass} {
   }
   set margin [expr {round(1.0 * $dbu)}]
   set width [expr {$x1 - $x0 - 2 * $margin - $dbu}]
-  set height [expr {min($y1 - $y0 - 2 * $margin - 300, round($area / 0.5 / ($width / double($dbu)) * $dbu))}]
+  set height [expr {min($y1 - $y0 - 2 * $margin - 300, round($area / 0.4 / ($width / double($dbu)) * $dbu))}]
   set ymid [expr {($y0 + $y1) / 2}]
   set y0 [expr {$ymid - $height / 2 - $margin}]
   utl::report [format "east region: %.0f um2 of cells in a band %.1f um high" $area [expr {$height / double($dbu)}]]

@@ -14,7 +14,12 @@
 #    they stay matched.
 # 3. Clock nets with a register clock pin over the clock slew limit are split in two (below).
 # 4. The partitions' clock pins that the routed trees reach early are padded (below).
-# 5. The top's own register trees that the routed trees reach early are padded (below).
+# The top's own register trees are not padded. By record 26's ECO estimate the top's core_clk
+# registers spread over 424.6 to 514.7 ps, and one root alone over 430.4 to 514.7 ps (c1), so pads
+# in front of the roots (1 or 2 on five of the six in that round) leave most of the skew. The round
+# with them found 1,261 hold misses and stalled in detailed routing in the east band (see
+# east_region.tcl); the round without them found 1,568 and stood at 5,041 violations after its first
+# iteration, so the pads were not what held the routing up.
 
 set eco_db [ord::get_db]
 set eco_block [ord::get_db_block]
@@ -566,79 +571,9 @@ proc eco_pad_pin {iterm count} {
   return $count
 }
 
-# ---- 5. the top's own register trees against the routed arrivals
-# Record 25: on the first ECO round's layout of record 24 the top's core_clk roots, within a few ps
-# of each other by the placement estimate at the tree step, reached their registers at 451.2 to
-# 485.8 ps (west), 476.3 to 497.8 (c0), 476.2 to 531.7 (c1), 460.6 to 502.1 (c2), 488.8 to 519.3 (c3)
-# and 520.5 to 556.4 ps (east), so that the block's core_clk skew was 105.2 ps (flat, slow). Each
-# root of a clock (the plan's root buffers, named after their nets prefix_REGION) whose registers'
-# latest arrival lies a step or more before the latest of all the roots' registers gets a chain of pad
-# buffers in front of its root buffer, one for each whole step, so that no register passes the
-# latest and the insertion stays where it was. The registers of a root are the clock pins that its
-# net reaches through clock buffers and inverters.
-proc eco_root_sinks {net} {
-  set sinks {}
-  foreach iterm [eco_loads $net] {
-    set inst [$iterm getInst]
-    if {[regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} {
-      set out [[eco_output $inst] getNet]
-      if {$out ne "NULL"} {
-        lappend sinks {*}[eco_root_sinks $out]
-      }
-    } else {
-      lappend sinks $iterm
-    }
-  }
-  return $sinks
-}
-
-proc eco_root_balance {prefix step} {
-  set_case_analysis 0 [get_ports test_mode]
-  # the arrival at every register clock pin, by its terminal in the database
-  set arrival [dict create]
-  foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock==1"] {
-    dict set arrival [sta::sta_to_db_pin $pin] [get_property $pin arrival_max_rise]
-  }
-  set latest 0.0
-  set roots {}
-  foreach region {west c0 c1 c2 c3 east} {
-    set net [$::eco_block findNet ${prefix}_$region]
-    if {$net eq "NULL"} continue
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    }
-    if {$driver eq ""} { error "ECO: root net ${prefix}_$region has no driver" }
-    set arrivals {}
-    foreach iterm [eco_root_sinks $net] {
-      if {![dict exists $arrival $iterm]} continue
-      set a [dict get $arrival $iterm]
-      if {$a ne "" && [string is double -strict $a]} { lappend arrivals $a }
-    }
-    if {![llength $arrivals]} { error "ECO: no clock arrival at the registers of ${prefix}_$region" }
-    set first [tcl::mathfunc::min {*}$arrivals]
-    set last [tcl::mathfunc::max {*}$arrivals]
-    set latest [expr {max($latest, $last)}]
-    lappend roots [list $region $driver $first $last [llength $arrivals]]
-  }
-  set added 0
-  foreach root $roots {
-    lassign $root region driver first last count
-    set pads [expr {int(floor(($latest - $last) / $step))}]
-    puts [format "ECO: %s_%s, %d registers at %.1f to %.1f ps, latest of all %.1f ps, %d pad buffers" \
-            $prefix $region $count $first $last $latest $pads]
-    incr added [eco_pad_pin [$driver findITerm A] $pads]
-  }
-  unset_case_analysis [get_ports test_mode]
-  puts "ECO: $prefix, $added pad buffers"
-  return $added
-}
-
 eco_scan_enable_tree
 eco_leg_chain w 40
 eco_leg_chain d 40
 eco_clock_split 60
 eco_pin_balance [lmap i {0 1 2 3 4 5 6 7} {string cat u_part$i/core_clk}] core_clk 16.0
 eco_pin_balance [concat [lmap i {0 1 2 3 4 5 6 7} {string cat u_part$i/smp_w}] [lmap i {0 1 2 3 4 5 6 7} {string cat u_part$i/smp_d}]] sample 16.0
-eco_root_balance core_clock_regs 16.0
-eco_root_balance cfg_clock_regs 16.0
