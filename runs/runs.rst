@@ -385,9 +385,40 @@ violations that sign-off counts.
      - -3,064
      - -22.4 (flow)
      - 0
-     - 0 after 13 iterations (router)
+     - 0 after its 16th iteration (router; the record's text says 13, see record 26)
      - 7,505 (standard cells)
      - 25
+   * - first ECO round on that base, the top's roots padded too
+     - cavally_pim
+     - detailed routing, stopped
+     - not read
+     - not read
+     - not read
+     - not reported (incremental)
+     - 1,776 after 9 iterations (router), all in the east band, not converging
+     - not read
+     - 26
+   * - the same round without the roots' pads
+     - cavally_pim
+     - detailed routing, stopped
+     - not read
+     - not read
+     - not read
+     - not reported (incremental)
+     - 5,041 after 1 iteration, then a pin-access restart (33,993 after its 0th iteration)
+     - not read
+     - 26
+   * - east band at 40% density (commit 5bb2296), before the ECO rounds
+     - cavally_pim
+     - GDS (flow's final report)
+     - -89.2 (flow; u_basis_tx/step_taken to u_regs/ctrl_step, core_clk to cfg_clk); -44.8 at global
+       route (reset paths into u_rank)
+     - -483
+     - -43.7 (flow)
+     - 0
+     - 0 after its 7th iteration (router)
+     - 7,546 (standard cells, taps included)
+     - 26
 
 The clock-tree run used RTL between the first and the restructured version, and was stopped when the
 RTL changed. Its repair log shows the sample-domain paths into the RX FIFO failing (-392.9 ps before

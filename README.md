@@ -32,8 +32,12 @@ from the top's own west to east register trees) is missed. Its second round did 
 violations, not converging). The RTL now copies the configuration and CTRL values into core_clk
 registers beside `basis_tx` (record 25), so that those paths are wire alone: the top's base run on it
 routed with no overflow and no routing violation, with those paths at +55.9 ps by the flow's
-extraction; its ECO rounds (which now also pad the top's own register trees against the routed
-arrivals) and its sign-off have not run. Two
+extraction. Record 26 ran the first ECO round on that base: its detailed routing stalled in the
+east band of the placement (the register file, the status counters and the ranking table), where
+the base run's own last violations had been too. The band is now sized at 40% density instead of
+half: the top built again with it routed to 0 violations after its 7th iteration (16th before); its flow
+report before any ECO round misses setup by 89.2 ps on the core_clk to cfg_clk return path of
+`basis_tx`'s taken flags and hold by 43.7 ps. Its ECO rounds and sign-off are open. Two
 items where the sign-off command itself reads wrong (its point-load supply drop, and its exception
 audit) stay open too. `signoff/pending` lists the open items with their figures.
 
@@ -64,7 +68,7 @@ files' typical-only timing views are estimates, as the command notes.
 | Placed setup, cavally_pim, WIDE and DUAL | >= -51 ps | core_clk +74.1 ps, cfg_clk +92.6 ps, smp_w/smp_d +137.2 ps | 06 | met at placement |
 | Top clock tree: insertion 595 ps (core) and 700 ps (sample) flat, skew 100 ps across the block, legs within 40 ps | see limits | record 25, first ECO round on record 24's layout with the partitions' pins padded (SS / FF, extracted, flat, WIDE): core_clk 556.4 ps with 105.2 / 109.2 ps skew across the block (the top's west root from 451.2 ps, east root to 556.4 ps), cfg_clk 501.6 ps with 53.2 ps, sample behind the muxes 617.0 and 622.5 ps with 90.1 and 90.0 / 71.2 ps across the block, legs within 24.7 / 17.7 ps; the top's own shares: core_clk registers 556.4 ps with 105.2 ps skew (325 and 40), partitions' core_clk pins up to 328.2 ps (325), cfg_clk skew 53.2 ps (40), sample registers 617.0 and 622.5 ps with 90.0 ps skew (400 and 40), partitions' sample pins up to 402.5 ps (400). Record 24 before its ECO rounds: core_clk 94.4 ps and sample 78.4 and 68.0 ps across the block; record 23: sample 183.6 ps | 24, 25 | sample skew, legs and insertions met; core_clk's skew across the block and the top's own shares missed |
 | Top global route | no overflow | 0 (runs 16, 19 and record 24); run 13 did not converge (13,592 after 10) | 19, 24 | met |
-| Top detailed routing | no violation | 0 after 14 iterations (run 19) and after 12 on record 24's new clock plan, 0 after each ECO round of record 23 (17 and 6 iterations); the kit's DRC deck: 0 on run 16's layout and on record 21's (399 of 1,995 windows), the deck on record 23's layout: 0 (399 of 1,995 windows); record 25's first ECO round: 0 after the router, the deck 0 (399 of 1,995 windows); its second round 109 after 20 iterations, stopped | 23, 24, 25 | met on every signed layout |
+| Top detailed routing | no violation | 0 after 14 iterations (run 19) and after 12 on record 24's new clock plan, 0 after each ECO round of record 23 (17 and 6 iterations); the kit's DRC deck: 0 on run 16's layout and on record 21's (399 of 1,995 windows), the deck on record 23's layout: 0 (399 of 1,995 windows); record 25's first ECO round: 0 after the router, the deck 0 (399 of 1,995 windows); its second round 109 after 20 iterations, stopped; record 26: the first round on record 25's base 1,776 after 9 iterations in the east band, stopped; the base with the east band at 40%: 0 after its 7th iteration (record 25's base: its 16th), its first ECO round 1,031 from the 5th to the 64th iteration after a pin-access retry | 23, 24, 25, 26 | met on every signed layout |
 | Top setup and hold, routed (`signoff run`, extracted) | slack >= 0 | record 25, first ECO round on record 24's layout: WIDE and DUAL setup -32.5 ps at 2 of 15,748 endpoints (`u_regs/excite[9]` to `u_basis_tx/source_data[0]`), hold -4.5 ps at FF at 1 endpoint in every mode (a scan input in `u_rank`), SHIFT setup +377.9 ps; record 23's second round: hold met, WIDE setup -20.7 ps at 18 from `u_regs/lead[4]`; run 19 before any ECO: -98.4 ps | 23, 25 | open; the configuration paths are cut in the RTL since (not yet routed) |
 | Top supply drop | 1% | `signoff run`: 3.03% (VDD), 3.10% (VSS), fed at each partition's centre (tried again with signoff 1.6d in runs 21, 23 and record 25: the same); own check fed at the real crossings (partition grid only): 0.910% (VDD) and 0.719% (VSS) | 21, 23, 25 | open (tool) |
 | pim_part rebuild before the clock fixes | SIGNOFF PASS | FAIL: IR drop 1.31% (VDD) at a clock leaf buffer, clock slew 94.0 ps at 19 pins (register-file clock hung behind another file) | 12 | fixed in run 14 |
@@ -76,7 +80,7 @@ files' typical-only timing views are estimates, as the command notes.
 | Scan shift through every chain (own) | every chain | pim_part 4 chains (7,189 flops) routed; the top's 36 chains (64,439 flops, 10 lockup latches) on record 23's netlist and on record 25's first ECO round | 15, 23, 25 | met |
 | Mode-switch netlist simulation (own) | no phase under half the smp_w period, no lost or repeated sample | pim_part routed: 720 switches, every phase at least 1,017 ps, 49,280 beats once each; the top's netlist of record 23: 80 switches in zero and unit delay, shortest phase 1,017 ps | 15, 23 | met |
 | `signoff --early` | pass at each level | pim_part on its placed database, cavally_pim on its synthesized netlist | CI | pass |
-| Flat timing across the hierarchy (own) | slack >= 0 | record 25, first ECO round on record 24's layout, WIDE only: setup core_clk -32.5 ps (the sign-off's configuration paths), bounded paths -1.7 ps, cfg_clk +30.3 ps; hold at FF core_clk -4.5 ps at 1 endpoint (the sign-off's scan input), smp_w +13.6 ps, smp_d +22.9 ps; record 23: hold smp_w -34.1 ps at 923 endpoints | 23, 25 | open; DUAL and SHIFT not run flat since run 16 |
+| Flat timing across the hierarchy (own) | slack >= 0 | record 25's first ECO round on record 24's layout: WIDE (record 25) and DUAL (record 26) setup core_clk -32.5 ps (the sign-off's configuration paths), bounded paths -1.7 ps, cfg_clk +30.3 ps; hold at FF core_clk -4.5 ps at 1 endpoint (the sign-off's scan input), smp_w and smp_d +13.6 to +22.9 ps; SHIFT (record 26): setup met (+378.1 ps), hold at FF scan_clk -46.6 ps at 536 endpoints (`basis_tx` into the partitions' `u_basis_rx`); record 23: hold smp_w -34.1 ps at 923 endpoints | 23, 25, 26 | open |
 
 `MAC_UNITS` is 1. The first synthesis with two MAC units gave 64,860 cells and one gave 48,045, so one
 unit comes nearer the 27,000-cell estimate; both are well over it. The largest parts of the partition
@@ -99,8 +103,16 @@ Open items
   their readers by placement closed them at placement (+226 ps) but overflowed the channel by 250 at
   global route, and was taken out again; the RTL now copies the values into core_clk registers beside
   `basis_tx` (commit 57dbac8); the top's base run on it routed clean with those paths at +55.9 ps
-  (flow's extraction, before its ECO rounds), which have not run, so no signed layout has it yet. The second ECO round on record 24's layout did not route (109 violations after 20
-  iterations, after a pin-access stop that the stage now handles by rerouting the pin's cell).
+  (flow's extraction, before its ECO rounds), so no signed layout has it yet. The second ECO round
+  on record 24's layout did not route (109 violations after 20 iterations, after a pin-access stop).
+  On record 26's base (east band at 40%) the worst path is the return of `basis_tx`'s taken flags to
+  the register file (core_clk to cfg_clk, -89.2 ps in the flow's report before any ECO round), whose
+  east cfg_clk registers are clocked 125 ps before the launching register.
+- Detailed routing of the ECO rounds: on record 25's base the first round stalled at 1,776
+  violations in the east band, which the base run had barely routed; the band is now sized at 40%
+  density (record 26). After a pin without access point (DRT-1231) the stage routes again; both such
+  retries so far (records 25 and 26) stood still (109 and 1,031 violations), and the retry now
+  destroys the wires of every net of the round, not yet seen through a retry.
 - On the routed layout the clock trees that the estimate had balanced came apart (record 24). The ECO
   edits pad the partitions' clock pins to the routed arrivals: in record 25's first round the leg
   match fell from 40.1 to 24.7 ps and the sample skew across the block stayed under 100 ps (90.1 ps),
@@ -123,8 +135,12 @@ Open items
   without the V6 vias and the top's own drop.
 - The sample clocks' skew across the block, flat, was 183.6 ps (smp_w) and 174.7 ps (smp_d) after
   record 23's ECO rounds, and core_clk's 102.7 ps; on record 24's new plan, routed before its ECO
-  rounds, they are 78.4, 68.0 and 94.4 ps (WIDE, slow), all under 100 ps. Flat timing was run in
-  WIDE only since run 16.
+  rounds, they are 78.4, 68.0 and 94.4 ps (WIDE, slow), all under 100 ps.
+- Flat hold in SHIFT misses by 46.6 ps at 536 endpoints on record 25's signed layout (FF; record
+  26): capture paths from `basis_tx`'s leaf stages into each partition's `u_basis_rx`, whose
+  registers scan_clk reaches 123 ps after the top's. The views-based sign-off does not see them,
+  since the partition's views are written in the functional modes. Flat DUAL repeats WIDE's
+  figures, and flat SHIFT setup is met.
 - Flat hold missed by 34.1 ps at 923 smp_w endpoints after record 23's ECO rounds (WIDE, FF; record
   21: 28.5 ps at 418), which the views-based sign-off does not see: `tx_tdata` into the TX FIFO,
   whose registers were clocked 128 ps after the mean smp_w arrival over every register, flat. Record
