@@ -255,14 +255,6 @@ if {![dict size $touched]} {
       $inst setLocation $x $y
     }
     eco_clear_wires $blocked
-    # a retry that routed only the moved cells' nets again stood still (109 violations from the 14th to
-    # the 20th iteration in record 25, 1,031 from the 5th to the 64th, the last, in record 26); the
-    # round's other nets may keep wires from the stopped router, so every net of the round loses its
-    # wires again
-    dict for {name net} $touched {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
     set_placement_padding -global -left 1 -right 1
     detailed_placement
     set_placement_padding -global -left 0 -right 0
