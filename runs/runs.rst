@@ -419,6 +419,17 @@ violations that sign-off counts.
      - 0 after its 7th iteration (router)
      - 7,546 (standard cells, taps included)
      - 26
+   * - first ECO round on it
+     - cavally_pim
+     - detailed routing, ended with violations
+     - +41.9 (repair's estimate, against a 40 ps margin)
+     - not read
+     - +15.0 (repair's estimate)
+     - not reported (incremental)
+     - 1,031 from the 5th to the 64th iteration after a pin-access retry (the same again with every
+       net's wires destroyed before the retry)
+     - not read
+     - 26
 
 The clock-tree run used RTL between the first and the restructured version, and was stopped when the
 RTL changed. Its repair log shows the sample-domain paths into the RX FIFO failing (-392.9 ps before

@@ -111,8 +111,9 @@ Open items
 - Detailed routing of the ECO rounds: on record 25's base the first round stalled at 1,776
   violations in the east band, which the base run had barely routed; the band is now sized at 40%
   density (record 26). After a pin without access point (DRT-1231) the stage routes again; both such
-  retries so far (records 25 and 26) stood still (109 and 1,031 violations), and the retry now
-  destroys the wires of every net of the round, not yet seen through a retry.
+  retries so far (records 25 and 26) stood still (109 and 1,031 violations); destroying the wires of
+  every net of the round before the retry changed nothing (record 26), so the record 26 base's ECO
+  rounds have not routed.
 - On the routed layout the clock trees that the estimate had balanced came apart (record 24). The ECO
   edits pad the partitions' clock pins to the routed arrivals: in record 25's first round the leg
   match fell from 40.1 to 24.7 ps and the sample skew across the block stayed under 100 ps (90.1 ps),
