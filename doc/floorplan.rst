@@ -154,8 +154,11 @@ setup there (records 23 to 25). Moving those registers with their next-state log
 readers met setup at placement but added their write data and read back to the channel, which then
 overflowed by 250 at global route (record 25); so the registers stay in the region, and ``basis_tx``
 copies the values into core_clk registers of its own, which leaves the crossing as wire alone.
-The cells fill a band 46 um wide and about 99 um high at half density, centred on the channel between
-the rows, which every connection to the partitions passes. They are moved there after global placement (``flow/cavally_pim/east_region.tcl``) in the order that the placement
+The cells fill a band about 41 um wide and 96 um high at 40% density, centred on the channel between
+the rows, which every connection to the partitions passes. At half density (77 um high) the band's
+lower half, where the register file, the status counters and the ranking table meet, held every
+routing violation that the base run and its ECO round had left after their 5th iterations, and the
+ECO round stalled there (record 26). They are moved there after global placement (``flow/cavally_pim/east_region.tcl``) in the order that the placement
 gave them, with the channel's direction turned upright. A fence from global placement on would be
 the usual way, but global placement diverged with it (GPL-0307) and legalization could not place the
 fenced cells at its corners (DPL-0017), so the region holds its cells by their start alone. The channels between partitions and the one between
