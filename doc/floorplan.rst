@@ -154,7 +154,7 @@ setup there (records 23 to 25). Moving those registers with their next-state log
 readers met setup at placement but added their write data and read back to the channel, which then
 overflowed by 250 at global route (record 25); so the registers stay in the region, and ``basis_tx``
 copies the values into core_clk registers of its own, which leaves the crossing as wire alone.
-The cells fill a band about 41 um wide and 96 um high at 40% density, centred on the channel between
+The cells fill a band about 42 um wide and 96 um high at 40% density, centred on the channel between
 the rows, which every connection to the partitions passes. At half density (77 um high) the band's
 lower half, where the register file, the status counters and the ranking table meet, held every
 routing violation that the base run and its ECO round had left after their 5th iterations, and the

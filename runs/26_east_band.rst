@@ -54,7 +54,7 @@ The east band
 
 The east region's cells (``u_rank`` but its trackers, ``u_regs``, ``u_status``: 1,614 um2 after the
 second placement) are placed in a band about the channel, sized at half density: 77.1 um high and
-about 41 um wide, in a die 202 um high; above it the box x = 895 to 930, y = 125 to 195 um holds
+about 42 um wide, in a die 202 um high; above it the box x = 895 to 930, y = 125 to 195 um holds
 350 um2 of cells (14%). The base run's congestion map shows the band as the only congested area of
 the east region.
 Commit 5bb2296 sizes the band at 40% density (96.4 um high).
