@@ -39,8 +39,22 @@ $(SDC_DIR)/%.sdc: constraints/%/common.sdc constraints/%/boundary.sdc constraint
 level_inputs = $(sort $(wildcard rtl/*.vh rtl/common/*.v rtl/$(if $(filter pim_part,$(1)),part,top)/*.v) \
 	$(filter-out %/eco.sdc %/views.sdc,$(wildcard constraints/$(1)/*.sdc)) \
 	$(filter-out %/eco_edit.tcl,$(wildcard flow/$(1)/*)) \
-	$(filter-out %/eco.tcl %/write_views.tcl,$(wildcard flow/common/*)) scripts/escape_reference_pins.py) \
+	$(filter-out %/eco.tcl %/eco_route.tcl %/write_views.tcl,$(wildcard flow/common/*)) scripts/escape_reference_pins.py) \
 	$(if $(filter cavally_pim,$(1)),$(addprefix $(call results,pim_part)/,pim_part.lef pim_part_slow.lib pim_part_fast.lib 6_final.gds))
+
+# the routing of an ECO round (flow/common/eco_route.tcl), each attempt in a new process: an attempt
+# that stops on a pin without access point moves the cells beside it, writes the database again and
+# leaves 6_eco_retry; after a fourth such stop the round fails
+eco_route = python3 scripts/escape_reference_pins.py $(call results_variant,$(1),$(2))/6_eco_grt.sdc; \
+	rm -f $(call results_variant,$(1),$(2))/6_eco_retry; \
+	for attempt in 1 2 3 4; do \
+	  $(call orfs,$(1)) NUM_CORES=$(ECO_CORES) FLOW_VARIANT=$(2) run \
+	    RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route_$$attempt || exit 1; \
+	  [ -f $(call results_variant,$(1),$(2))/6_eco_retry ] || break; \
+	done; \
+	if [ -f $(call results_variant,$(1),$(2))/6_eco_retry ]; then \
+	  echo "ECO: a pin without access point after 4 attempts: $$(cat $(call results_variant,$(1),$(2))/6_eco_retry)"; exit 1; \
+	fi
 
 # stages per level
 define level_rules
@@ -95,7 +109,8 @@ $(1)-final: $(1)-route
 # over 150 um, the length of least delay per um that the repair finds for the flow's wire RC (151 um;
 # record 23's second round missed setup on a path of long wires between its buffers, with 117 nets
 # in its layout that had a load over 150 um from the driver). Round two repairs only
-# what the extraction shows, with no margin, and routes nothing when it changes no cell; it also
+# what the extraction shows, with no margin, and routes nothing when it changes no cell; its own
+# edit (the level's fifth, the SHIFT balance) reads round one's extraction; it also
 # routes again the nets that round one's repair swapped between a cell's pins (eco_swapped_nets.py),
 # whose wires an ECO stage without the pin-net tracking of eco.tcl left on the old pins (record 23).
 $(1)-eco1: $(1)-final
@@ -103,7 +118,9 @@ $(1)-eco1: $(1)-final
 	for ext in odb sdc spef; do cp $$(call results_variant,$(1),base)/6_final.$$$$ext $$(call results_variant,$(1),eco1)/6_eco_in.$$$$ext; done
 	$$(call orfs,$(1)) NUM_CORES=$(ECO_CORES) FLOW_VARIANT=eco1 run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_INPUT=6_eco_in \
 	  SETUP_SLACK_MARGIN=40 SLEW_MARGIN=20 ECO_MAX_WIRE_LENGTH=150 \
-	  ECO_SDC=$$(abspath $$(wildcard constraints/$(1)/eco.sdc)) ECO_EDIT_TCL=$$(abspath $$(wildcard flow/$(1)/eco_edit.tcl))
+	  ECO_SDC=$$(abspath $$(wildcard constraints/$(1)/eco.sdc)) ECO_EDIT_TCL=$$(abspath $$(wildcard flow/$(1)/eco_edit.tcl)) \
+	  ECO_EDIT_STEPS="1 2 3 4"
+	$$(call eco_route,$(1),eco1)
 	python3 scripts/escape_reference_pins.py $$(call results_variant,$(1),eco1)/6_1_fill.sdc
 	cp $$(call results_variant,$(1),eco1)/6_1_fill.sdc $$(call results_variant,$(1),eco1)/6_final.sdc
 	$$(call orfs,$(1)) NUM_CORES=$(ECO_CORES) FLOW_VARIANT=eco1 do-6_report do-gds
@@ -117,7 +134,9 @@ $(1)-eco: $(1)-eco1
 	python3 scripts/eco_swapped_nets.py $$(call results_variant,$(1),eco)/pins_before.txt \
 	  $$(call results_variant,$(1),eco)/pins_after.txt > $$(call results_variant,$(1),eco)/swapped_nets.txt
 	$$(call orfs,$(1)) NUM_CORES=$(ECO_CORES) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_INPUT=6_eco_in \
-	  SETUP_SLACK_MARGIN=0 HOLD_SLACK_MARGIN=0 ECO_REROUTE_FILE=$$(call results_variant,$(1),eco)/swapped_nets.txt
+	  SETUP_SLACK_MARGIN=0 HOLD_SLACK_MARGIN=0 ECO_REROUTE_FILE=$$(call results_variant,$(1),eco)/swapped_nets.txt \
+	  ECO_EDIT_TCL=$$(abspath $$(wildcard flow/$(1)/eco_edit.tcl)) ECO_EDIT_STEPS=5
+	$$(call eco_route,$(1),eco)
 	python3 scripts/escape_reference_pins.py $$(call results_variant,$(1),eco)/6_1_fill.sdc
 	cp $$(call results_variant,$(1),eco)/6_1_fill.sdc $$(call results_variant,$(1),eco)/6_final.sdc
 	$$(call orfs,$(1)) NUM_CORES=$(ECO_CORES) FLOW_VARIANT=eco do-6_report do-gds

@@ -14,6 +14,8 @@
 #    they stay matched.
 # 3. Clock nets with a register clock pin over the clock slew limit are split in two (below).
 # 4. The partitions' clock pins that the routed trees reach early are padded (below).
+# 5. In SHIFT, the partitions' registers and the top's are brought to the lag between them that
+#    they have in WIDE (below); this one in the second round.
 # The top's own register trees are not padded. By record 26's ECO estimate the top's core_clk
 # registers spread over 424.6 to 514.7 ps, and one root alone over 430.4 to 514.7 ps (c1), so pads
 # in front of the roots (1 or 2 on five of the six in that round) leave most of the skew. The round
@@ -571,9 +573,176 @@ proc eco_pad_pin {iterm count} {
   return $count
 }
 
-eco_scan_enable_tree
-eco_leg_chain w 40
-eco_leg_chain d 40
-eco_clock_split 60
-eco_pin_balance [lmap i {0 1 2 3 4 5 6 7} {string cat u_part$i/core_clk}] core_clk 16.0
-eco_pin_balance [concat [lmap i {0 1 2 3 4 5 6 7} {string cat u_part$i/smp_w}] [lmap i {0 1 2 3 4 5 6 7} {string cat u_part$i/smp_d}]] sample 16.0
+# ---- 5. the shift balance between the top's registers and the partitions'
+# In SHIFT every register runs on scan_clk, and below the test muxes each tree is the one that it
+# is in WIDE and DUAL. The tree step's shift balance padded the partitions' scan_clk root until
+# their scan_clk pins met their core_clk pins (clock_balance.tcl), which holds only if a partition's
+# registers sit as far behind its scan_clk pin as behind its core_clk pin. They sit further: in the
+# partition scan_clk passes two buffers of its own and the test mux's other leg first. Flat timing
+# of record 25's layouts (slow corner, the hold path from basis_tx's leaf stage into
+# u_part1/u_basis_rx/port_data[25]) put that register 265.3 ps behind the scan_clk pin and 185.0 ps
+# behind the core_clk pin, and 204.6 ps after the launching register in SHIFT against 97.0 ps in
+# WIDE; SHIFT hold missed by 56.2 ps (slow) and 46.6 ps (fast) at 536 such paths. Here the
+# partitions' registers are each mode's pins' mean arrival plus the slow view's mean clock-tree
+# path from core_clk, plus the 80.3 ps that the scan_clk pin adds in SHIFT; the top's are its
+# core_clk registers' mean. What the partitions' registers lag the top's in SHIFT beyond what they
+# lag in WIDE is taken out: first by the pad buffers of the partitions' scan_clk root, where they
+# do not take out more than that, then by a chain of pad buffers in front of the top's own three
+# scan_clk loads at the centre (the core_clk and cfg_clk test muxes and the sample test mux's
+# buffer, so that the top's trees keep their SHIFT balance among themselves). Every path between
+# the top and a partition then sees in SHIFT about the skew that it sees in WIDE, where the
+# repair holds it. Only scan_clk passes these buffers, so WIDE and DUAL keep their trees.
+set eco_scan_pin_extra 80.3
+
+# the top's core_clk registers: the partitions and the SRAMs count as registers in the timer
+proc eco_top_core_pins {} {
+  set_case_analysis 0 [get_ports test_mode]
+  set pins {}
+  foreach pin [get_pins -of_objects [all_registers -clock core_clk -edge_triggered] -filter "is_clock==1"] {
+    set ref [get_property [get_cells -of_objects $pin] ref_name]
+    if {$ref ne "pim_part" && ![string match fake* $ref]} { lappend pins [get_full_name $pin] }
+  }
+  unset_case_analysis [get_ports test_mode]
+  if {![llength $pins]} { error "ECO: no core_clk register of the top" }
+  return $pins
+}
+
+proc eco_mean_arrival {names} {
+  set sum 0.0
+  foreach name $names {
+    set a [get_property [get_pins $name] arrival_max_rise]
+    if {$a eq "" || ![string is double -strict $a]} { error "ECO: no arrival at $name" }
+    set sum [expr {$sum + $a}]
+  }
+  return [expr {$sum / [llength $names]}]
+}
+
+# the slow view's mean clock-tree path of a partition's clock pin (as clock_balance.tcl reads it)
+proc eco_view_insertion {pin} {
+  set lib [lsearch -inline -glob $::env(SLOW_LIB_FILES) *pim_part_slow.lib]
+  if {$lib eq ""} { error "ECO: no pim_part_slow.lib among SLOW_LIB_FILES" }
+  set fh [open $lib]
+  set text [read $fh]
+  close $fh
+  set start [string first "pin(\"$pin\")" $text]
+  if {$start < 0} { error "ECO: no pin $pin in $lib" }
+  set next [string first "pin(\"" $text [expr {$start + 1}]]
+  set rest [string range $text $start [expr {$next < 0 ? "end" : $next - 1}]]
+  foreach kind {min max} {
+    set pattern [string map [list KIND $kind] {timing_type : KIND_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}]
+    if {![regexp $pattern $rest -> value($kind)]} { error "ECO: no ${kind}_clock_tree_path for $pin in $lib" }
+  }
+  return [expr {($value(min) + $value(max)) / 2.0}]
+}
+
+proc eco_shift_balance {step} {
+  set core_pins [eco_top_core_pins]
+  set inside [eco_view_insertion core_clk]
+  set_case_analysis 0 [get_ports test_mode]
+  set top_wide [eco_mean_arrival $core_pins]
+  set parts_wide [expr {[eco_mean_arrival [lmap i {0 1 2 3 4 5 6 7} {string cat u_part$i/core_clk}]] + $inside}]
+  set_case_analysis 1 [get_ports test_mode]
+  set top_shift [eco_mean_arrival $core_pins]
+  set parts_shift [expr {[eco_mean_arrival [lmap i {0 1 2 3 4 5 6 7} {string cat u_part$i/scan_clk}]] + $inside + $::eco_scan_pin_extra}]
+  set excess [expr {($parts_shift - $top_shift) - ($parts_wide - $top_wide)}]
+  puts [format "ECO: shift, top's core_clk registers %.1f ps (WIDE %.1f), partitions' registers %.1f ps (WIDE %.1f), %.1f ps more lag than in WIDE" \
+          $top_shift $top_wide $parts_shift $parts_wide $excess]
+
+  # the pad buffers of the partitions' scan_clk root: the root drives their last one's loads through
+  # a new net (the extraction has none, so the placement estimate stands in until routing). They
+  # take out their arrival from the root's output to the last one's; that the root then drives the
+  # larger load (a few ps) is left out here, for flat timing after routing to measure.
+  set root [$::eco_block findInst clk_scan_parts_root_buf]
+  if {$root eq "NULL"} { error "ECO: no clk_scan_parts_root_buf" }
+  set nets [list [[$root findITerm Y] getNet]]
+  set pads {}
+  while {1} {
+    set loads [eco_loads [lindex $nets end]]
+    if {[llength $loads] != 1} break
+    set pad [[lindex $loads 0] getInst]
+    if {![string match clk_pad_scan_parts_*_buf [$pad getName]]} break
+    lappend pads $pad
+    lappend nets [[$pad findITerm Y] getNet]
+  }
+  set gain 0.0
+  if {[llength $pads]} {
+    set from [get_property [get_pins [$root getName]/Y] arrival_max_rise]
+    set to [get_property [get_pins [[lindex $pads end] getName]/Y] arrival_max_rise]
+    set gain [expr {$to - $from}]
+  }
+  if {[llength $pads] && $gain <= $excess + $step / 2.0} {
+    set loads [eco_loads [lindex $nets end]]
+    set out [odb::dbNet_create $::eco_block clk_scan_parts_eco]
+    if {$out eq "NULL"} { error "ECO: could not create net clk_scan_parts_eco" }
+    $out setSigType CLOCK
+    foreach pad $pads { odb::dbInst_destroy $pad }
+    [$root findITerm Y] disconnect
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $out
+    }
+    [$root findITerm Y] connect $out
+    foreach net $nets { odb::dbNet_destroy $net }
+    puts [format "ECO: shift, %d pad buffers (%.1f ps) removed from the partitions' scan_clk root" [llength $pads] $gain]
+    set excess [expr {$excess - $gain}]
+  } else {
+    puts [format "ECO: shift, the partitions' scan_clk root keeps its %d pad buffers (%.1f ps)" [llength $pads] $gain]
+  }
+
+  # the top's own scan_clk loads behind a chain of pad buffers
+  set count [expr {int(floor($excess / $step + 0.5))}]
+  if {$count > 0} {
+    set trunk [$::eco_block findNet clk_trunk_scan_clk_5]
+    if {$trunk eq "NULL"} { error "ECO: no net clk_trunk_scan_clk_5" }
+    set own {}
+    foreach iterm [eco_loads $trunk] {
+      set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      if {$name in {u_core_clk_mux/_3_/A u_cfg_clk_mux/_3_/A clk_scan_sample_buf/A}} { lappend own $iterm }
+    }
+    if {[llength $own] != 3} { error "ECO: [llength $own] of the top's three scan_clk loads on clk_trunk_scan_clk_5" }
+    set xs {}
+    set ys {}
+    foreach iterm $own {
+      lassign [eco_pin_xy $iterm] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set x [expr {([tcl::mathop::+ {*}$xs]) / 3}]
+    set y [expr {([tcl::mathop::+ {*}$ys]) / 3}]
+    foreach iterm $own { $iterm disconnect }
+    set in $trunk
+    for {set i 1} {$i <= $count} {incr i} {
+      set net [odb::dbNet_create $::eco_block "clk_pad_eco_scan_top_$i"]
+      if {$net eq "NULL"} { error "ECO: could not create net clk_pad_eco_scan_top_$i" }
+      $net setSigType CLOCK
+      eco_buffer "clk_pad_eco_scan_top_${i}_buf" BUFx4f_ASAP7_75t_SL $x $y $in $net
+      set in $net
+    }
+    foreach iterm $own { $iterm connect $in }
+  }
+  unset_case_analysis [get_ports test_mode]
+  puts [format "ECO: shift, %d pad buffers in front of the top's own scan_clk loads" [expr {max($count, 0)}]]
+}
+
+# the make target names the edits of each round (ECO_EDIT_STEPS): the first round makes 1 to 4, the
+# second makes 5, on the first round's extraction, after its pads at the partitions' pins
+if {![info exists ::env(ECO_EDIT_STEPS)] || ![llength $::env(ECO_EDIT_STEPS)]} {
+  error "ECO: ECO_EDIT_STEPS names no edit"
+}
+foreach step $::env(ECO_EDIT_STEPS) {
+  switch -- $step {
+    1 { eco_scan_enable_tree }
+    2 {
+      eco_leg_chain w 40
+      eco_leg_chain d 40
+    }
+    3 { eco_clock_split 60 }
+    4 {
+      eco_pin_balance [lmap i {0 1 2 3 4 5 6 7} {string cat u_part$i/core_clk}] core_clk 16.0
+      eco_pin_balance [concat [lmap i {0 1 2 3 4 5 6 7} {string cat u_part$i/smp_w}] \
+                         [lmap i {0 1 2 3 4 5 6 7} {string cat u_part$i/smp_d}]] sample 16.0
+    }
+    5 { eco_shift_balance 16.0 }
+    default { error "ECO: no edit $step" }
+  }
+}
