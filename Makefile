@@ -42,18 +42,23 @@ level_inputs = $(sort $(wildcard rtl/*.vh rtl/common/*.v rtl/$(if $(filter pim_p
 	$(filter-out %/eco.tcl %/eco_route.tcl %/write_views.tcl,$(wildcard flow/common/*)) scripts/escape_reference_pins.py) \
 	$(if $(filter cavally_pim,$(1)),$(addprefix $(call results,pim_part)/,pim_part.lef pim_part_slow.lib pim_part_fast.lib 6_final.gds))
 
-# the routing of an ECO round (flow/common/eco_route.tcl), each attempt in a new process: an attempt
-# that stops on a pin without access point moves the cells beside it, writes the database again and
-# leaves 6_eco_retry; after a fourth such stop the round fails
-eco_route = python3 scripts/escape_reference_pins.py $(call results_variant,$(1),$(2))/6_eco_grt.sdc; \
-	rm -f $(call results_variant,$(1),$(2))/6_eco_retry; \
+# an ECO round (FLOW_VARIANT $(2)): the edits and repair (flow/common/eco.tcl, with the target's
+# ECO_ARGS) and the routing (flow/common/eco_route.tcl), each in a process of its own. An attempt whose
+# router stops on a pin without access point adds the pin to 6_eco_blocked.txt and leaves
+# 6_eco_retry; the round then starts again from its input, with the new cells beside the listed pins
+# moved away. After a fourth such stop the round fails.
+eco_round = rm -f $(call results_variant,$(1),$(2))/6_eco_blocked.txt $(call results_variant,$(1),$(2))/6_eco_retry; \
 	for attempt in 1 2 3 4; do \
+	  $(call orfs,$(1)) NUM_CORES=$(ECO_CORES) FLOW_VARIANT=$(2) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco.tcl \
+	    RUN_LOG_NAME_STEM=6_eco_$$attempt ECO_INPUT=6_eco_in \
+	    ECO_BLOCKED_FILE=$(call results_variant,$(1),$(2))/6_eco_blocked.txt $(ECO_ARGS) || exit 1; \
+	  python3 scripts/escape_reference_pins.py $(call results_variant,$(1),$(2))/6_eco_grt.sdc; \
 	  $(call orfs,$(1)) NUM_CORES=$(ECO_CORES) FLOW_VARIANT=$(2) run \
 	    RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route_$$attempt || exit 1; \
 	  [ -f $(call results_variant,$(1),$(2))/6_eco_retry ] || break; \
 	done; \
 	if [ -f $(call results_variant,$(1),$(2))/6_eco_retry ]; then \
-	  echo "ECO: a pin without access point after 4 attempts: $$(cat $(call results_variant,$(1),$(2))/6_eco_retry)"; exit 1; \
+	  echo "ECO: a pin without access point in 4 attempts: $$(cat $(call results_variant,$(1),$(2))/6_eco_blocked.txt)"; exit 1; \
 	fi
 
 # stages per level
@@ -113,17 +118,18 @@ $(1)-final: $(1)-route
 # edit (the level's fifth, the SHIFT balance) reads round one's extraction; it also
 # routes again the nets that round one's repair swapped between a cell's pins (eco_swapped_nets.py),
 # whose wires an ECO stage without the pin-net tracking of eco.tcl left on the old pins (record 23).
+$(1)-eco1: ECO_ARGS = SETUP_SLACK_MARGIN=40 SLEW_MARGIN=20 ECO_MAX_WIRE_LENGTH=150 \
+	ECO_SDC=$$(abspath $$(wildcard constraints/$(1)/eco.sdc)) ECO_EDIT_TCL=$$(abspath $$(wildcard flow/$(1)/eco_edit.tcl)) \
+	ECO_EDIT_STEPS="1 2 3 4"
 $(1)-eco1: $(1)-final
 	mkdir -p $$(call results_variant,$(1),eco1)
 	for ext in odb sdc spef; do cp $$(call results_variant,$(1),base)/6_final.$$$$ext $$(call results_variant,$(1),eco1)/6_eco_in.$$$$ext; done
-	$$(call orfs,$(1)) NUM_CORES=$(ECO_CORES) FLOW_VARIANT=eco1 run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_INPUT=6_eco_in \
-	  SETUP_SLACK_MARGIN=40 SLEW_MARGIN=20 ECO_MAX_WIRE_LENGTH=150 \
-	  ECO_SDC=$$(abspath $$(wildcard constraints/$(1)/eco.sdc)) ECO_EDIT_TCL=$$(abspath $$(wildcard flow/$(1)/eco_edit.tcl)) \
-	  ECO_EDIT_STEPS="1 2 3 4"
-	$$(call eco_route,$(1),eco1)
+	$$(call eco_round,$(1),eco1)
 	python3 scripts/escape_reference_pins.py $$(call results_variant,$(1),eco1)/6_1_fill.sdc
 	cp $$(call results_variant,$(1),eco1)/6_1_fill.sdc $$(call results_variant,$(1),eco1)/6_final.sdc
 	$$(call orfs,$(1)) NUM_CORES=$(ECO_CORES) FLOW_VARIANT=eco1 do-6_report do-gds
+$(1)-eco: ECO_ARGS = SETUP_SLACK_MARGIN=0 HOLD_SLACK_MARGIN=0 ECO_REROUTE_FILE=$$(call results_variant,$(1),eco)/swapped_nets.txt \
+	ECO_EDIT_TCL=$$(abspath $$(wildcard flow/$(1)/eco_edit.tcl)) ECO_EDIT_STEPS=5
 $(1)-eco: $(1)-eco1
 	mkdir -p $$(call results_variant,$(1),eco)
 	for ext in odb sdc spef; do cp $$(call results_variant,$(1),eco1)/6_final.$$$$ext $$(call results_variant,$(1),eco)/6_eco_in.$$$$ext; done
@@ -133,10 +139,7 @@ $(1)-eco: $(1)-eco1
 	  openroad -exit -no_init -threads 1 scripts/eco_pin_nets.tcl
 	python3 scripts/eco_swapped_nets.py $$(call results_variant,$(1),eco)/pins_before.txt \
 	  $$(call results_variant,$(1),eco)/pins_after.txt > $$(call results_variant,$(1),eco)/swapped_nets.txt
-	$$(call orfs,$(1)) NUM_CORES=$(ECO_CORES) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_INPUT=6_eco_in \
-	  SETUP_SLACK_MARGIN=0 HOLD_SLACK_MARGIN=0 ECO_REROUTE_FILE=$$(call results_variant,$(1),eco)/swapped_nets.txt \
-	  ECO_EDIT_TCL=$$(abspath $$(wildcard flow/$(1)/eco_edit.tcl)) ECO_EDIT_STEPS=5
-	$$(call eco_route,$(1),eco)
+	$$(call eco_round,$(1),eco)
 	python3 scripts/escape_reference_pins.py $$(call results_variant,$(1),eco)/6_1_fill.sdc
 	cp $$(call results_variant,$(1),eco)/6_1_fill.sdc $$(call results_variant,$(1),eco)/6_final.sdc
 	$$(call orfs,$(1)) NUM_CORES=$(ECO_CORES) FLOW_VARIANT=eco do-6_report do-gds

@@ -39,6 +39,14 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
+# the incremental global route counts every routed wire as an obstruction of its tracks, and then
+# takes the layer adjustment of the flow's global route (25% of each layer, kept in the database) off
+# what is left, so that the tracks of a channel are held back twice. On record 26's base, whose
+# channel between the partition rows the router had filled near the east band, the first round's
+# global route sent 69 nets of that channel around partition u_part3 by the die's edge (guides about
+# 285 um long for pins 50 to 130 um apart; 2.8 ns of slew after detailed routing, record 27). The
+# ECO's global route takes no adjustment; the routed wires hold their own tracks.
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0
 global_route -start_incremental
 
 # a level's own edits, inside the incremental route so that their nets are routed again
@@ -131,11 +139,69 @@ foreach inst [$block getInsts] {
   }
 }
 
+# pins that an earlier attempt of this round left without access point (ECO_BLOCKED_FILE, one a
+# line, written by eco_route.tcl when the router stopped on DRT-1231): the new or resized cells beside
+# each such pin's cell (in its row or the next, within 5 um) move 4 um away from it and are
+# legalized again with the others locked, and the pin's cell's nets are routed again. This runs here,
+# before the incremental global route ends, and the round starts again from its input: record 27's
+# first round moved them in the router's own process after the stop, where a new incremental global
+# route sent 38 nets of the east band around it (guides 280 um long for pins 60 to 110 um apart,
+# slews to 2.8 ns after routing).
+set blocked_insts {}
+if {[info exists ::env(ECO_BLOCKED_FILE)] && [file exists $::env(ECO_BLOCKED_FILE)]} {
+  set fh [open $::env(ECO_BLOCKED_FILE)]
+  set pins [split [string trim [read $fh]] "\n"]
+  close $fh
+  set reach [expr {5 * [$block getDbUnitsPerMicron]}]
+  set step [expr {4 * [$block getDbUnitsPerMicron]}]
+  foreach pin $pins {
+    if {$pin eq ""} continue
+    set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set cell [$block findInst $name]
+    if {$cell eq "NULL"} { set cell [$block findInst [string map {\\ ""} $name]] }
+    if {$cell eq "NULL"} { error "ECO: no cell $name for pin $pin from $::env(ECO_BLOCKED_FILE)" }
+    lappend blocked_insts $cell
+    set box [$cell getBBox]
+    set bx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set height [$box getDY]
+    set beside {}
+    foreach inst $moved {
+      set other [$inst getBBox]
+      if {abs([$other yMin] - [$box yMin]) > $height} continue
+      if {[$other xMax] < [$box xMin] - $reach || [$other xMin] > [$box xMax] + $reach} continue
+      lappend beside $inst
+    }
+    foreach inst [$block getInsts] {
+      if {![$inst isFixed] && [lsearch -exact $beside $inst] < 0} { $inst setPlacementStatus LOCKED }
+    }
+    foreach inst $beside {
+      lassign [$inst getLocation] x y
+      set other [$inst getBBox]
+      set x [expr {([$other xMin] + [$other xMax]) / 2 < $bx ? $x - $step : $x + $step}]
+      $inst setLocation $x $y
+    }
+    set_placement_padding -global -left 1 -right 1
+    detailed_placement
+    set_placement_padding -global -left 0 -right 0
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+    }
+    puts "ECO: pin $pin without access point in an earlier attempt, [llength $beside] new cells beside it moved away"
+  }
+}
+
 # nets of every new or resized cell lose their wires, so that both routers take them again; so do
 # the nets that the repair moved to another pin of a cell that kept its master, and the nets that
 # ECO_REROUTE_FILE names (one per line: nets whose wires an earlier round left on the wrong pins)
 set touched [dict create]
 foreach inst $moved {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set touched [$net getName] $net
+  }
+}
+foreach inst $blocked_insts {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial]} continue
@@ -183,14 +249,10 @@ dict for {name net} $touched {
 puts "ECO: [dict size $touched] nets routed again"
 global_route -end_incremental
 
-# the router runs in a process of its own (flow/common/eco_route.tcl), which reads this database
-# and the list of new or resized cells. Record 26's round on the 40% base stopped on a pin without
-# access point at the router's 2nd iteration; its retry in the same process then stood at 1,031
-# violations from the 5th iteration to the 64th, each iteration taking about 2 s, as record 25's
-# retry had.
-set fh [open $::env(RESULTS_DIR)/6_eco_moved.txt w]
-foreach inst $moved { puts $fh [$inst getName] }
-close $fh
+# the router runs in a process of its own (flow/common/eco_route.tcl), which reads this database.
+# Record 26's round on the 40% base stopped on a pin without access point at the router's 2nd
+# iteration; its retry in the same process then stood at 1,031 violations from the 5th iteration to
+# the 64th, each iteration taking about 2 s, as record 25's retry had.
 set fh [open $::env(RESULTS_DIR)/6_eco_touched.txt w]
 puts $fh [dict size $touched]
 close $fh
