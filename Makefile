@@ -103,7 +103,7 @@ $(1)-final: $(1)-route
 	$$(call orfs,$(1)) finish
 	python3 scripts/escape_reference_pins.py $$(call results,$(1))/6_final.sdc
 
-# ECO rounds on a level's routed database: repair against the flow's extraction, incremental routing,
+# ECO rounds on a level's routed database: repair against the flow's extraction, routing again,
 # then the flow's final report and GDS. Round one (FLOW_VARIANT eco1) starts from the flow's run and
 # makes the level's own edits (flow/LEVEL/eco_edit.tcl) with its added constraints
 # (constraints/LEVEL/eco.sdc); their new nets have no extraction while it repairs, so round two
@@ -114,13 +114,12 @@ $(1)-final: $(1)-route
 # over 150 um, the length of least delay per um that the repair finds for the flow's wire RC (151 um;
 # record 23's second round missed setup on a path of long wires between its buffers, with 117 nets
 # in its layout that had a load over 150 um from the driver). Round two repairs only
-# what the extraction shows, with no margin, and routes nothing when it changes no cell; its own
-# edit (the level's fifth, the SHIFT balance) reads round one's extraction; it also
+# what the extraction shows, with no margin, and routes nothing when it changes no cell; it also
 # routes again the nets that round one's repair swapped between a cell's pins (eco_swapped_nets.py),
 # whose wires an ECO stage without the pin-net tracking of eco.tcl left on the old pins (record 23).
 $(1)-eco1: ECO_ARGS = SETUP_SLACK_MARGIN=40 SLEW_MARGIN=20 ECO_MAX_WIRE_LENGTH=150 \
 	ECO_SDC=$$(abspath $$(wildcard constraints/$(1)/eco.sdc)) ECO_EDIT_TCL=$$(abspath $$(wildcard flow/$(1)/eco_edit.tcl)) \
-	ECO_EDIT_STEPS="1 2 3 4"
+	ECO_EDIT_STEPS="1 2 3 4 5"
 $(1)-eco1: $(1)-final
 	mkdir -p $$(call results_variant,$(1),eco1)
 	for ext in odb sdc spef; do cp $$(call results_variant,$(1),base)/6_final.$$$$ext $$(call results_variant,$(1),eco1)/6_eco_in.$$$$ext; done
@@ -128,8 +127,7 @@ $(1)-eco1: $(1)-final
 	python3 scripts/escape_reference_pins.py $$(call results_variant,$(1),eco1)/6_1_fill.sdc
 	cp $$(call results_variant,$(1),eco1)/6_1_fill.sdc $$(call results_variant,$(1),eco1)/6_final.sdc
 	$$(call orfs,$(1)) NUM_CORES=$(ECO_CORES) FLOW_VARIANT=eco1 do-6_report do-gds
-$(1)-eco: ECO_ARGS = SETUP_SLACK_MARGIN=0 HOLD_SLACK_MARGIN=0 ECO_REROUTE_FILE=$$(call results_variant,$(1),eco)/swapped_nets.txt \
-	ECO_EDIT_TCL=$$(abspath $$(wildcard flow/$(1)/eco_edit.tcl)) ECO_EDIT_STEPS=5
+$(1)-eco: ECO_ARGS = SETUP_SLACK_MARGIN=0 HOLD_SLACK_MARGIN=0 ECO_REROUTE_FILE=$$(call results_variant,$(1),eco)/swapped_nets.txt
 $(1)-eco: $(1)-eco1
 	mkdir -p $$(call results_variant,$(1),eco)
 	for ext in odb sdc spef; do cp $$(call results_variant,$(1),eco1)/6_final.$$$$ext $$(call results_variant,$(1),eco)/6_eco_in.$$$$ext; done

@@ -1,5 +1,5 @@
 # ECO edits of the top's routed database, ahead of the ECO's repair (flow/common/eco.tcl sources this
-# once incremental global routing has started, so that every net changed here is routed again).
+# and routes the design again afterwards).
 #
 # 1. The scan-enable net. The flow's repair buffered it as a chain of about 50 BUFx24 that visits
 #    the 6,935 scan-enable pins in turn (5.7 ns from the port to the last pin, record 19), which
@@ -15,7 +15,7 @@
 # 3. Clock nets with a register clock pin over the clock slew limit are split in two (below).
 # 4. The partitions' clock pins that the routed trees reach early are padded (below).
 # 5. In SHIFT, the partitions' registers and the top's are brought to the lag between them that
-#    they have in WIDE (below); this one in the second round.
+#    they have in WIDE (below).
 # The top's own register trees are not padded. By record 26's ECO estimate the top's core_clk
 # registers spread over 424.6 to 514.7 ps, and one root alone over 430.4 to 514.7 ps (c1), so pads
 # in front of the roots (1 or 2 on five of the six in that round) leave most of the skew. The round
@@ -724,8 +724,7 @@ proc eco_shift_balance {step} {
   puts [format "ECO: shift, %d pad buffers in front of the top's own scan_clk loads" [expr {max($count, 0)}]]
 }
 
-# the make target names the edits of each round (ECO_EDIT_STEPS): the first round makes 1 to 4, the
-# second makes 5, on the first round's extraction, after its pads at the partitions' pins
+# the make target names the edits of the round (ECO_EDIT_STEPS): the first round makes all five
 if {![info exists ::env(ECO_EDIT_STEPS)] || ![llength $::env(ECO_EDIT_STEPS)]} {
   error "ECO: ECO_EDIT_STEPS names no edit"
 }

@@ -1,5 +1,5 @@
 # ECO round on the routed database: slew, capacitance, setup and hold repaired against the flow's
-# own extraction, then only the new and resized cells legalized and only their nets routed again.
+# own extraction, then only the new and resized cells legalized, and the design routed again (below).
 # env: the flow's, plus ECO_INPUT (the routed database's stem in RESULTS_DIR, with .odb, .sdc, .spef),
 # and optionally ECO_SDC (constraints added to the flow's), ECO_EDIT_TCL (a level's own edits),
 # ECO_MAX_WIRE_LENGTH (the repair's longest unbuffered wire, um) and ECO_REROUTE_FILE (below)
@@ -39,17 +39,8 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
-# the incremental global route counts every routed wire as an obstruction of its tracks, and then
-# takes the layer adjustment of the flow's global route (25% of each layer, kept in the database) off
-# what is left, so that the tracks of a channel are held back twice. On record 26's base, whose
-# channel between the partition rows the router had filled near the east band, the first round's
-# global route sent 69 nets of that channel around partition u_part3 by the die's edge (guides about
-# 285 um long for pins 50 to 130 um apart; 2.8 ns of slew after detailed routing, record 27). The
-# ECO's global route takes no adjustment; the routed wires hold their own tracks.
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0
-global_route -start_incremental
 
-# a level's own edits, inside the incremental route so that their nets are routed again
+# a level's own edits
 if {[info exists ::env(ECO_EDIT_TCL)] && $::env(ECO_EDIT_TCL) ne ""} {
   source $::env(ECO_EDIT_TCL)
 }
@@ -96,8 +87,9 @@ foreach inst [$block getInsts] {
   dict set pin_nets [$inst getName] [eco_pin_nets $inst]
 }
 
-# the repair keeps every buffer: removing one merges two nets' global routes, and with the edits'
-# nets not yet routed the merge finds no segment at a pin (GRT-0703, on a round with the estimate)
+# the repair keeps every buffer: removing one merged two nets' global routes, and with the edits'
+# nets not yet routed the merge found no segment at a pin (GRT-0703, on a round with the estimate,
+# when the rounds routed incrementally)
 set ::env(SKIP_BUFFER_REMOVAL) 1
 # ECO_MAX_WIRE_LENGTH (um) also has the repair buffer every wire longer than that: record 23's
 # second round missed setup by 20.7 ps on one cfg-to-basis path whose wire buffers stood far apart
@@ -142,11 +134,7 @@ foreach inst [$block getInsts] {
 # pins that an earlier attempt of this round left without access point (ECO_BLOCKED_FILE, one a
 # line, written by eco_route.tcl when the router stopped on DRT-1231): the new or resized cells beside
 # each such pin's cell (in its row or the next, within 5 um) move 4 um away from it and are
-# legalized again with the others locked, and the pin's cell's nets are routed again. This runs here,
-# before the incremental global route ends, and the round starts again from its input: record 27's
-# first round moved them in the router's own process after the stop, where a new incremental global
-# route sent 38 nets of the east band around it (guides 280 um long for pins 60 to 110 um apart,
-# slews to 2.8 ns after routing).
+# legalized again with the others locked; the round starts again from its input for this.
 set blocked_insts {}
 if {[info exists ::env(ECO_BLOCKED_FILE)] && [file exists $::env(ECO_BLOCKED_FILE)]} {
   set fh [open $::env(ECO_BLOCKED_FILE)]
@@ -240,19 +228,29 @@ if {[info exists ::env(ECO_REROUTE_FILE)] && $::env(ECO_REROUTE_FILE) ne ""} {
   }
   puts "ECO: [llength $names] nets from $::env(ECO_REROUTE_FILE) routed again"
 }
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "ECO: [dict size $touched] nets routed again"
-global_route -end_incremental
+puts "ECO: [dict size $touched] nets changed"
 
-# the router runs in a process of its own (flow/common/eco_route.tcl), which reads this database.
-# Record 26's round on the 40% base stopped on a pin without access point at the router's 2nd
-# iteration; its retry in the same process then stood at 1,031 violations from the 5th iteration to
-# the 64th, each iteration taking about 2 s, as record 25's retry had.
+# Every net is routed again, by the flow's own global route and then the router from scratch, once
+# any net changed. Record 27 routed only the changed nets, incrementally, on record 26's base: the
+# incremental global route counts every routed wire as an obstruction of its tracks and then takes
+# the flow's layer adjustment (25% a layer) off what is left, so where the router had filled the
+# channel between the partition rows by the east band it sent 38 to 69 of the round's nets around
+# partition u_part3 by the die's edge (guides about 285 um long for pins 50 to 130 um apart; 2.8 ns
+# of slew and -917.8 ps of setup after routing). Without the adjustment the guides were direct, but
+# the router, starting from the base's wires, stopped on a pin without access point (DRT-1231) in
+# its 2nd iteration in each of four attempts, on three pins; record 26's retries had stood still.
+# The flow's own runs, routing from scratch, never stopped so.
+if {[dict size $touched]} {
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  global_route -congestion_iterations 30 -congestion_report_iter_step 5 -verbose \
+    -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt
+}
+
+# the router runs in a process of its own (flow/common/eco_route.tcl), which reads this database
 set fh [open $::env(RESULTS_DIR)/6_eco_touched.txt w]
 puts $fh [dict size $touched]
 close $fh

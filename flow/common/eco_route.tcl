@@ -1,5 +1,5 @@
-# routing of an ECO round, in a process of its own: reads the database and the number of changed
-# nets that flow/common/eco.tcl wrote (6_eco_grt.odb, .sdc, and 6_eco_touched.txt with that count),
+# routing of an ECO round, in a process of its own: reads the database (globally routed) and the
+# number of changed nets that flow/common/eco.tcl wrote (6_eco_grt.odb, .sdc, and 6_eco_touched.txt with that count),
 # routes, fills and writes 6_1_fill.odb. When a pin has no access point the router stops; the pin
 # is added to 6_eco_blocked.txt, a file 6_eco_retry names it, and the make target starts the round
 # again from its input (eco.tcl, which moves the new cells beside the pins of that list, then this
