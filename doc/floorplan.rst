@@ -261,6 +261,13 @@ The top builds the plan's trees by script before the stock builder runs
   skews across the block there. The ECO edits pad the partitions' clock pins against the routed
   arrivals: each core_clk pin and each smp_w and smp_d pin gets a BUFx4f for each whole 16 ps step
   that it lies before the latest of its group.
+- Record 26: in a partition scan_clk passes two buffers and the test mux's other leg before its tree,
+  80.3 ps more than core_clk at the slow corner (flat timing of record 25's layout), so the tree
+  step's shift balance, which meets the partitions' scan_clk pins to their core_clk pins, left their
+  registers 204.6 ps after the top's in SHIFT against 97.0 ps in WIDE (flat SHIFT hold -46.6 ps at
+  FF). The ECO edits (record 27) take the pads of the partitions' scan_clk root out and pad the top's
+  own three scan_clk loads at C (the core_clk and cfg_clk test muxes and the sample test mux's
+  buffer) until the partitions' registers lag the top's by as much in SHIFT as in WIDE.
 
 Scan
 ----

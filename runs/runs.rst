@@ -430,6 +430,57 @@ violations that sign-off counts.
        net's wires destroyed before the retry)
      - not read
      - 26
+   * - first ECO round on the 40% base, the router in its own process, a retry's cells moved there
+     - cavally_pim
+     - GDS (flow's final report)
+     - -917.8 (flow; a net of the channel routed around u_part3, 737 ps of wire delay)
+     - -19,266
+     - met (flow: no hold endpoint failing)
+     - not reported (incremental; 38 nets' guides around u_part3)
+     - 0 after the 6th iteration of a second process, after a pin-access stop in the first
+     - not read
+     - 27
+   * - the same round started again from its input, no layer adjustment (three attempts), then
+       six access points a pin (one attempt)
+     - cavally_pim
+     - detailed routing, stopped
+     - +41.9 (repair's estimate, against a 40 ps margin)
+     - not read
+     - +15.0 (repair's estimate)
+     - not reported (incremental; no net's guides around a partition)
+     - a pin-access stop in the 2nd iteration of each attempt (three pins)
+     - not read
+     - 27
+   * - first ECO round on the 40% base, every net routed again (commit 973358b)
+     - cavally_pim
+     - GDS (flow's final report)
+     - -63.6 (flow; u_core_rst_sync/rst_stage2 to u_status/status[15])
+     - -2,788
+     - met (flow: no hold endpoint failing)
+     - 0
+     - 0 after the 6th iteration (router)
+     - 7,766 (standard cells, taps included)
+     - 27
+   * - first round on the 40% base, sign-off (``signoff run -D variant=eco1``)
+     - cavally_pim
+     - sign-off, SIGNOFF FAIL
+     - -63.4 (WIDE and DUAL, SS; 113 of 15,948 endpoints)
+     - -2,763
+     - -1.9 (DUAL, SS; 4 endpoints, rx1_tdata into u_part1); met at FF
+     - 0
+     - 0 (router); the kit's deck below
+     - 7,372 (sign-off's count)
+     - 27
+   * - second ECO round on it, every net routed again
+     - cavally_pim
+     - GDS (flow's final report)
+     - -21.9 (flow; u_core_rst_sync/rst_stage2 to u_status/u_rounds/value[27])
+     - -715
+     - 1 endpoint failing (flow)
+     - 0
+     - 0 after the 7th iteration (router)
+     - 7,770 (standard cells, taps included)
+     - 27
 
 The clock-tree run used RTL between the first and the restructured version, and was stopped when the
 RTL changed. Its repair log shows the sample-domain paths into the RX FIFO failing (-392.9 ps before

@@ -37,7 +37,24 @@ east band of the placement (the register file, the status counters and the ranki
 the base run's own last violations had been too. The band is now sized at 40% density instead of
 half: the top built again with it routed to 0 violations after its 7th iteration (16th before); its flow
 report before any ECO round misses setup by 89.2 ps on the core_clk to cfg_clk return path of
-`basis_tx`'s taken flags and hold by 43.7 ps. Its ECO rounds and sign-off are open. Two
+`basis_tx`'s taken flags and hold by 43.7 ps. On that base the ECO rounds' incremental routing
+failed two ways (record 27): its incremental global route took the routed wires' tracks twice and
+sent up to 69 nets around a partition, and without that its router stopped on a pin without access
+point in each of four attempts. The ECO stage now routes every net again from scratch after its
+edits and repair, and a fifth ECO edit brings the partitions' registers and the top's to the same
+lag in SHIFT as in WIDE. Record 27's first round on the 40% base routed to 0 violations; its
+sign-off (`signoff run`, extracted): setup -63.4 ps at 113 of 15,948 endpoints (WIDE and DUAL, SS;
+the core reset synchronizer's tree into `u_status`), hold -1.9 ps at 4 endpoints (DUAL, SS; the
+`rx1_tdata` ports into `u_part1`), slew over at 3 pins (336.6 ps against 320), LVS, equivalence,
+routing, power, crossings and corners pass. Flat, SHIFT hold misses by 2.1 ps at 12 endpoints
+(46.6 ps at 536 on record 25's layout) and core_clk's skew across the block is met (90.7 and
+97.8 ps); the leg match (56.5 ps at SS) and the sample skew across the block at FF (111.6 and
+103.3 ps) miss; the kit's DRC deck passes. Its second round, routed again from scratch too, took
+setup to -39.2 ps at 79 endpoints (sign-off; a scan input port's bound into the TX FIFO, the reset
+tree at -21.9 ps), with hold met and slew over at 2 pins, but moved the clock nets' wires with the
+rest: flat, core_clk's
+skew across the block came back to 104.1 ps at FF, the sample skew to 133.2 ps, and SHIFT hold to
+-17.4 ps; the next ECO change keeps the clock nets' wires through the rounds. Two
 items where the sign-off command itself reads wrong (its point-load supply drop, and its exception
 audit) stay open too. `signoff/pending` lists the open items with their figures.
 
@@ -66,13 +83,13 @@ files' typical-only timing views are estimates, as the command notes.
 | pim_part size | 27,000 cells planned | 51,004 placed cells routed (48,921 synthesized), MAC_UNITS = 1 | 14 | over the estimate |
 | cavally_pim size | 18,000 cells planned | 41,588 placed cells of its own (13,533 tap cells besides) | 16 | over the estimate |
 | Placed setup, cavally_pim, WIDE and DUAL | >= -51 ps | core_clk +74.1 ps, cfg_clk +92.6 ps, smp_w/smp_d +137.2 ps | 06 | met at placement |
-| Top clock tree: insertion 595 ps (core) and 700 ps (sample) flat, skew 100 ps across the block, legs within 40 ps | see limits | record 25, first ECO round on record 24's layout with the partitions' pins padded (SS / FF, extracted, flat, WIDE): core_clk 556.4 ps with 105.2 / 109.2 ps skew across the block (the top's west root from 451.2 ps, east root to 556.4 ps), cfg_clk 501.6 ps with 53.2 ps, sample behind the muxes 617.0 and 622.5 ps with 90.1 and 90.0 / 71.2 ps across the block, legs within 24.7 / 17.7 ps; the top's own shares: core_clk registers 556.4 ps with 105.2 ps skew (325 and 40), partitions' core_clk pins up to 328.2 ps (325), cfg_clk skew 53.2 ps (40), sample registers 617.0 and 622.5 ps with 90.0 ps skew (400 and 40), partitions' sample pins up to 402.5 ps (400). Record 24 before its ECO rounds: core_clk 94.4 ps and sample 78.4 and 68.0 ps across the block; record 23: sample 183.6 ps | 24, 25 | sample skew, legs and insertions met; core_clk's skew across the block and the top's own shares missed |
+| Top clock tree: insertion 595 ps (core) and 700 ps (sample) flat, skew 100 ps across the block, legs within 40 ps | see limits | record 27, first ECO round on record 26's base (SS / FF, extracted, flat, WIDE): core_clk 536.0 ps with 90.7 / 97.8 ps across the block, cfg_clk 520.0 ps with 41.2 / 67.7 ps, sample behind the muxes 636.6 and 634.6 ps with 88.9 / 111.6 ps (smp_w) and 87.6 / 103.3 ps (smp_d) across the block, legs within 56.5 / 33.1 ps; the top's own shares (SS): core_clk registers 535.0 ps with 89.8 ps skew (325 and 40), partitions' core_clk pins up to 324.9 ps (325, met), cfg_clk skew 41.2 ps (40), sample registers 636.6 and 630.8 ps with 83.8 ps skew (400 and 40), partitions' smp_w pins up to 372.1 ps (met) and smp_d pins up to 416.9 ps (400; `u_part1`, whose pads from the base's arrivals overshot after routing again). Record 25's first round: core_clk 105.2 / 109.2 ps across the block, sample 90.1 and 90.0 ps, legs 24.7 ps; its own shares missed (core_clk registers 556.4 ps with 105.2 ps skew against 325 and 40, partitions' core_clk pins up to 328.2 ps against 325, cfg_clk skew 53.2 ps against 40, sample registers 617.0 and 622.5 ps with 90.0 ps skew against 400 and 40, partitions' sample pins up to 402.5 ps against 400) | 25, 27 | record 27: core_clk and cfg_clk skew and every insertion met; the sample skew at FF and the leg match at SS missed |
 | Top global route | no overflow | 0 (runs 16, 19 and record 24); run 13 did not converge (13,592 after 10) | 19, 24 | met |
-| Top detailed routing | no violation | 0 after 14 iterations (run 19) and after 12 on record 24's new clock plan, 0 after each ECO round of record 23 (17 and 6 iterations); the kit's DRC deck: 0 on run 16's layout and on record 21's (399 of 1,995 windows), the deck on record 23's layout: 0 (399 of 1,995 windows); record 25's first ECO round: 0 after the router, the deck 0 (399 of 1,995 windows); its second round 109 after 20 iterations, stopped; record 26: the first round on record 25's base 1,776 after 9 iterations in the east band, stopped; the base with the east band at 40%: 0 after its 7th iteration (record 25's base: its 16th), its first ECO round 1,031 from the 5th to the 64th iteration after a pin-access retry | 23, 24, 25, 26 | met on every signed layout |
-| Top setup and hold, routed (`signoff run`, extracted) | slack >= 0 | record 25, first ECO round on record 24's layout: WIDE and DUAL setup -32.5 ps at 2 of 15,748 endpoints (`u_regs/excite[9]` to `u_basis_tx/source_data[0]`), hold -4.5 ps at FF at 1 endpoint in every mode (a scan input in `u_rank`), SHIFT setup +377.9 ps; record 23's second round: hold met, WIDE setup -20.7 ps at 18 from `u_regs/lead[4]`; run 19 before any ECO: -98.4 ps | 23, 25 | open; the configuration paths are cut in the RTL since (not yet routed) |
+| Top detailed routing | no violation | 0 after 14 iterations (run 19) and after 12 on record 24's new clock plan, 0 after each ECO round of record 23 (17 and 6 iterations); the kit's DRC deck: 0 on run 16's layout and on record 21's (399 of 1,995 windows), the deck on record 23's layout: 0 (399 of 1,995 windows); record 25's first ECO round: 0 after the router, the deck 0 (399 of 1,995 windows); its second round 109 after 20 iterations, stopped; record 26: the first round on record 25's base 1,776 after 9 iterations in the east band, stopped; the base with the east band at 40%: 0 after its 7th iteration (record 25's base: its 16th), its first ECO round 1,031 from the 5th to the 64th iteration after a pin-access retry; record 27: its first ECO round routed incrementally stopped on a pin without access point in four attempts, routed again from scratch 0 after its 6th iteration, the kit's DRC deck 0 (399 of 1,995 windows); its second round 0 after its 7th iteration | 23, 24, 25, 26, 27 | met on every signed layout |
+| Top setup and hold, routed (`signoff run`, extracted) | slack >= 0 | record 27, first ECO round on record 26's base, every net routed again: WIDE and DUAL setup -63.4 ps at 113 of 15,948 endpoints (`u_core_rst_sync/rst_stage2` through the reset tree to `u_status`), hold -1.9 ps at 4 endpoints (DUAL, SS, `rx1_tdata` into `u_part1`), hold at FF met, SHIFT met; slew 336.6 ps at 3 pins (320). Record 25, first ECO round on record 24's layout: setup -32.5 ps at 2 endpoints (`u_regs/excite[9]` to `u_basis_tx/source_data[0]`, paths that the RTL now cuts), hold -4.5 ps at FF at 1 endpoint; record 23's second round: hold met, setup -20.7 ps at 18 | 23, 25, 27 | open; the second ECO round, which repairs against the first round's extraction, not yet run on record 26's base |
 | Top supply drop | 1% | `signoff run`: 3.03% (VDD), 3.10% (VSS), fed at each partition's centre (tried again with signoff 1.6d in runs 21, 23 and record 25: the same); own check fed at the real crossings (partition grid only): 0.910% (VDD) and 0.719% (VSS) | 21, 23, 25 | open (tool) |
 | pim_part rebuild before the clock fixes | SIGNOFF PASS | FAIL: IR drop 1.31% (VDD) at a clock leaf buffer, clock slew 94.0 ps at 19 pins (register-file clock hung behind another file) | 12 | fixed in run 14 |
-| SLVT share | 32% | pim_part 18.5% of cells (16.1% of area), the top's own 22.0% (18.5%), overall 18.9% (16.4%) on run 16's layout | 18 | met |
+| SLVT share | 32% | pim_part 18.5% of cells (16.1% of area), the top's own 20.9% (17.4%), overall 18.8% (16.3%) on record 27's first ECO round; run 16's layout: the top's own 22.0% (18.5%), overall 18.9% (16.4%) | 18, 27 | met |
 | Chain update | 512 / MAC units + 96 = 608 cycles | 515 (partition bench), 509 (top bench) | signoff bench | met |
 | MAC units | 1 to 2 | 1 | ID register, top bench | met |
 | Bench, coverage, mutants, both levels | pass | pass | CI | pass |
@@ -80,7 +97,7 @@ files' typical-only timing views are estimates, as the command notes.
 | Scan shift through every chain (own) | every chain | pim_part 4 chains (7,189 flops) routed; the top's 36 chains (64,439 flops, 10 lockup latches) on record 23's netlist and on record 25's first ECO round | 15, 23, 25 | met |
 | Mode-switch netlist simulation (own) | no phase under half the smp_w period, no lost or repeated sample | pim_part routed: 720 switches, every phase at least 1,017 ps, 49,280 beats once each; the top's netlist of record 23: 80 switches in zero and unit delay, shortest phase 1,017 ps | 15, 23 | met |
 | `signoff --early` | pass at each level | pim_part on its placed database, cavally_pim on its synthesized netlist | CI | pass |
-| Flat timing across the hierarchy (own) | slack >= 0 | record 25's first ECO round on record 24's layout: WIDE (record 25) and DUAL (record 26) setup core_clk -32.5 ps (the sign-off's configuration paths), bounded paths -1.7 ps, cfg_clk +30.3 ps; hold at FF core_clk -4.5 ps at 1 endpoint (the sign-off's scan input), smp_w and smp_d +13.6 to +22.9 ps; SHIFT (record 26): setup met (+378.1 ps), hold at FF scan_clk -46.6 ps at 536 endpoints (`basis_tx` into the partitions' `u_basis_rx`); record 23: hold smp_w -34.1 ps at 923 endpoints | 23, 25, 26 | open |
+| Flat timing across the hierarchy (own) | slack >= 0 | record 27, first ECO round on record 26's base: WIDE and DUAL setup core_clk -63.4 ps at 113 endpoints (the sign-off's reset tree), cfg_clk +66.7 ps, bounded paths +24.3 ps; hold at FF met (core_clk +4.4 ps, smp_w +12.1 ps, smp_d +9.8 ps, cfg_clk +11.9 ps); SHIFT setup +500.0 ps, hold at FF -2.1 ps at 12 endpoints (`tx_tdata` ports into the TX FIFO). Record 26 on record 25's layout: SHIFT hold -46.6 ps at 536 endpoints (`basis_tx` into the partitions' `u_basis_rx`), which the SHIFT balance edit took out | 25, 26, 27 | open |
 
 `MAC_UNITS` is 1. The first synthesis with two MAC units gave 64,860 cells and one gave 48,045, so one
 unit comes nearer the 27,000-cell estimate; both are well over it. The largest parts of the partition
@@ -97,7 +114,12 @@ cells), 395 um2 of taps and 13,548 um2 of window SRAMs beside the eight partitio
 Open items
 ----------
 
-- The top's setup misses only on the paths from the register file's configuration and CTRL registers
+- Record 27's first ECO round (every net routed again) misses setup by 63.4 ps at 113 endpoints on
+  the core reset synchronizer's buffer tree into `u_status` and others; its repair had met setup with
+  its 40 ps margin against the base's extraction, and routing every net again moved the wires of
+  nets that it had not touched. The second round repairs against the first round's extraction; it
+  has not run on this base yet. Before, the top's setup missed only on the paths from the register
+  file's configuration and CTRL registers
   (cfg_clk, east region) across the die to `basis_tx`'s round state (core_clk): -32.5 ps at 2
   endpoints in record 25's sign-off, -20.7 ps at 18 in record 23's. Moving those registers toward
   their readers by placement closed them at placement (+226 ps) but overflowed the channel by 250 at
@@ -110,17 +132,26 @@ Open items
   east cfg_clk registers are clocked 125 ps before the launching register.
 - Detailed routing of the ECO rounds: on record 25's base the first round stalled at 1,776
   violations in the east band, which the base run had barely routed; the band is now sized at 40%
-  density (record 26). After a pin without access point (DRT-1231) the stage routes again; both such
-  retries so far (records 25 and 26) stood still (109 and 1,031 violations); destroying the wires of
-  every net of the round before the retry changed nothing (record 26), so the record 26 base's ECO
-  rounds have not routed.
+  density (record 26). On that base the rounds' incremental routing failed two ways (record 27). The
+  incremental global route counts every routed wire as an obstruction of its tracks and then took
+  the flow's 25% layer adjustment off what was left, so where the channel by the east band was
+  filled it sent 38 to 69 of the round's nets around partition `u_part3` by the die's edge (2.8 ns of
+  slew, -917.8 ps of setup after routing). Without the adjustment the router, starting from the
+  base's wires, stopped on a pin without access point (DRT-1231) in its 2nd iteration in each of
+  four attempts, on three pins, two with no new cell near them, also with six access points a pin.
+  The ECO stage now routes every net again from scratch (the flow's global route, no overflow; the
+  router, 0 after its 6th iteration), and keeps the restart from the round's input for a stop.
 - On the routed layout the clock trees that the estimate had balanced came apart (record 24). The ECO
   edits pad the partitions' clock pins to the routed arrivals: in record 25's first round the leg
   match fell from 40.1 to 24.7 ps and the sample skew across the block stayed under 100 ps (90.1 ps),
   but the pads took the latest pins a few ps over the top's shares (core_clk pins 328.2 ps against
   325, sample pins 402.5 ps against 400). core_clk's skew across the block (105.2 ps) comes from the
-  top's own register trees (west root from 451.2 ps, east root to 556.4 ps); the ECO edits now pad
-  those roots too (edit trial only). The top's own shares (325, 40, 40, 400 and 40 ps) miss.
+  top's own register trees (west root from 451.2 ps, east root to 556.4 ps); pads in front of those
+  roots were tried and taken out again (record 26), since most of the skew lies inside one root.
+  On record 27's first round core_clk's skew across the block is 90.7 ps (SS) and 97.8 ps (FF), met;
+  there the sample skew at FF (111.6 and 103.3 ps) and the leg match at SS (56.5 ps, in `u_part1`)
+  miss. The top's own shares (325, 40, 40, 400 and 40 ps) missed on record 25's round and were not
+  measured on record 27's.
 - Restricting the clock nets to M5 to M7 at global route (a probe on record 24's tree step) took the
   trees 25 to 36 ps earlier and the top's core_clk spread from 84.8 to 76.2 ps, with the worst setup
   slack 39 ps lower; the flow keeps M4 to M7 until those paths are read.
@@ -137,11 +168,16 @@ Open items
 - The sample clocks' skew across the block, flat, was 183.6 ps (smp_w) and 174.7 ps (smp_d) after
   record 23's ECO rounds, and core_clk's 102.7 ps; on record 24's new plan, routed before its ECO
   rounds, they are 78.4, 68.0 and 94.4 ps (WIDE, slow), all under 100 ps.
-- Flat hold in SHIFT misses by 46.6 ps at 536 endpoints on record 25's signed layout (FF; record
+- Flat hold in SHIFT missed by 46.6 ps at 536 endpoints on record 25's signed layout (FF; record
   26): capture paths from `basis_tx`'s leaf stages into each partition's `u_basis_rx`, whose
-  registers scan_clk reaches 123 ps after the top's. The views-based sign-off does not see them,
-  since the partition's views are written in the functional modes. Flat DUAL repeats WIDE's
-  figures, and flat SHIFT setup is met.
+  registers scan_clk reached 123 ps after the top's, because in a partition scan_clk passes two
+  buffers and the test mux's other leg before its tree. The views-based sign-off does not see them,
+  since the partition's views are written in the functional modes. The fifth ECO edit (record 27)
+  removes the pads of the partitions' scan_clk root and pads the top's own scan_clk loads until the
+  partitions' registers lag the top's as much in SHIFT as in WIDE, with the 80.3 ps that the
+  partition's scan_clk pin adds taken from flat timing of record 25's layout. On record 27's first
+  round flat SHIFT hold misses by 2.1 ps at 12 endpoints, all `tx_tdata` ports into the TX FIFO
+  (the tester's 60 ps hold); flat DUAL repeats WIDE's figures, and flat SHIFT setup is met.
 - Flat hold missed by 34.1 ps at 923 smp_w endpoints after record 23's ECO rounds (WIDE, FF; record
   21: 28.5 ps at 418), which the views-based sign-off does not see: `tx_tdata` into the TX FIFO,
   whose registers were clocked 128 ps after the mean smp_w arrival over every register, flat. Record
@@ -166,6 +202,9 @@ Known weaknesses
 - The sample-clock mux's own flip-flops run on `smp_w` and `smp_d`, never on `scan_clk`, so after a
   sample reset in test mode the stream slaves leave their switching state only while the sample clocks
   run.
+- The SHIFT balance edit takes the 80.3 ps that a partition's scan_clk pin adds over its core_clk pin
+  from flat timing of record 25's layouts, since the partition's views carry no scan_clk path; a
+  partition built again needs that figure measured again.
 - Forwarding between two MAC units is built but never exercised with one unit.
 - The top's east region holds its cells only by their start: global placement diverged with a fence
   and legalization failed inside one (run 13), so later repair buffers may stand anywhere.
