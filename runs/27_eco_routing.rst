@@ -151,7 +151,10 @@ the pins against the base's routed arrivals overshot once the clock nets were ro
 SLVT share (``scripts/slvt_share.tcl``): the top's own cells 20.9% (17.4% of area), overall 18.8%
 (16.3%), within 32%.
 
-Not run on this layout: scan shift, the mode-switch simulation and the partitions' supply drop.
+Scan shift (``scripts/scan_shift.sh cavally_pim`` on the round's netlist with the partition's): PASS, 36
+chains, 64,539 flops, 10 lockup latches, 2,246 cycles.
+
+Not run on this layout: the mode-switch simulation and the partitions' supply drop.
 
 The second round
 ----------------
