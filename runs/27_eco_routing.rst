@@ -154,7 +154,15 @@ SLVT share (``scripts/slvt_share.tcl``): the top's own cells 20.9% (17.4% of are
 Scan shift (``scripts/scan_shift.sh cavally_pim`` on the round's netlist with the partition's): PASS, 36
 chains, 64,539 flops, 10 lockup latches, 2,246 cycles.
 
-Not run on this layout: the mode-switch simulation and the partitions' supply drop.
+The mode-switch simulation (``scripts/mode_switch.sh --top`` on the round's netlist): FAIL. In zero
+delay its four runs pass (10 switches each, every phase at least 1,017 ps); in unit delay (1 ps on
+each of the 1,531 cells of the clock paths, none on data) all four fail before any switch, the
+bench reading wrong energies at its step 2 (``WORST_ENERGY`` 0x0003d4c4 against 0x0001b223).
+Record 23's netlist passed both. Not analysed; a capture clock with more cells than its launch
+clock races in that model (the ECO rounds since record 24 pad the partitions' clock pins), but
+that is not shown. It stays a listed miss.
+
+Not run on this layout: the partitions' supply drop.
 
 The second round
 ----------------

@@ -95,7 +95,7 @@ files' typical-only timing views are estimates, as the command notes.
 | Bench, coverage, mutants, both levels | pass | pass | CI | pass |
 | Four-state reset simulation (own) | no unknown control output | passes; fails with +no_reset | `scripts/reset_x.sh` | pass |
 | Scan shift through every chain (own) | every chain | pim_part 4 chains (7,189 flops) routed; the top's 36 chains (64,439 flops, 10 lockup latches) on record 23's netlist and on record 25's first ECO round; 64,539 flops and 10 lockup latches on record 27's first ECO round | 15, 23, 25, 27 | met |
-| Mode-switch netlist simulation (own) | no phase under half the smp_w period, no lost or repeated sample | pim_part routed: 720 switches, every phase at least 1,017 ps, 49,280 beats once each; the top's netlist of record 23: 80 switches in zero and unit delay, shortest phase 1,017 ps | 15, 23 | met |
+| Mode-switch netlist simulation (own) | no phase under half the smp_w period, no lost or repeated sample | pim_part routed: 720 switches, every phase at least 1,017 ps, 49,280 beats once each; the top's netlist of record 23: 80 switches in zero and unit delay, shortest phase 1,017 ps; record 27's first ECO round: zero delay passes (40 switches), unit delay fails in all four runs before any switch (wrong energies at the bench's step 2), not analysed | 15, 23, 27 | missed on record 27's layout (unit delay) |
 | `signoff --early` | pass at each level | pim_part on its placed database, cavally_pim on its synthesized netlist | CI | pass |
 | Flat timing across the hierarchy (own) | slack >= 0 | record 27, first ECO round on record 26's base: WIDE and DUAL setup core_clk -63.4 ps at 113 endpoints (the sign-off's reset tree), cfg_clk +66.7 ps, bounded paths +24.3 ps; hold at FF met (core_clk +4.4 ps, smp_w +12.1 ps, smp_d +9.8 ps, cfg_clk +11.9 ps); SHIFT setup +500.0 ps, hold at FF -2.1 ps at 12 endpoints (`tx_tdata` ports into the TX FIFO). Record 26 on record 25's layout: SHIFT hold -46.6 ps at 536 endpoints (`basis_tx` into the partitions' `u_basis_rx`), which the SHIFT balance edit took out | 25, 26, 27 | open |
 
