@@ -198,4 +198,8 @@ lock,design,size,logic,timing,layout,lvs,levels``, the default variant ``eco``):
 79 of 15,948 endpoints in WIDE and DUAL at SS, ``scan_in[32]`` to
 ``u_tx_ingress/u_fifo/storage[6][11]``'s scan input (the port's bound); hold met in every mode and
 corner; slew over at 2 pins (330.1 ps); LVS, equivalence, routing, power, crossings, parasitics and
-corners pass. Its DRC deck was started but had not finished when this record was written.
+corners pass. The command's verdict: SIGNOFF PARTIAL (not signed off), 19 checks pass, open: the
+supply drop and the exceptions' audit (the 'tool:' items), slack and electrical (listed in
+``signoff/pending``); worst hold slack +4.4 ps; 7,375.3 um2 of cells by its count, 547,550 um of wire,
+546.09 mW. Its DRC deck was started but had not finished when this record was written, and is not
+reported.

@@ -481,6 +481,16 @@ violations that sign-off counts.
      - 0 after the 7th iteration (router)
      - 7,770 (standard cells, taps included)
      - 27
+   * - second round, sign-off (``signoff run``, variant eco)
+     - cavally_pim
+     - sign-off, SIGNOFF PARTIAL
+     - -39.2 (WIDE and DUAL, SS; 79 of 15,948 endpoints, scan_in[32] into the TX FIFO)
+     - -731
+     - +4.4 (met in every mode and corner)
+     - 0
+     - 0 (router); the deck not finished
+     - 7,375 (sign-off's count)
+     - 27
 
 The clock-tree run used RTL between the first and the restructured version, and was stopped when the
 RTL changed. Its repair log shows the sample-domain paths into the RX FIFO failing (-392.9 ps before
