@@ -52,9 +52,8 @@ routing, power, crossings and corners pass. Flat, SHIFT hold misses by 2.1 ps at
 103.3 ps) miss; the kit's DRC deck passes. Its second round, routed again from scratch too, took
 setup to -39.2 ps at 79 endpoints (sign-off; a scan input port's bound into the TX FIFO, the reset
 tree at -21.9 ps), with hold met and slew over at 2 pins, but moved the clock nets' wires with the
-rest: flat, core_clk's
-skew across the block came back to 104.1 ps at FF, the sample skew to 133.2 ps, and SHIFT hold to
--17.4 ps; the next ECO change keeps the clock nets' wires through the rounds. Two
+rest: flat, core_clk's skew across the block came back to 104.1 ps at FF, the sample skew to 133.2
+ps, and SHIFT hold to -17.4 ps; the next ECO change keeps the clock nets' wires through the rounds. Two
 items where the sign-off command itself reads wrong (its point-load supply drop, and its exception
 audit) stay open too. `signoff/pending` lists the open items with their figures.
 
