@@ -201,5 +201,5 @@ corner; slew over at 2 pins (330.1 ps); LVS, equivalence, routing, power, crossi
 corners pass. The command's verdict: SIGNOFF PARTIAL (not signed off), 19 checks pass, open: the
 supply drop and the exceptions' audit (the 'tool:' items), slack and electrical (listed in
 ``signoff/pending``); worst hold slack +4.4 ps; 7,375.3 um2 of cells by its count, 547,550 um of wire,
-546.09 mW. Its DRC deck was started but had not finished when this record was written, and is not
-reported.
+546.09 mW. Its DRC deck (``--only drc -j 3``, in a folder of its own): PASS, on 399 of the die's 1,995
+windows.

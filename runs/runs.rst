@@ -488,7 +488,7 @@ violations that sign-off counts.
      - -731
      - +4.4 (met in every mode and corner)
      - 0
-     - 0 (router); the deck not finished
+     - 0 (router); the kit's deck 0 (399 of 1,995 windows)
      - 7,375 (sign-off's count)
      - 27
 

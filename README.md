@@ -84,8 +84,8 @@ files' typical-only timing views are estimates, as the command notes.
 | Placed setup, cavally_pim, WIDE and DUAL | >= -51 ps | core_clk +74.1 ps, cfg_clk +92.6 ps, smp_w/smp_d +137.2 ps | 06 | met at placement |
 | Top clock tree: insertion 595 ps (core) and 700 ps (sample) flat, skew 100 ps across the block, legs within 40 ps | see limits | record 27, first ECO round on record 26's base (SS / FF, extracted, flat, WIDE): core_clk 536.0 ps with 90.7 / 97.8 ps across the block, cfg_clk 520.0 ps with 41.2 / 67.7 ps, sample behind the muxes 636.6 and 634.6 ps with 88.9 / 111.6 ps (smp_w) and 87.6 / 103.3 ps (smp_d) across the block, legs within 56.5 / 33.1 ps; the top's own shares (SS): core_clk registers 535.0 ps with 89.8 ps skew (325 and 40), partitions' core_clk pins up to 324.9 ps (325, met), cfg_clk skew 41.2 ps (40), sample registers 636.6 and 630.8 ps with 83.8 ps skew (400 and 40), partitions' smp_w pins up to 372.1 ps (met) and smp_d pins up to 416.9 ps (400; `u_part1`, whose pads from the base's arrivals overshot after routing again). Record 25's first round: core_clk 105.2 / 109.2 ps across the block, sample 90.1 and 90.0 ps, legs 24.7 ps; its own shares missed (core_clk registers 556.4 ps with 105.2 ps skew against 325 and 40, partitions' core_clk pins up to 328.2 ps against 325, cfg_clk skew 53.2 ps against 40, sample registers 617.0 and 622.5 ps with 90.0 ps skew against 400 and 40, partitions' sample pins up to 402.5 ps against 400) | 25, 27 | record 27: core_clk and cfg_clk skew and every insertion met; the sample skew at FF and the leg match at SS missed |
 | Top global route | no overflow | 0 (runs 16, 19 and record 24); run 13 did not converge (13,592 after 10) | 19, 24 | met |
-| Top detailed routing | no violation | 0 after 14 iterations (run 19) and after 12 on record 24's new clock plan, 0 after each ECO round of record 23 (17 and 6 iterations); the kit's DRC deck: 0 on run 16's layout and on record 21's (399 of 1,995 windows), the deck on record 23's layout: 0 (399 of 1,995 windows); record 25's first ECO round: 0 after the router, the deck 0 (399 of 1,995 windows); its second round 109 after 20 iterations, stopped; record 26: the first round on record 25's base 1,776 after 9 iterations in the east band, stopped; the base with the east band at 40%: 0 after its 7th iteration (record 25's base: its 16th), its first ECO round 1,031 from the 5th to the 64th iteration after a pin-access retry; record 27: its first ECO round routed incrementally stopped on a pin without access point in four attempts, routed again from scratch 0 after its 6th iteration, the kit's DRC deck 0 (399 of 1,995 windows); its second round 0 after its 7th iteration | 23, 24, 25, 26, 27 | met on every signed layout |
-| Top setup and hold, routed (`signoff run`, extracted) | slack >= 0 | record 27, first ECO round on record 26's base, every net routed again: WIDE and DUAL setup -63.4 ps at 113 of 15,948 endpoints (`u_core_rst_sync/rst_stage2` through the reset tree to `u_status`), hold -1.9 ps at 4 endpoints (DUAL, SS, `rx1_tdata` into `u_part1`), hold at FF met, SHIFT met; slew 336.6 ps at 3 pins (320). Record 25, first ECO round on record 24's layout: setup -32.5 ps at 2 endpoints (`u_regs/excite[9]` to `u_basis_tx/source_data[0]`, paths that the RTL now cuts), hold -4.5 ps at FF at 1 endpoint; record 23's second round: hold met, setup -20.7 ps at 18 | 23, 25, 27 | open; record 27's second round: setup -39.2 ps at 79 endpoints (a `scan_in` port's bound into the TX FIFO), hold met, slew over at 2 pins (SIGNOFF PARTIAL) |
+| Top detailed routing | no violation | 0 after 14 iterations (run 19) and after 12 on record 24's new clock plan, 0 after each ECO round of record 23 (17 and 6 iterations); the kit's DRC deck: 0 on run 16's layout and on record 21's (399 of 1,995 windows), the deck on record 23's layout: 0 (399 of 1,995 windows); record 25's first ECO round: 0 after the router, the deck 0 (399 of 1,995 windows); its second round 109 after 20 iterations, stopped; record 26: the first round on record 25's base 1,776 after 9 iterations in the east band, stopped; the base with the east band at 40%: 0 after its 7th iteration (record 25's base: its 16th), its first ECO round 1,031 from the 5th to the 64th iteration after a pin-access retry; record 27: its first ECO round routed incrementally stopped on a pin without access point in four attempts, routed again from scratch 0 after its 6th iteration, the kit's DRC deck 0 (399 of 1,995 windows); its second round 0 after its 7th iteration, the deck 0 (399 of 1,995 windows) | 23, 24, 25, 26, 27 | met on every signed layout |
+| Top setup and hold, routed (`signoff run`, extracted) | slack >= 0 | record 27, first ECO round on record 26's base, every net routed again: WIDE and DUAL setup -63.4 ps at 113 of 15,948 endpoints (`u_core_rst_sync/rst_stage2` through the reset tree to `u_status`), hold -1.9 ps at 4 endpoints (DUAL, SS, `rx1_tdata` into `u_part1`), hold at FF met, SHIFT met; slew 336.6 ps at 3 pins (320). Record 25, first ECO round on record 24's layout: setup -32.5 ps at 2 endpoints (`u_regs/excite[9]` to `u_basis_tx/source_data[0]`, paths that the RTL now cuts), hold -4.5 ps at FF at 1 endpoint; record 23's second round: hold met, setup -20.7 ps at 18 | 23, 25, 27 | open; record 27's second round: setup -39.2 ps at 79 endpoints (a `scan_in` port's bound into the TX FIFO), hold met, slew over at 2 pins (SIGNOFF PARTIAL; the DRC deck passes) |
 | Top supply drop | 1% | `signoff run`: 3.03% (VDD), 3.10% (VSS), fed at each partition's centre (tried again with signoff 1.6d in runs 21, 23 and record 25: the same); own check fed at the real crossings (partition grid only): 0.910% (VDD) and 0.719% (VSS) | 21, 23, 25 | open (tool) |
 | pim_part rebuild before the clock fixes | SIGNOFF PASS | FAIL: IR drop 1.31% (VDD) at a clock leaf buffer, clock slew 94.0 ps at 19 pins (register-file clock hung behind another file) | 12 | fixed in run 14 |
 | SLVT share | 32% | pim_part 18.5% of cells (16.1% of area), the top's own 20.9% (17.4%), overall 18.8% (16.3%) on record 27's first ECO round; run 16's layout: the top's own 22.0% (18.5%), overall 18.9% (16.4%) | 18, 27 | met |
