@@ -136,6 +136,12 @@ are released through a two-stage reset synchronizer in each clock domain that th
 partition for ``core_rst_n`` and ``smp_rst_n``). Registers behind the synchronizers use synchronous reset.
 In test mode (``test_mode`` = 1) each synchronized reset follows its reset pin directly.
 
+The top's core units (window, basis generator, basis transmitter, ranking and status) register the
+synchronized core reset once more at their entry, so that its fan-out starts inside each unit and no
+reset path crosses the die in one cycle. These units enter and leave reset one ``core_clk`` edge after
+the synchronizer, all on the same edge. The five registers are scan flops, so in test mode they follow
+the pin one edge late.
+
 While ``smp_rst_n`` is low each sample-clock mux passes ``smp_w`` (from the sixth ``smp_w`` edge of the
 reset on, after the ``smp_d`` leg has stopped), so that the sample domain is reset from any power-up
 state. After the release the mux switches to the clock that ``smp_sel`` names, by the sequence above. Both

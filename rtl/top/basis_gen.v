@@ -10,6 +10,13 @@ module basis_gen (
   output reg [31:0] energy
 );
 
+  // the synchronized core reset is registered once more here, so that its fan-out starts inside
+  // the unit and no reset path crosses the die in one cycle
+  reg unit_rst_n;
+
+  always @(posedge clk)
+    unit_rst_n <= rst_n;
+
   localparam KIND_SQUARE = 2'd0;
   localparam KIND_TERM = 2'd1;
   localparam KIND_ENERGY = 2'd2;
@@ -38,7 +45,7 @@ module basis_gen (
   reg [5:0] step;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       running <= 1'b0;
       step <= 6'd0;
     end else if (start) begin
@@ -126,7 +133,7 @@ module basis_gen (
   integer stage;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       tag_valid <= 6'd0;
     end else begin
       tag_valid <= {tag_valid[4], tag_valid[3] && tag_kind[3] != KIND_ENERGY, tag_valid[2:0],
@@ -219,7 +226,7 @@ module basis_gen (
   end
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       energy_valid <= 1'b0;
     end else begin
       energy_valid <= energy_product && tag_number[3] == 4'd15;

@@ -36,11 +36,18 @@ module basis_tx (
   output [511:0] bas_data
 );
 
+  // the synchronized core reset is registered once more here, so that its fan-out starts inside
+  // the unit and no reset path crosses the die in one cycle
+  reg unit_rst_n;
+
+  always @(posedge clk)
+    unit_rst_n <= rst_n;
+
   // credit returns, registered on arrival
   reg [7:0] free_arrived;
 
   always @(posedge clk) begin
-    if (!rst_n)
+    if (!unit_rst_n)
       free_arrived <= 8'd0;
     else
       free_arrived <= res_free;
@@ -55,7 +62,7 @@ module basis_tx (
   reg step_q;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       enable_q <= 1'b0;
       restart_q <= 1'b0;
       step_q <= 1'b0;
@@ -79,7 +86,7 @@ module basis_tx (
       reg [1:0] credit;
 
       always @(posedge clk) begin
-        if (!rst_n)
+        if (!unit_rst_n)
           credit <= 2'd2;
         else
           credit <= credit - {1'b0, round_start} + {1'b0, free_arrived[part]};
@@ -124,7 +131,7 @@ module basis_tx (
   wire skip = round_invalid || round_uncorrectable || energy < excite_q;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       round_active <= 1'b0;
       address_pending <= 1'b0;
       read_start <= 1'b0;
@@ -161,7 +168,7 @@ module basis_tx (
   reg taken_again;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       taken_again <= 1'b0;
       restart_taken <= 1'b0;
       step_taken <= 1'b0;
@@ -184,7 +191,7 @@ module basis_tx (
   reg [63:0] source_data;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       source_valid <= 1'b0;
       source_hdr <= 1'b0;
       source_last <= 1'b0;
@@ -220,7 +227,7 @@ module basis_tx (
     for (copy = 0; copy < 2; copy = copy + 1) begin : g_half
       basis_stage u_stage (
         .clk(clk),
-        .rst_n(rst_n),
+        .rst_n(unit_rst_n),
         .in_valid(source_valid),
         .in_hdr(source_hdr),
         .in_last(source_last),
@@ -235,7 +242,7 @@ module basis_tx (
     for (copy = 0; copy < 4; copy = copy + 1) begin : g_column
       basis_stage u_stage (
         .clk(clk),
-        .rst_n(rst_n),
+        .rst_n(unit_rst_n),
         .in_valid(half_valid[copy / 2]),
         .in_hdr(half_hdr[copy / 2]),
         .in_last(half_last[copy / 2]),
@@ -250,7 +257,7 @@ module basis_tx (
     for (copy = 0; copy < 8; copy = copy + 1) begin : g_leaf
       basis_stage u_stage (
         .clk(clk),
-        .rst_n(rst_n),
+        .rst_n(unit_rst_n),
         .in_valid(column_valid[copy % 4]),
         .in_hdr(column_hdr[copy % 4]),
         .in_last(column_last[copy % 4]),

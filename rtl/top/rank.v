@@ -14,6 +14,13 @@ module rank (
   output [31:0] read_data
 );
 
+  // the synchronized core reset is registered once more here, so that its fan-out starts inside
+  // the unit and no reset path crosses the die in one cycle
+  reg unit_rst_n;
+
+  always @(posedge clk)
+    unit_rst_n <= rst_n;
+
   // one burst tracker a partition, each beside its partition's result pins
   wire [7:0] link_valid;
   wire [63:0] link_data;
@@ -23,7 +30,7 @@ module rank (
     for (part = 0; part < 8; part = part + 1) begin : g_tracker
       rank_tracker u_tracker (
         .clk(clk),
-        .rst_n(rst_n),
+        .rst_n(unit_rst_n),
         .res_valid(res_valid[part]),
         .res_tag(res_tag[6 * part +: 6]),
         .res_energy(res_energy[32 * part +: 32]),
@@ -38,7 +45,7 @@ module rank (
   reg [63:0] beat_data;
 
   always @(posedge clk) begin
-    if (!rst_n)
+    if (!unit_rst_n)
       beat_valid <= 8'd0;
     else
       beat_valid <= link_valid;
@@ -57,7 +64,7 @@ module rank (
     for (link = 0; link < 8; link = link + 1) begin
       if (beat_valid[link])
         gathered[32 * link +: 32] <= {beat_data[8 * link +: 8], gathered[32 * link + 8 +: 24]};
-      if (!rst_n)
+      if (!unit_rst_n)
         beat_count[3 * link +: 3] <= 3'd0;
       else if (write_valid[link])
         beat_count[3 * link +: 3] <= 3'd0;
@@ -87,7 +94,7 @@ module rank (
         chain_term[chain] <= write_term[4 * (chain / 4) +: 4];
         chain_energy[chain] <= gathered[32 * (chain / 4) +: 32];
       end
-      if (!rst_n)
+      if (!unit_rst_n)
         chain_valid[chain] <= 1'b0;
       else if (write_valid[chain / 4] && write_chain[2 * (chain / 4) +: 2] == chain[1:0])
         chain_valid[chain] <= 1'b1;
@@ -111,7 +118,7 @@ module rank (
   reg [31:0] visit_energy;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       sweep_index <= 5'd0;
       visit_first <= 1'b0;
       visit_last <= 1'b0;
@@ -139,7 +146,7 @@ module rank (
   wire [31:0] next_energy = take ? visit_energy : best_energy;
 
   always @(posedge clk) begin
-    if (!rst_n)
+    if (!unit_rst_n)
       best_valid <= 1'b0;
     else
       best_valid <= next_valid;
@@ -152,7 +159,7 @@ module rank (
   reg published;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       published <= 1'b0;
       worst_valid <= 1'b0;
       worst_chain <= 5'd0;
@@ -171,7 +178,7 @@ module rank (
 
   // ALARM, compared one cycle after publishing
   always @(posedge clk) begin
-    if (!rst_n)
+    if (!unit_rst_n)
       alarm_event <= 1'b0;
     else
       alarm_event <= published && worst_valid && worst_energy >= alarm_threshold;

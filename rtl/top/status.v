@@ -24,6 +24,13 @@ module status (
   output reg idle
 );
 
+  // the synchronized core reset is registered once more here, so that its fan-out starts inside
+  // the unit and no reset path crosses the die in one cycle
+  reg unit_rst_n;
+
+  always @(posedge clk)
+    unit_rst_n <= rst_n;
+
   // events registered on arrival
   reg alarm_arrived;
   reg tx_strobe_arrived;
@@ -36,7 +43,7 @@ module status (
   reg skip_arrived;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       alarm_arrived <= 1'b0;
       tx_strobe_arrived <= 1'b0;
       corrected_arrived <= 3'd0;
@@ -74,7 +81,7 @@ module status (
   reg [4:0] counter_clear_seen;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       status_write_seen <= 1'b0;
       counter_clear_seen <= 5'd0;
     end else begin
@@ -91,7 +98,7 @@ module status (
                             uncorrectable_arrived != 3'd0, tx_strobe_arrived, alarm_arrived};
 
   always @(posedge clk) begin
-    if (!rst_n)
+    if (!unit_rst_n)
       status <= 24'd0;
     else
       status <= (status & ~(status_clear ? status_clear_mask : 24'd0)) | status_set;
@@ -100,7 +107,7 @@ module status (
   // counters
   status_counter u_rounds (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(unit_rst_n),
     .clear(counter_clear_now[0]),
     .increment({3'd0, round_arrived}),
     .value(rounds)
@@ -108,7 +115,7 @@ module status (
 
   status_counter u_skips (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(unit_rst_n),
     .clear(counter_clear_now[1]),
     .increment({3'd0, skip_arrived}),
     .value(skips)
@@ -116,7 +123,7 @@ module status (
 
   status_counter u_ecc_corr (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(unit_rst_n),
     .clear(counter_clear_now[2]),
     .increment({1'b0, corrected_arrived}),
     .value(ecc_corr)
@@ -124,7 +131,7 @@ module status (
 
   status_counter u_ecc_uncorr (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(unit_rst_n),
     .clear(counter_clear_now[3]),
     .increment({1'b0, uncorrectable_arrived}),
     .value(ecc_uncorr)
@@ -132,7 +139,7 @@ module status (
 
   status_counter u_reinits (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(unit_rst_n),
     .clear(counter_clear_now[4]),
     .increment(reinit_count),
     .value(reinits)
@@ -140,7 +147,7 @@ module status (
 
   // STATE.IDLE
   always @(posedge clk) begin
-    if (!rst_n)
+    if (!unit_rst_n)
       idle <= 1'b1;
     else
       idle <= !round_active && credits_full;

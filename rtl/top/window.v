@@ -17,11 +17,18 @@ module window (
   output reg [2:0] ecc_uncorrectable
 );
 
+  // the synchronized core reset is registered once more here, so that its fan-out starts inside
+  // the unit and no reset path crosses the die in one cycle
+  reg unit_rst_n;
+
+  always @(posedge clk)
+    unit_rst_n <= rst_n;
+
   // newest index and fill count since alignment
   reg [11:0] fill;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       aligned <= 1'b0;
       newest <= 16'd0;
       fill <= 12'd0;
@@ -68,7 +75,7 @@ module window (
   wire read_reject = read_pending && index_written && !index_valid;
 
   always @(posedge clk) begin
-    if (!rst_n)
+    if (!unit_rst_n)
       read_pending <= 1'b0;
     else if (read_start)
       read_pending <= 1'b1;
@@ -83,7 +90,7 @@ module window (
   reg [155:0] memory_wdata;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       memory_enable <= 1'b0;
       memory_write <= 1'b0;
     end else begin
@@ -135,7 +142,7 @@ module window (
   reg read_stage_syndrome;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       read_stage_input <= 1'b0;
       read_stage_memory <= 1'b0;
       read_stage_syndrome <= 1'b0;
@@ -159,7 +166,7 @@ module window (
   // The counts leave for the status counters at the far end of the die from a register here, because
   // the decoders' logic and the wire across the die do not fit one core cycle together.
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       ecc_corrected <= 3'd0;
       ecc_uncorrectable <= 3'd0;
     end else begin

@@ -74,7 +74,8 @@ module tb_rank;
     end
   endfunction
 
-  // rst_n low from reset_from to reset_to
+  // the unit registers its reset once, so rst_n is driven one cycle ahead of the window from
+  // reset_from to reset_to, in which the unit's registers are held in reset
   integer reset_from;
   integer reset_to;
   integer release_cycle;
@@ -311,7 +312,7 @@ module tb_rank;
         res_tag[6 * part +: 6] = junk[5:0];
         res_energy[32 * part +: 32] = random_word(0);
         res_valid[part] = 1'b0;
-        if (!rst_n && !(sending[part] && burst_next[part] == cycle))
+        if (cycle >= reset_from && cycle <= reset_to && !(sending[part] && burst_next[part] == cycle))
           res_valid[part] = junk[6];
         if (sending[part] && burst_next[part] == cycle) begin
           term = burst_term[part];
@@ -577,7 +578,7 @@ module tb_rank;
       release_cycle = cycle;
       checking = 1'b1;
     end
-    rst_n = !(cycle >= reset_from && cycle <= reset_to);
+    rst_n = !(cycle + 1 >= reset_from && cycle + 1 <= reset_to);
     for (part_taken = 0; part_taken < parts; part_taken = part_taken + 1)
       if (requested[part_taken])
         take_request(part_taken);
@@ -607,12 +608,13 @@ module tb_rank;
     end
   endtask
 
+  // rst_n low from cycle from on, for length cycles
   task reset_pulse;
     input integer from;
     input integer length;
     begin
-      reset_from = from;
-      reset_to = from + length - 1;
+      reset_from = from + 1;
+      reset_to = from + length;
     end
   endtask
 
@@ -663,7 +665,7 @@ module tb_rank;
       for (part = 0; part < 8; part = part + 1)
         start_burst(part, below(4), base + 3 * part, spacing, below(10));
       reset_pulse(base + offset, 1);
-      while (cycle < base + offset)
+      while (cycle < reset_to)
         step;
       sending = 8'd0;
       resets_checked = resets_checked + 1;
