@@ -40,7 +40,26 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 
-# a level's own edits
+# Signal nets lose their wires here and are routed again from scratch after the round, on the base's
+# global routes, which the incremental global route below keeps (the changed nets get new ones). It
+# would count wires still in place as obstructions of their tracks and then take the flow's layer
+# adjustment off the rest: record 27 found 38 to 69 nets sent around u_part3 so. Clock nets keep
+# their wires unless the round changes them, since the trees were balanced against their routed
+# arrivals: in record 27's second round, which routed them again, core_clk skew across the block at
+# FF rose from 97.8 to 104.1 ps and smp_w's from 111.6 to 133.2 ps.
+set unwired 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr unwired
+  }
+}
+puts "ECO: $unwired of [llength [$block getNets]] nets unwired"
+global_route -start_incremental
+
+# a level's own edits, inside the incremental global route so that their nets get new routes
 if {[info exists ::env(ECO_EDIT_TCL)] && $::env(ECO_EDIT_TCL) ne ""} {
   source $::env(ECO_EDIT_TCL)
 }
@@ -230,29 +249,16 @@ if {[info exists ::env(ECO_REROUTE_FILE)] && $::env(ECO_REROUTE_FILE) ne ""} {
 }
 puts "ECO: [dict size $touched] nets changed"
 
-# Every net is routed again, by the flow's own global route and then the router from scratch, once
-# any net changed. Record 27 routed only the changed nets, incrementally, on record 26's base: the
-# incremental global route counts every routed wire as an obstruction of its tracks and then takes
-# the flow's layer adjustment (25% a layer) off what is left, so where the router had filled the
-# channel between the partition rows by the east band it sent 38 to 69 of the round's nets around
-# partition u_part3 by the die's edge (guides about 285 um long for pins 50 to 130 um apart; 2.8 ns
-# of slew and -917.8 ps of setup after routing). Without the adjustment the guides were direct, but
-# the router, starting from the base's wires, stopped on a pin without access point (DRT-1231) in
-# its 2nd iteration in each of four attempts, on three pins; record 26's retries had stood still.
-# The flow's own runs, routing from scratch, never stopped so.
-if {[dict size $touched]} {
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  }
-  global_route -congestion_iterations 30 -congestion_report_iter_step 5 -verbose \
-    -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt
+# changed clock nets lose their wires too, and the changed nets get new global routes
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
+global_route -end_incremental -verbose -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt
 
 # the router runs in a process of its own (flow/common/eco_route.tcl), which reads this database
 set fh [open $::env(RESULTS_DIR)/6_eco_touched.txt w]
-puts $fh [dict size $touched]
+puts $fh [expr {[dict size $touched] + $unwired}]
 close $fh
 write_db $::env(RESULTS_DIR)/6_eco_grt.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_eco_grt.sdc
