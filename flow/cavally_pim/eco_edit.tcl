@@ -16,6 +16,7 @@
 # 4. The partitions' clock pins that the routed trees reach early are padded (below).
 # 5. In SHIFT, the partitions' registers and the top's are brought to the lag between them that
 #    they have in WIDE (below).
+# 6. The partitions' status outputs into u_status, in the second round (below).
 # The top's own register trees are not padded. By record 26's ECO estimate the top's core_clk
 # registers spread over 424.6 to 514.7 ps, and one root alone over 430.4 to 514.7 ps (c1), so pads
 # in front of the roots (1 or 2 on five of the six in that round) leave most of the skew. The round
@@ -724,7 +725,54 @@ proc eco_shift_balance {step} {
   puts [format "ECO: shift, %d pad buffers in front of the top's own scan_clk loads" [expr {max($count, 0)}]]
 }
 
-# the make target names the edits of the round (ECO_EDIT_STEPS): the first round makes all five
+# ---- 6. the partitions' status outputs
+# Each partition's three status outputs run to u_status's arrival registers in the east region, up
+# to about 800 um. The flow's repair buffered them with wire buffers up to about 200 um apart (143
+# and 148 ps a stage from u_part4's strobe error, -161.4 ps on record 28's base), and the first
+# round's setup repair stopped at -128.0 ps on them with its 40 ps margin (RSZ-0062). Their wire
+# buffers go, and each load gets a chain of repeaters of its own, at most spacing (um) apart.
+proc eco_status_links {spacing} {
+  set total 0
+  foreach part {0 1 2 3 4 5 6 7} {
+    set block_inst [$::eco_block findInst u_part$part]
+    if {$block_inst eq "NULL"} { error "ECO: no u_part$part" }
+    foreach pin {sts_missed sts_strobe_err sts_reinit} {
+      set head [[$block_inst findITerm $pin] getNet]
+      if {$head eq "NULL"} { error "ECO: u_part$part/$pin is not connected" }
+      set buffers {}
+      set nets {}
+      set sinks {}
+      set front [list $head]
+      while {[llength $front]} {
+        set net [lindex $front 0]
+        set front [lrange $front 1 end]
+        foreach load [eco_loads $net] {
+          set cell [$load getInst]
+          if {![$cell isBlock] && [string match BUF* [[$cell getMaster] getName]]} {
+            lappend buffers $cell
+            set next [[eco_output $cell] getNet]
+            lappend nets $next
+            lappend front $next
+          } else {
+            lappend sinks $load
+          }
+        }
+      }
+      if {![llength $sinks]} { error "ECO: u_part$part/$pin reaches no load" }
+      foreach load $sinks { $load disconnect }
+      foreach cell $buffers { odb::dbInst_destroy $cell }
+      foreach net $nets { odb::dbNet_destroy $net }
+      foreach load $sinks { $load connect $head }
+      set added [eco_repeat_loads $head $spacing BUFx12f_ASAP7_75t_R eco_${pin}_$part]
+      incr total $added
+      puts "ECO: u_part$part/$pin, [llength $buffers] buffers removed, [llength $sinks] loads, $added repeaters"
+    }
+  }
+  puts "ECO: status outputs, $total repeaters"
+}
+
+# the make target names the edits of the round (ECO_EDIT_STEPS): the first round makes the first
+# five, the second the sixth
 if {![info exists ::env(ECO_EDIT_STEPS)] || ![llength $::env(ECO_EDIT_STEPS)]} {
   error "ECO: ECO_EDIT_STEPS names no edit"
 }
@@ -742,6 +790,7 @@ foreach step $::env(ECO_EDIT_STEPS) {
                          [lmap i {0 1 2 3 4 5 6 7} {string cat u_part$i/smp_d}]] sample 16.0
     }
     5 { eco_shift_balance 16.0 }
+    6 { eco_status_links 80 }
     default { error "ECO: no edit $step" }
   }
 }
