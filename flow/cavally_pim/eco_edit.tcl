@@ -17,6 +17,8 @@
 # 5. In SHIFT, the partitions' registers and the top's are brought to the lag between them that
 #    they have in WIDE (below).
 # 6. The partitions' status outputs into u_status, in the second round (below).
+# 7. The configuration registers' copies in u_basis_tx, in the second round (below).
+# 8. The window's values read in the east region, in the second round (below).
 # The top's own register trees are not padded. By record 26's ECO estimate the top's core_clk
 # registers spread over 424.6 to 514.7 ps, and one root alone over 430.4 to 514.7 ps (c1), so pads
 # in front of the roots (1 or 2 on five of the six in that round) leave most of the skew. The round
@@ -259,7 +261,8 @@ proc eco_repeat_loads {net spacing master prefix} {
   foreach iterm [eco_loads $net] {
     lassign [eco_best_route $from [eco_pin_xy $iterm] $spacing 0] blocked length points
     if {![llength $points]} continue
-    set name [[$iterm getInst] getName]
+    # no brackets or other specials in the new names, which the repair's net lookup would miss
+    regsub -all {[^A-Za-z0-9_/]} [[$iterm getInst] getName] _ name
     $iterm disconnect
     set in $net
     set i 0
@@ -725,12 +728,43 @@ proc eco_shift_balance {step} {
   puts [format "ECO: shift, %d pad buffers in front of the top's own scan_clk loads" [expr {max($count, 0)}]]
 }
 
+# a net's buffers go, and each of the loads behind them farther than spacing (um) from the net's
+# driver gets a chain of repeaters of its own. Returns {buffers loads repeaters}.
+proc eco_rebuild_net {head spacing prefix} {
+  set buffers {}
+  set nets {}
+  set sinks {}
+  set front [list $head]
+  while {[llength $front]} {
+    set net [lindex $front 0]
+    set front [lrange $front 1 end]
+    foreach load [eco_loads $net] {
+      set cell [$load getInst]
+      if {![$cell isBlock] && [string match BUF* [[$cell getMaster] getName]]} {
+        lappend buffers $cell
+        set next [[eco_output $cell] getNet]
+        lappend nets $next
+        lappend front $next
+      } else {
+        lappend sinks $load
+      }
+    }
+  }
+  if {![llength $sinks]} { error "ECO: [$head getName] reaches no load" }
+  foreach load $sinks { $load disconnect }
+  foreach cell $buffers { odb::dbInst_destroy $cell }
+  foreach net $nets { odb::dbNet_destroy $net }
+  foreach load $sinks { $load connect $head }
+  set added [eco_repeat_loads $head $spacing BUFx12f_ASAP7_75t_R $prefix]
+  return [list [llength $buffers] [llength $sinks] $added]
+}
+
 # ---- 6. the partitions' status outputs
 # Each partition's three status outputs run to u_status's arrival registers in the east region, up
 # to about 800 um. The flow's repair buffered them with wire buffers up to about 200 um apart (143
 # and 148 ps a stage from u_part4's strobe error, -161.4 ps on record 28's base), and the first
 # round's setup repair stopped at -128.0 ps on them with its 40 ps margin (RSZ-0062). Their wire
-# buffers go, and each load gets a chain of repeaters of its own, at most spacing (um) apart.
+# buffers go, and each load gets a chain of repeaters.
 proc eco_status_links {spacing} {
   set total 0
   foreach part {0 1 2 3 4 5 6 7} {
@@ -739,40 +773,100 @@ proc eco_status_links {spacing} {
     foreach pin {sts_missed sts_strobe_err sts_reinit} {
       set head [[$block_inst findITerm $pin] getNet]
       if {$head eq "NULL"} { error "ECO: u_part$part/$pin is not connected" }
-      set buffers {}
-      set nets {}
-      set sinks {}
-      set front [list $head]
-      while {[llength $front]} {
-        set net [lindex $front 0]
-        set front [lrange $front 1 end]
-        foreach load [eco_loads $net] {
-          set cell [$load getInst]
-          if {![$cell isBlock] && [string match BUF* [[$cell getMaster] getName]]} {
-            lappend buffers $cell
-            set next [[eco_output $cell] getNet]
-            lappend nets $next
-            lappend front $next
-          } else {
-            lappend sinks $load
-          }
-        }
-      }
-      if {![llength $sinks]} { error "ECO: u_part$part/$pin reaches no load" }
-      foreach load $sinks { $load disconnect }
-      foreach cell $buffers { odb::dbInst_destroy $cell }
-      foreach net $nets { odb::dbNet_destroy $net }
-      foreach load $sinks { $load connect $head }
-      set added [eco_repeat_loads $head $spacing BUFx12f_ASAP7_75t_R eco_${pin}_$part]
+      lassign [eco_rebuild_net $head $spacing eco_${pin}_$part] removed loads added
       incr total $added
-      puts "ECO: u_part$part/$pin, [llength $buffers] buffers removed, [llength $sinks] loads, $added repeaters"
+      puts "ECO: u_part$part/$pin, $removed buffers removed, $loads loads, $added repeaters"
     }
   }
   puts "ECO: status outputs, $total repeaters"
 }
 
+# ---- 7. the configuration copies in u_basis_tx
+# The core_clk copies of the configuration registers stand in u_basis_tx, about 600 um west of
+# u_regs in the east region. On record 28's first round their nets ran through wire buffers that the
+# legalizer had put in the die's edge strips beside the partitions (one wire of about 250 um with
+# 655.8 ps of slew at its end), -374.5 ps at 44 endpoints. Each net from a cell of u_regs that reaches
+# a register of u_basis_tx through buffers alone is built again like the status outputs.
+proc eco_config_links {spacing} {
+  set heads [dict create]
+  foreach inst [$::eco_block getInsts] {
+    if {![string match u_basis_tx/* [$inst getName]]} continue
+    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+    set d [$inst findITerm D]
+    if {$d eq "NULL"} continue
+    set net [$d getNet]
+    while {$net ne "NULL"} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      }
+      if {$driver eq "" || [$driver isBlock]} break
+      if {[string match BUF* [[$driver getMaster] getName]]} {
+        set net [[$driver findITerm A] getNet]
+        continue
+      }
+      if {[string match u_regs/* [$driver getName]]} { dict set heads [$net getName] $net }
+      break
+    }
+  }
+  if {![dict size $heads]} { error "ECO: no net from u_regs reaches a register of u_basis_tx" }
+  set total 0
+  set removed_total 0
+  set index 0
+  dict for {name head} $heads {
+    lassign [eco_rebuild_net $head $spacing eco_cfg_$index] removed loads added
+    incr total $added
+    incr removed_total $removed
+    incr index
+  }
+  puts "ECO: configuration copies, [dict size $heads] nets, $removed_total buffers removed, $total repeaters"
+}
+
+# ---- 8. the window's values read in the east region
+# u_regs reads the window's state (its newest index and the like) about 900 um east of u_window, and
+# u_status counts its events there. On record 28's first round those nets missed setup by up to
+# 83.2 ps through the repair's wire buffers, and the second round's repair left -67.5 ps on them.
+# Each net from a cell of u_window that reaches a cell of u_regs or u_status through buffers alone is
+# built again like the status outputs.
+proc eco_window_links {spacing} {
+  set heads [dict create]
+  foreach inst [$::eco_block getInsts] {
+    set name [$inst getName]
+    if {![string match u_regs/* $name] && ![string match u_status/* $name]} continue
+    if {[string match BUF* [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set net [$iterm getNet]
+      while {$net ne "NULL" && ![$net isSpecial]} {
+        set driver ""
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal]} { set driver [$other getInst] }
+        }
+        if {$driver eq "" || [$driver isBlock]} break
+        if {[string match BUF* [[$driver getMaster] getName]]} {
+          set net [[$driver findITerm A] getNet]
+          continue
+        }
+        if {[string match u_window/* [$driver getName]]} { dict set heads [$net getName] $net }
+        break
+      }
+    }
+  }
+  if {![dict size $heads]} { error "ECO: no net from u_window reaches u_regs or u_status" }
+  set total 0
+  set removed_total 0
+  set index 0
+  dict for {name head} $heads {
+    lassign [eco_rebuild_net $head $spacing eco_win_$index] removed loads added
+    incr total $added
+    incr removed_total $removed
+    incr index
+  }
+  puts "ECO: window links, [dict size $heads] nets, $removed_total buffers removed, $total repeaters"
+}
+
 # the make target names the edits of the round (ECO_EDIT_STEPS): the first round makes the first
-# five, the second the sixth
+# five, the second the last three
 if {![info exists ::env(ECO_EDIT_STEPS)] || ![llength $::env(ECO_EDIT_STEPS)]} {
   error "ECO: ECO_EDIT_STEPS names no edit"
 }
@@ -791,6 +885,8 @@ foreach step $::env(ECO_EDIT_STEPS) {
     }
     5 { eco_shift_balance 16.0 }
     6 { eco_status_links 80 }
+    7 { eco_config_links 80 }
+    8 { eco_window_links 80 }
     default { error "ECO: no edit $step" }
   }
 }

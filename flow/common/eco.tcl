@@ -60,6 +60,8 @@ puts "ECO: $unwired of [llength [$block getNets]] nets unwired"
 global_route -start_incremental
 
 # a level's own edits, inside the incremental global route so that their nets get new routes
+set nets_before [dict create]
+foreach net [$block getNets] { dict set nets_before [$net getName] 1 }
 if {[info exists ::env(ECO_EDIT_TCL)] && $::env(ECO_EDIT_TCL) ne ""} {
   source $::env(ECO_EDIT_TCL)
 }
@@ -239,9 +241,14 @@ if {[info exists ::env(ECO_REROUTE_FILE)] && $::env(ECO_REROUTE_FILE) ne ""} {
   set fh [open $::env(ECO_REROUTE_FILE)]
   set names [split [string trim [read $fh]] "\n"]
   close $fh
+  # a net that the edits removed has gone with its wires
   foreach netname $names {
     if {$netname eq ""} continue
     set net [$block findNet $netname]
+    if {$net eq "NULL" && [dict exists $nets_before $netname]} {
+      puts "ECO: net $netname from $::env(ECO_REROUTE_FILE) removed by the edits"
+      continue
+    }
     if {$net eq "NULL"} { error "ECO: no net $netname from $::env(ECO_REROUTE_FILE)" }
     dict set touched $netname $net
   }
