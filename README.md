@@ -53,13 +53,26 @@ routing, power, crossings and corners pass. Flat, SHIFT hold misses by 2.1 ps at
 setup to -39.2 ps at 79 endpoints (sign-off; a scan input port's bound into the TX FIFO, the reset
 tree at -21.9 ps), with hold met and slew over at 2 pins, but moved the clock nets' wires with the
 rest: flat, core_clk's skew across the block came back to 104.1 ps at FF, the sample skew to 133.2
-ps, and SHIFT hold to -17.4 ps; the next ECO change keeps the clock nets' wires through the rounds. Two
-items where the sign-off command itself reads wrong (its point-load supply drop, and its exception
-audit) stay open too. `signoff/pending` lists the open items with their figures.
+ps, and SHIFT hold to -17.4 ps. Record 28 registers the core reset once more in each of the top's
+core units (RTL, below), builds the top's base again, and changes the ECO stage to keep the base's
+global routes and the clock nets' wires (signal nets are routed again from scratch on those routes);
+its second round also rebuilds the long links between units (the partitions' status outputs, the
+configuration copies, the window's values read in the east region) as repeater chains. Its sign-off
+(`signoff run`, extracted): setup -103.3 ps at 21 of 15,958 endpoints (WIDE and DUAL, SS; now from
+`u_basis_tx`'s own reset register to an arrival register by partition 6, with the long wire after
+the sync-reset gate), hold met in every mode and corner, slew over at 2 pins (361.8 ps), LVS,
+equivalence, routing, power, crossings, clocks and corners pass. Flat, core_clk's skew across the
+block (81.7 and 85.8 ps) and the leg match (35.1 and 28.6 ps) are met, the sample skew across the
+block misses (212.1 ps at FF) on a lockup latch clocked at a region's root, and SHIFT hold misses by
+16.8 ps at FF. Two items where the sign-off command itself reads wrong (its point-load supply drop,
+and its exception audit) stay open too; both were tried again with signoff 1.6d on record 28's
+layout, with the same result. `signoff/pending` lists the open items with their figures.
 
 RTL freeze: the RTL was frozen at commit 474cded. After freeze an RTL change needs a reason from a
-report, a review or a failing test. One change followed: commit 57dbac8 (`rtl/top/basis_tx.v`, core_clk
-copies of the configuration and CTRL values), for the setup misses of records 23 to 25 on those paths.
+report, a review or a failing test. Two changes followed: commit 57dbac8 (`rtl/top/basis_tx.v`, core_clk
+copies of the configuration and CTRL values), for the setup misses of records 23 to 25 on those paths,
+and commit 807d0a8 (the five core units of the top register the synchronized core reset at their
+entry), for record 27's setup misses on the reset tree across the die.
 
 Targets and results
 -------------------
@@ -82,21 +95,21 @@ files' typical-only timing views are estimates, as the command notes.
 | pim_part size | 27,000 cells planned | 51,004 placed cells routed (48,921 synthesized), MAC_UNITS = 1 | 14 | over the estimate |
 | cavally_pim size | 18,000 cells planned | 41,588 placed cells of its own (13,533 tap cells besides) | 16 | over the estimate |
 | Placed setup, cavally_pim, WIDE and DUAL | >= -51 ps | core_clk +74.1 ps, cfg_clk +92.6 ps, smp_w/smp_d +137.2 ps | 06 | met at placement |
-| Top clock tree: insertion 595 ps (core) and 700 ps (sample) flat, skew 100 ps across the block, legs within 40 ps | see limits | record 27, first ECO round on record 26's base (SS / FF, extracted, flat, WIDE): core_clk 536.0 ps with 90.7 / 97.8 ps across the block, cfg_clk 520.0 ps with 41.2 / 67.7 ps, sample behind the muxes 636.6 and 634.6 ps with 88.9 / 111.6 ps (smp_w) and 87.6 / 103.3 ps (smp_d) across the block, legs within 56.5 / 33.1 ps; the top's own shares (SS): core_clk registers 535.0 ps with 89.8 ps skew (325 and 40), partitions' core_clk pins up to 324.9 ps (325, met), cfg_clk skew 41.2 ps (40), sample registers 636.6 and 630.8 ps with 83.8 ps skew (400 and 40), partitions' smp_w pins up to 372.1 ps (met) and smp_d pins up to 416.9 ps (400; `u_part1`, whose pads from the base's arrivals overshot after routing again). Record 25's first round: core_clk 105.2 / 109.2 ps across the block, sample 90.1 and 90.0 ps, legs 24.7 ps; its own shares missed (core_clk registers 556.4 ps with 105.2 ps skew against 325 and 40, partitions' core_clk pins up to 328.2 ps against 325, cfg_clk skew 53.2 ps against 40, sample registers 617.0 and 622.5 ps with 90.0 ps skew against 400 and 40, partitions' sample pins up to 402.5 ps against 400) | 25, 27 | record 27: core_clk and cfg_clk skew and every insertion met; the sample skew at FF and the leg match at SS missed |
+| Top clock tree: insertion 595 ps (core) and 700 ps (sample) flat, skew 100 ps across the block, legs within 40 ps | see limits | record 28, second ECO round (SS / FF, extracted, flat, WIDE): core_clk 533.7 ps with 81.7 / 85.8 ps across the block, cfg_clk 475.7 ps with 26.4 / 48.9 ps, sample behind the muxes 610.1 and 617.5 ps, legs within 35.1 / 28.6 ps; sample across the block 307.2 / 212.1 ps (smp_w) and 318.8 / 212.1 ps (smp_d), earliest at the lockup latch `scan_lockup_0_0`, whose clock pin hangs on the c0 sample region's root net ahead of its tree; the top's own shares (SS): core_clk registers 531.1 ps with 79.1 ps skew (325 and 40), partitions' core_clk pins up to 323.2 ps (met), cfg_clk skew 26.4 ps (met), sample registers 583.2 and 579.1 ps with 280.3 ps skew (400 and 40, the lockup latch), partitions' sample pins up to 399.9 ps (met). Record 27's first round: core_clk 90.7 / 97.8 ps across the block, sample 111.6 / 103.3 ps at FF, legs 56.5 ps at SS | 27, 28 | record 28: core_clk and cfg_clk skew, every insertion and the leg match met; the sample skew across the block missed (lockup latch) |
 | Top global route | no overflow | 0 (runs 16, 19 and record 24); run 13 did not converge (13,592 after 10) | 19, 24 | met |
 | Top detailed routing | no violation | 0 after 14 iterations (run 19) and after 12 on record 24's new clock plan, 0 after each ECO round of record 23 (17 and 6 iterations); the kit's DRC deck: 0 on run 16's layout and on record 21's (399 of 1,995 windows), the deck on record 23's layout: 0 (399 of 1,995 windows); record 25's first ECO round: 0 after the router, the deck 0 (399 of 1,995 windows); its second round 109 after 20 iterations, stopped; record 26: the first round on record 25's base 1,776 after 9 iterations in the east band, stopped; the base with the east band at 40%: 0 after its 7th iteration (record 25's base: its 16th), its first ECO round 1,031 from the 5th to the 64th iteration after a pin-access retry; record 27: its first ECO round routed incrementally stopped on a pin without access point in four attempts, routed again from scratch 0 after its 6th iteration, the kit's DRC deck 0 (399 of 1,995 windows); its second round 0 after its 7th iteration, the deck 0 (399 of 1,995 windows) | 23, 24, 25, 26, 27 | met on every signed layout |
-| Top setup and hold, routed (`signoff run`, extracted) | slack >= 0 | record 27, first ECO round on record 26's base, every net routed again: WIDE and DUAL setup -63.4 ps at 113 of 15,948 endpoints (`u_core_rst_sync/rst_stage2` through the reset tree to `u_status`), hold -1.9 ps at 4 endpoints (DUAL, SS, `rx1_tdata` into `u_part1`), hold at FF met, SHIFT met; slew 336.6 ps at 3 pins (320). Record 25, first ECO round on record 24's layout: setup -32.5 ps at 2 endpoints (`u_regs/excite[9]` to `u_basis_tx/source_data[0]`, paths that the RTL now cuts), hold -4.5 ps at FF at 1 endpoint; record 23's second round: hold met, setup -20.7 ps at 18 | 23, 25, 27 | open; record 27's second round: setup -39.2 ps at 79 endpoints (a `scan_in` port's bound into the TX FIFO), hold met, slew over at 2 pins (SIGNOFF PARTIAL; the DRC deck passes) |
-| Top supply drop | 1% | `signoff run`: 3.03% (VDD), 3.10% (VSS), fed at each partition's centre (tried again with signoff 1.6d in runs 21, 23 and record 25: the same); own check fed at the real crossings (partition grid only): 0.910% (VDD) and 0.719% (VSS) | 21, 23, 25 | open (tool) |
+| Top setup and hold, routed (`signoff run`, extracted) | slack >= 0 | record 28, second ECO round: WIDE and DUAL setup -103.3 ps at 21 of 15,958 endpoints (`u_basis_tx/unit_rst_n` to `free_arrived[6]` by partition 6; then a `scan_in` port's bound into the TX FIFO -81.0 ps, `u_window` into `u_regs/s_axil_rdata` -58.0 ps, a status output of `u_part4` -42.3 ps, `u_rank`'s reset register to a burst tracker -40.5 ps), hold +3.7 ps (met in every mode and corner), slew 361.8 ps at 2 pins (320). Record 27's first round: setup -63.4 ps at 113 endpoints (the core reset tree, which the RTL now cuts), hold -1.9 ps at 4 | 27, 28 | open |
+| Top supply drop | 1% | `signoff run`: 3.03% (VDD), 3.10% (VSS), fed at each partition's centre (tried again with signoff 1.6d in runs 21, 23 and records 25 and 28: the same); own check fed at the real crossings (partition grid only): 0.910% (VDD) and 0.719% (VSS) on record 21's layout, 0.910% (VDD) and 0.816% (VSS) on record 28's second ECO round | 21, 23, 25, 28 | open (tool) |
 | pim_part rebuild before the clock fixes | SIGNOFF PASS | FAIL: IR drop 1.31% (VDD) at a clock leaf buffer, clock slew 94.0 ps at 19 pins (register-file clock hung behind another file) | 12 | fixed in run 14 |
-| SLVT share | 32% | pim_part 18.5% of cells (16.1% of area), the top's own 20.9% (17.4%), overall 18.8% (16.3%) on record 27's first ECO round; run 16's layout: the top's own 22.0% (18.5%), overall 18.9% (16.4%) | 18, 27 | met |
+| SLVT share | 32% | pim_part 18.5% of cells (16.1% of area), the top's own 21.9% (17.7%), overall 18.9% (16.3%) on record 28's second ECO round; record 27's first round: the top's own 20.9% (17.4%), overall 18.8% (16.3%) | 27, 28 | met |
 | Chain update | 512 / MAC units + 96 = 608 cycles | 515 (partition bench), 509 (top bench) | signoff bench | met |
 | MAC units | 1 to 2 | 1 | ID register, top bench | met |
 | Bench, coverage, mutants, both levels | pass | pass | CI | pass |
 | Four-state reset simulation (own) | no unknown control output | passes; fails with +no_reset | `scripts/reset_x.sh` | pass |
-| Scan shift through every chain (own) | every chain | pim_part 4 chains (7,189 flops) routed; the top's 36 chains (64,439 flops, 10 lockup latches) on record 23's netlist and on record 25's first ECO round; 64,539 flops and 10 lockup latches on record 27's first ECO round | 15, 23, 25, 27 | met |
-| Mode-switch netlist simulation (own) | no phase under half the smp_w period, no lost or repeated sample | pim_part routed: 720 switches, every phase at least 1,017 ps, 49,280 beats once each; the top's netlist of record 23: 80 switches in zero and unit delay, shortest phase 1,017 ps; record 27's first ECO round: zero delay passes (40 switches), unit delay fails in all four runs before any switch (wrong energies at the bench's step 2), not analysed | 15, 23, 27 | missed on record 27's layout (unit delay) |
+| Scan shift through every chain (own) | every chain | pim_part 4 chains (7,189 flops) routed; the top's 36 chains (64,439 flops, 10 lockup latches) on record 23's netlist and on record 25's first ECO round; 64,539 flops on record 27's first round; 64,544 flops and 10 lockup latches on record 28's second round | 15, 23, 25, 27, 28 | met |
+| Mode-switch netlist simulation (own) | no phase under half the smp_w period, no lost or repeated sample | pim_part routed: 720 switches, every phase at least 1,017 ps, 49,280 beats once each; the top's netlist of record 28's second ECO round: 80 switches in zero and unit delay, shortest phase 1,017 ps. Record 27's first round failed in unit delay before any switch: the model's registers switched 1 ps after their clock with no data delay, so 101 TX FIFO registers one clock buffer behind their write pointers raced (record 28); the unit-delay registers now switch 50 ps after their clock, and that netlist passes too | 15, 23, 28 | met |
 | `signoff --early` | pass at each level | pim_part on its placed database, cavally_pim on its synthesized netlist | CI | pass |
-| Flat timing across the hierarchy (own) | slack >= 0 | record 27, first ECO round on record 26's base: WIDE and DUAL setup core_clk -63.4 ps at 113 endpoints (the sign-off's reset tree), cfg_clk +66.7 ps, bounded paths +24.3 ps; hold at FF met (core_clk +4.4 ps, smp_w +12.1 ps, smp_d +9.8 ps, cfg_clk +11.9 ps); SHIFT setup +500.0 ps, hold at FF -2.1 ps at 12 endpoints (`tx_tdata` ports into the TX FIFO). Record 26 on record 25's layout: SHIFT hold -46.6 ps at 536 endpoints (`basis_tx` into the partitions' `u_basis_rx`), which the SHIFT balance edit took out | 25, 26, 27 | open |
+| Flat timing across the hierarchy (own) | slack >= 0 | record 28, second ECO round: WIDE at SS setup core_clk -103.2 ps, cfg_clk -58.0 ps, bounded paths -152.0 ps at 20 endpoints; WIDE hold at FF met (core_clk +1.0 ps, cfg_clk +14.9 ps, smp_w +9.2 ps, smp_d +22.9 ps); SHIFT setup met, hold at FF -16.8 ps (TNS -571.3 ps). Record 27's first round: setup core_clk -63.4 ps, SHIFT hold -2.1 ps | 27, 28 | open |
 
 `MAC_UNITS` is 1. The first synthesis with two MAC units gave 64,860 cells and one gave 48,045, so one
 unit comes nearer the 27,000-cell estimate; both are well over it. The largest parts of the partition
@@ -113,35 +126,31 @@ cells), 395 um2 of taps and 13,548 um2 of window SRAMs beside the eight partitio
 Open items
 ----------
 
-- Record 27's first ECO round (every net routed again) misses setup by 63.4 ps at 113 endpoints on
-  the core reset synchronizer's buffer tree into `u_status` and others; its repair had met setup with
-  its 40 ps margin against the base's extraction, and routing every net again moved the wires of
-  nets that it had not touched. The second round, which repairs against the first round's
-  extraction, took the reset tree to -21.9 ps and missed at -39.2 ps on a `scan_in` port's bound;
-  every round that routes the reset tree again moves it. Before, the top's setup missed only on the
-  paths from the register
-  file's configuration and CTRL registers
-  (cfg_clk, east region) across the die to `basis_tx`'s round state (core_clk): -32.5 ps at 2
-  endpoints in record 25's sign-off, -20.7 ps at 18 in record 23's. Moving those registers toward
-  their readers by placement closed them at placement (+226 ps) but overflowed the channel by 250 at
-  global route, and was taken out again; the RTL now copies the values into core_clk registers beside
-  `basis_tx` (commit 57dbac8); the top's base run on it routed clean with those paths at +55.9 ps
-  (flow's extraction, before its ECO rounds), so no signed layout has it yet. The second ECO round
-  on record 24's layout did not route (109 violations after 20 iterations, after a pin-access stop).
-  On record 26's base (east band at 40%) the worst path is the return of `basis_tx`'s taken flags to
-  the register file (core_clk to cfg_clk, -89.2 ps in the flow's report before any ECO round), whose
-  east cfg_clk registers are clocked 125 ps before the launching register.
+- Setup on record 28's second ECO round misses by 103.3 ps at 21 endpoints. The core reset now
+  leaves its synchronizer through one register in each core unit, which took the reset tree across
+  the die out of record 27's misses, but two units span the die: `basis_tx`'s reset register stands
+  at the west of the channel and its arrival registers by each partition (the worst path, with the
+  sync-reset gate placed beside the reset source and the long wire after it), and `u_rank`'s stands
+  in the east while its burst trackers stand by their partitions (-40.5 ps). A register of the reset
+  beside each group of far registers, or the sync-reset gates moved beside their registers, would
+  take these out. The other misses: a `scan_in` port's bound into the TX FIFO (-81.0 ps), the
+  window's values into the AXI read data (-58.0 ps, after edit 8's repeaters) and one partition's
+  status output (-42.3 ps, after edit 6). The long links between units in the flow's own repair
+  are buffered with wire buffers up to about 200 um apart; on record 28's first round one repair
+  buffer was legalized into the die's south edge strip off the partition that its straight route
+  crossed (655.8 ps of slew, -374.5 ps), which edits 6 to 8 of the second round avoid by chains
+  along the channels.
 - Detailed routing of the ECO rounds: on record 25's base the first round stalled at 1,776
   violations in the east band, which the base run had barely routed; the band is now sized at 40%
-  density (record 26). On that base the rounds' incremental routing failed two ways (record 27). The
-  incremental global route counts every routed wire as an obstruction of its tracks and then took
-  the flow's 25% layer adjustment off what was left, so where the channel by the east band was
-  filled it sent 38 to 69 of the round's nets around partition `u_part3` by the die's edge (2.8 ns of
-  slew, -917.8 ps of setup after routing). Without the adjustment the router, starting from the
-  base's wires, stopped on a pin without access point (DRT-1231) in its 2nd iteration in each of
-  four attempts, on three pins, two with no new cell near them, also with six access points a pin.
-  The ECO stage now routes every net again from scratch (the flow's global route, no overflow; the
-  router, 0 after its 6th iteration), and keeps the restart from the round's input for a stop.
+  density (record 26). On that base the rounds' incremental routing failed two ways (record 27): the
+  incremental global route counted the routed wires as obstructions and sent up to 69 nets around a
+  partition, and the router, starting from the base's wires, stopped on a pin without access point.
+  Record 27 then routed every net again from scratch, which moved the clock nets' wires too. The ECO
+  stage now unwires every signal net before the round's incremental global route, keeps the base's
+  global routes for the nets that the round leaves alone and the clock nets' wires, and routes the
+  signal nets again from scratch (record 28: 0 violations after the 6th and 11th iterations, no
+  pin-access stop). The second round's routing still moved one reset path by about 100 ps against
+  the repair's estimate.
 - On the routed layout the clock trees that the estimate had balanced came apart (record 24). The ECO
   edits pad the partitions' clock pins to the routed arrivals: in record 25's first round the leg
   match fell from 40.1 to 24.7 ps and the sample skew across the block stayed under 100 ps (90.1 ps),
@@ -149,10 +158,15 @@ Open items
   325, sample pins 402.5 ps against 400). core_clk's skew across the block (105.2 ps) comes from the
   top's own register trees (west root from 451.2 ps, east root to 556.4 ps); pads in front of those
   roots were tried and taken out again (record 26), since most of the skew lies inside one root.
-  On record 27's first round core_clk's skew across the block is 90.7 ps (SS) and 97.8 ps (FF), met;
-  there the sample skew at FF (111.6 and 103.3 ps) and the leg match at SS (56.5 ps, in `u_part1`)
-  miss. The top's own shares (325, 40, 40, 400 and 40 ps) missed on record 25's round and were not
-  measured on record 27's.
+  On record 28's second round core_clk's skew across the block is 81.7 ps (SS) and 85.8 ps (FF) and
+  the leg match 35.1 and 28.6 ps, met; the sample skew across the block misses (212.1 ps at FF) at
+  the lockup latch `scan_lockup_0_0`, whose clock pin hangs on the c0 sample region's root net ahead
+  of that region's tree (on record 26's base it hung on a leaf). The top's own shares miss on
+  core_clk's registers (531.1 ps with 79.1 ps skew, against 325 and 40) and on the sample registers
+  (the lockup latch again). The plan gives 325 ps and 400 ps to the top's trunks, which the
+  partitions' pins meet (323.2 ps and 399.9 ps); the top's own registers are balanced with the
+  partitions' registers behind those pins (about 270 ps later), so they cannot also stay within
+  325 ps. The check holds them to it as written, and the miss stays listed.
 - Restricting the clock nets to M5 to M7 at global route (a probe on record 24's tree step) took the
   trees 25 to 36 ps earlier and the top's core_clk spread from 84.8 to 76.2 ps, with the worst setup
   slack 39 ps lower; the flow keeps M4 to M7 until those paths are read.
