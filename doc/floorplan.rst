@@ -301,6 +301,19 @@ The same stage splits a clock net of the tree builder's whose register clock pin
 of slew at the slow corner: the half of its sinks farther from its buffer moves to a copy of the
 buffer fed from the same net (three nets on run 19's database, record 23).
 
+The second ECO round rebuilds the long links between units in the same way as the scan-enable tree's
+upper nets: the partitions' status outputs into ``u_status``, the nets from ``u_regs`` into the
+configuration copies in ``u_basis_tx``, and the nets from ``u_window`` into ``u_regs`` and
+``u_status``. Their wire buffers are removed and each load farther than 80 um from its driver gets a
+chain of BUFx12f repeaters (1,033 repeaters on 144 nets, record 28). The repair's own buffers on those
+links stood up to about 200 um apart, and one was legalized into the die's south edge strip off the
+partition that its straight route crossed (655.8 ps of slew, record 28).
+
+Each ECO round takes every signal net's wires off before its incremental global route, which then
+keeps the base's global routes of the nets that the round leaves alone, and the router routes every
+signal net again from scratch. Clock nets keep their wires unless the round changes them, so the
+pads that the edits set against routed clock arrivals stay valid.
+
 Constraints
 -----------
 
