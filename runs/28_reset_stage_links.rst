@@ -170,7 +170,8 @@ Own checks of the second round
 
 - Flat timing (2 threads a run): WIDE at SS setup core_clk -103.2 ps, cfg_clk -58.0 ps, bounded
   paths -152.0 ps at 20 endpoints (the views-based sign-off reads -81.0 ps for the worst of them);
-  WIDE at FF hold met (core_clk +1.0 ps, cfg_clk +14.9 ps, smp_w +9.2 ps, smp_d +22.9 ps). SHIFT:
+  WIDE at FF hold met (core_clk +1.0 ps, cfg_clk +14.9 ps, smp_w +9.2 ps, smp_d +22.9 ps); DUAL
+  repeats WIDE's figures (hold smp_d +11.6 ps at FF). SHIFT:
   setup met, hold at FF -16.8 ps (scan_clk, TNS -571.3 ps). Clock figures (SS / FF): core_clk
   533.7 ps insertion and 81.7 / 85.8 ps across the block, cfg_clk 475.7 ps and 26.4 / 48.9 ps, sample
   behind the muxes 610.1 and 617.5 ps, the legs within 35.1 / 28.6 ps, each partition's own skew
@@ -235,3 +236,6 @@ changes: a reset register beside each far group of ``basis_tx``'s and ``u_rank``
 the sync-reset gates moved beside their registers), the lockup latch's clock pin moved from the
 region's root net to a leaf of the region's tree, and the remaining long links (the ``scan_in``
 ports' bounds) given repeater chains like edits 6 to 8.
+
+The kit's DRC deck on the second round (``--only drc -j 4``, 3,616 s): PASS, on 399 of the die's
+1,995 windows.

@@ -491,6 +491,47 @@ violations that sign-off counts.
      - 0 (router); the kit's deck 0 (399 of 1,995 windows)
      - 7,375 (sign-off's count)
      - 27
+   * - base run on the RTL with the core reset registered in each unit (commit 807d0a8)
+     - cavally_pim
+     - GDS (flow's final report)
+     - -264.2 (flow; u_regs/excite[9] to its core_clk copy in u_basis_tx)
+     - -8,103
+     - met (flow: no hold endpoint failing)
+     - 0
+     - 0 after the 7th iteration (router)
+     - 7,712 (standard cells, taps included)
+     - 28
+   * - first ECO round on it, signal nets routed again on the base's global routes, clock wires kept
+       (commit e07fe77)
+     - cavally_pim
+     - GDS (flow's final report)
+     - -374.5 (flow; the same path, a new wire buffer in the die's south edge strip)
+     - -4,332
+     - 5 endpoints failing (flow)
+     - 0
+     - 0 after the 6th iteration (router)
+     - 7,933 (standard cells, taps included)
+     - 28
+   * - second ECO round with edits 6 to 8 (long links rebuilt as repeater chains)
+     - cavally_pim
+     - GDS (flow's final report)
+     - -103.3 (flow; u_basis_tx/unit_rst_n to u_basis_tx/free_arrived[6])
+     - -174
+     - 1 endpoint failing (flow)
+     - 0
+     - 0 after the 11th iteration (router)
+     - 7,882 (standard cells, taps included)
+     - 28
+   * - second round, sign-off (``signoff run``, variant eco)
+     - cavally_pim
+     - sign-off, SIGNOFF PARTIAL
+     - -103.3 (WIDE and DUAL, SS; 21 of 15,958 endpoints)
+     - -771
+     - +3.7 (met in every mode and corner)
+     - 0
+     - 0 (router); the kit's deck 0 (399 of 1,995 windows)
+     - 7,488 (sign-off's count)
+     - 28
 
 The clock-tree run used RTL between the first and the restructured version, and was stopped when the
 RTL changed. Its repair log shows the sample-domain paths into the RX FIFO failing (-392.9 ps before

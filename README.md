@@ -61,10 +61,10 @@ configuration copies, the window's values read in the east region) as repeater c
 (`signoff run`, extracted): setup -103.3 ps at 21 of 15,958 endpoints (WIDE and DUAL, SS; now from
 `u_basis_tx`'s own reset register to an arrival register by partition 6, with the long wire after
 the sync-reset gate), hold met in every mode and corner, slew over at 2 pins (361.8 ps), LVS,
-equivalence, routing, power, crossings, clocks and corners pass. Flat, core_clk's skew across the
-block (81.7 and 85.8 ps) and the leg match (35.1 and 28.6 ps) are met, the sample skew across the
-block misses (212.1 ps at FF) on a lockup latch clocked at a region's root, and SHIFT hold misses by
-16.8 ps at FF. Two items where the sign-off command itself reads wrong (its point-load supply drop,
+equivalence, routing, power, crossings, clocks and corners pass, and so does the kit's DRC deck.
+Flat, core_clk's skew across the block (81.7 and 85.8 ps) and the leg match (35.1 and 28.6 ps) are
+met, the sample skew across the block misses (212.1 ps at FF) on a lockup latch clocked at a
+region's root, and SHIFT hold misses by 16.8 ps at FF. Two items where the sign-off command itself reads wrong (its point-load supply drop,
 and its exception audit) stay open too; both were tried again with signoff 1.6d on record 28's
 layout, with the same result. `signoff/pending` lists the open items with their figures.
 
@@ -97,7 +97,7 @@ files' typical-only timing views are estimates, as the command notes.
 | Placed setup, cavally_pim, WIDE and DUAL | >= -51 ps | core_clk +74.1 ps, cfg_clk +92.6 ps, smp_w/smp_d +137.2 ps | 06 | met at placement |
 | Top clock tree: insertion 595 ps (core) and 700 ps (sample) flat, skew 100 ps across the block, legs within 40 ps | see limits | record 28, second ECO round (SS / FF, extracted, flat, WIDE): core_clk 533.7 ps with 81.7 / 85.8 ps across the block, cfg_clk 475.7 ps with 26.4 / 48.9 ps, sample behind the muxes 610.1 and 617.5 ps, legs within 35.1 / 28.6 ps; sample across the block 307.2 / 212.1 ps (smp_w) and 318.8 / 212.1 ps (smp_d), earliest at the lockup latch `scan_lockup_0_0`, whose clock pin hangs on the c0 sample region's root net ahead of its tree; the top's own shares (SS): core_clk registers 531.1 ps with 79.1 ps skew (325 and 40), partitions' core_clk pins up to 323.2 ps (met), cfg_clk skew 26.4 ps (met), sample registers 583.2 and 579.1 ps with 280.3 ps skew (400 and 40, the lockup latch), partitions' sample pins up to 399.9 ps (met). Record 27's first round: core_clk 90.7 / 97.8 ps across the block, sample 111.6 / 103.3 ps at FF, legs 56.5 ps at SS | 27, 28 | record 28: core_clk and cfg_clk skew, every insertion and the leg match met; the sample skew across the block missed (lockup latch) |
 | Top global route | no overflow | 0 (runs 16, 19 and record 24); run 13 did not converge (13,592 after 10) | 19, 24 | met |
-| Top detailed routing | no violation | 0 after 14 iterations (run 19) and after 12 on record 24's new clock plan, 0 after each ECO round of record 23 (17 and 6 iterations); the kit's DRC deck: 0 on run 16's layout and on record 21's (399 of 1,995 windows), the deck on record 23's layout: 0 (399 of 1,995 windows); record 25's first ECO round: 0 after the router, the deck 0 (399 of 1,995 windows); its second round 109 after 20 iterations, stopped; record 26: the first round on record 25's base 1,776 after 9 iterations in the east band, stopped; the base with the east band at 40%: 0 after its 7th iteration (record 25's base: its 16th), its first ECO round 1,031 from the 5th to the 64th iteration after a pin-access retry; record 27: its first ECO round routed incrementally stopped on a pin without access point in four attempts, routed again from scratch 0 after its 6th iteration, the kit's DRC deck 0 (399 of 1,995 windows); its second round 0 after its 7th iteration, the deck 0 (399 of 1,995 windows) | 23, 24, 25, 26, 27 | met on every signed layout |
+| Top detailed routing | no violation | 0 after 14 iterations (run 19) and after 12 on record 24's new clock plan, 0 after each ECO round of record 23 (17 and 6 iterations); the kit's DRC deck: 0 on run 16's layout and on record 21's (399 of 1,995 windows), the deck on record 23's layout: 0 (399 of 1,995 windows); record 25's first ECO round: 0 after the router, the deck 0 (399 of 1,995 windows); its second round 109 after 20 iterations, stopped; record 26: the first round on record 25's base 1,776 after 9 iterations in the east band, stopped; the base with the east band at 40%: 0 after its 7th iteration (record 25's base: its 16th), its first ECO round 1,031 from the 5th to the 64th iteration after a pin-access retry; record 27: its first ECO round routed incrementally stopped on a pin without access point in four attempts, routed again from scratch 0 after its 6th iteration, the kit's DRC deck 0 (399 of 1,995 windows); its second round 0 after its 7th iteration, the deck 0 (399 of 1,995 windows); record 28: the base 0 after its 7th iteration, its first ECO round 0 after its 6th, its second 0 after its 11th, the deck 0 (399 of 1,995 windows) | 23, 24, 25, 26, 27, 28 | met on every signed layout |
 | Top setup and hold, routed (`signoff run`, extracted) | slack >= 0 | record 28, second ECO round: WIDE and DUAL setup -103.3 ps at 21 of 15,958 endpoints (`u_basis_tx/unit_rst_n` to `free_arrived[6]` by partition 6; then a `scan_in` port's bound into the TX FIFO -81.0 ps, `u_window` into `u_regs/s_axil_rdata` -58.0 ps, a status output of `u_part4` -42.3 ps, `u_rank`'s reset register to a burst tracker -40.5 ps), hold +3.7 ps (met in every mode and corner), slew 361.8 ps at 2 pins (320). Record 27's first round: setup -63.4 ps at 113 endpoints (the core reset tree, which the RTL now cuts), hold -1.9 ps at 4 | 27, 28 | open |
 | Top supply drop | 1% | `signoff run`: 3.03% (VDD), 3.10% (VSS), fed at each partition's centre (tried again with signoff 1.6d in runs 21, 23 and records 25 and 28: the same); own check fed at the real crossings (partition grid only): 0.910% (VDD) and 0.719% (VSS) on record 21's layout, 0.910% (VDD) and 0.816% (VSS) on record 28's second ECO round | 21, 23, 25, 28 | open (tool) |
 | pim_part rebuild before the clock fixes | SIGNOFF PASS | FAIL: IR drop 1.31% (VDD) at a clock leaf buffer, clock slew 94.0 ps at 19 pins (register-file clock hung behind another file) | 12 | fixed in run 14 |
