@@ -230,8 +230,12 @@ Before and after
 Not run, and next
 -----------------
 
-The SHIFT hold misses of the second round were not traced, and neither were the bounded paths
-that flat timing reads 71 ps worse than the views-based sign-off. No third round was run. The next
+The SHIFT hold misses of the second round (a probe of flat timing at FF) are 104 endpoints from
+``u_basis_tx``'s leaf stages into the partitions' ``u_basis_rx`` (45 into ``u_part2``, 40 into
+``u_part6``, 11 into ``u_part0``, 7 into ``u_part4``) and one from ``u_part3`` into ``u_rank``: the
+partitions' registers again lag the top's more in SHIFT than in WIDE, where the SHIFT balance takes
+the 80.3 ps that a partition's scan_clk pin adds from record 25's layout. The bounded paths that
+flat timing reads 71 ps worse than the views-based sign-off were not traced. No third round was run. The next
 changes: a reset register beside each far group of ``basis_tx``'s and ``u_rank``'s registers (or
 the sync-reset gates moved beside their registers), the lockup latch's clock pin moved from the
 region's root net to a leaf of the region's tree, and the remaining long links (the ``scan_in``
