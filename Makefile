@@ -115,9 +115,9 @@ $(1)-final: $(1)-route
 # record 23's second round missed setup on a path of long wires between its buffers, with 117 nets
 # in its layout that had a load over 150 um from the driver). Round two makes the level's edits 6 to 8
 # where it has them (the top's long links between units, record 28) and repairs what the extraction
-# shows, with no margin; it also routes again the nets that round one's repair swapped between a cell's pins
-# (eco_swapped_nets.py), whose wires an ECO stage without the pin-net tracking of eco.tcl left on
-# the old pins (record 23).
+# shows, with no margin; it also routes again the nets that round one's repair swapped between a
+# cell's pins (eco_swapped_nets.py), whose wires an ECO stage without the pin-net tracking of eco.tcl
+# left on the old pins (record 23).
 $(1)-eco1: ECO_ARGS = SETUP_SLACK_MARGIN=40 SLEW_MARGIN=20 ECO_MAX_WIRE_LENGTH=150 \
 	ECO_SDC=$$(abspath $$(wildcard constraints/$(1)/eco.sdc)) ECO_EDIT_TCL=$$(abspath $$(wildcard flow/$(1)/eco_edit.tcl)) \
 	ECO_EDIT_STEPS="1 2 3 4 5"
