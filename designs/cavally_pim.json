@@ -29,6 +29,7 @@
   "rtl/top/rank.v",
   "rtl/top/rank_tracker.v",
   "rtl/top/regs.v",
+  "rtl/top/reset_stage.v",
   "rtl/top/secded_dec.v",
   "rtl/top/secded_enc.v",
   "rtl/top/status.v",

@@ -43,14 +43,33 @@ module basis_tx (
   always @(posedge clk)
     unit_rst_n <= rst_n;
 
+  // The credit returns' registers and the basis bus's leaf stages stand by their partitions, up to
+  // the die's width from the unit's own reset register: each partition's group takes the reset from a
+  // register of its own, on the same edge as unit_rst_n.
+  wire [7:0] part_rst_n;
+
+  genvar part;
+  generate
+    for (part = 0; part < 8; part = part + 1) begin : g_part_reset
+      reset_stage u_reset (
+        .clk(clk),
+        .rst_n(rst_n),
+        .rst_n_q(part_rst_n[part])
+      );
+    end
+  endgenerate
+
   // credit returns, registered on arrival
   reg [7:0] free_arrived;
+  integer arrival;
 
   always @(posedge clk) begin
-    if (!unit_rst_n)
-      free_arrived <= 8'd0;
-    else
-      free_arrived <= res_free;
+    for (arrival = 0; arrival < 8; arrival = arrival + 1) begin
+      if (!part_rst_n[arrival])
+        free_arrived[arrival] <= 1'b0;
+      else
+        free_arrived[arrival] <= res_free[arrival];
+    end
   end
 
   // CTRL's requests (cfg_clk), copied into core_clk registers like the configuration values below, so
@@ -80,7 +99,6 @@ module basis_tx (
 
   assign credits_full = &credit_full;
 
-  genvar part;
   generate
     for (part = 0; part < 8; part = part + 1) begin : g_credit
       reg [1:0] credit;
@@ -257,7 +275,7 @@ module basis_tx (
     for (copy = 0; copy < 8; copy = copy + 1) begin : g_leaf
       basis_stage u_stage (
         .clk(clk),
-        .rst_n(unit_rst_n),
+        .rst_n(part_rst_n[copy]),
         .in_valid(column_valid[copy % 4]),
         .in_hdr(column_hdr[copy % 4]),
         .in_last(column_last[copy % 4]),

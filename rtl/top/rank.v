@@ -21,16 +21,24 @@ module rank (
   always @(posedge clk)
     unit_rst_n <= rst_n;
 
-  // one burst tracker a partition, each beside its partition's result pins
+  // one burst tracker a partition, each beside its partition's result pins and reset by a register
+  // of its own there, on the same edge as unit_rst_n
   wire [7:0] link_valid;
   wire [63:0] link_data;
+  wire [7:0] tracker_rst_n;
 
   genvar part;
   generate
     for (part = 0; part < 8; part = part + 1) begin : g_tracker
+      reset_stage u_reset (
+        .clk(clk),
+        .rst_n(rst_n),
+        .rst_n_q(tracker_rst_n[part])
+      );
+
       rank_tracker u_tracker (
         .clk(clk),
-        .rst_n(unit_rst_n),
+        .rst_n(tracker_rst_n[part]),
         .res_valid(res_valid[part]),
         .res_tag(res_tag[6 * part +: 6]),
         .res_energy(res_energy[32 * part +: 32]),

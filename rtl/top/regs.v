@@ -179,6 +179,16 @@ module regs (
     end
   end
 
+  // the window's index, copied next to the read multiplexer so that its wire across the die and the
+  // multiplexer are timed in separate cycles; TX_INDEX reads a value up to one cfg_clk cycle old
+  reg tx_aligned_q;
+  reg [15:0] newest_q;
+
+  always @(posedge clk) begin
+    tx_aligned_q <= tx_aligned;
+    newest_q <= newest;
+  end
+
   // read address, registered at the handshake. The read data is formed in the next cycle from the
   // registers, which by then hold any write accepted together with the read, so that write comes first.
   reg read_pending;
@@ -214,7 +224,7 @@ module regs (
       WORD_REINITS: read_value = counter_clear[4] ? 32'd0 : reinits;
       WORD_WORST: read_value = {worst_valid, 22'd0, worst_chain, worst_term};
       WORD_WORST_ENERGY: read_value = worst_energy;
-      WORD_TX_INDEX: read_value = {tx_aligned, 15'd0, newest};
+      WORD_TX_INDEX: read_value = {tx_aligned_q, 15'd0, newest_q};
       WORD_STATE: read_value = {31'd0, state_idle};
       default: read_value = read_word_q[9:6] == 4'b0001 ? chain_data : 32'd0;
     endcase

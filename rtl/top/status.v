@@ -31,6 +31,18 @@ module status (
   always @(posedge clk)
     unit_rst_n <= rst_n;
 
+  // The partitions' status outputs cross up to the die's width to this unit, through a register
+  // stage of their own that the layout places halfway. Their events count one core cycle later.
+  reg [7:0] missed_link;
+  reg [7:0] rx_strobe_link;
+  reg [7:0] reinit_link;
+
+  always @(posedge clk) begin
+    missed_link <= sts_missed;
+    rx_strobe_link <= sts_strobe_err;
+    reinit_link <= sts_reinit;
+  end
+
   // events registered on arrival
   reg alarm_arrived;
   reg tx_strobe_arrived;
@@ -58,9 +70,9 @@ module status (
       tx_strobe_arrived <= tx_strobe_event;
       corrected_arrived <= corrected_count;
       uncorrectable_arrived <= uncorrectable_count;
-      missed_arrived <= sts_missed;
-      rx_strobe_arrived <= sts_strobe_err;
-      reinit_arrived <= sts_reinit;
+      missed_arrived <= missed_link;
+      rx_strobe_arrived <= rx_strobe_link;
+      reinit_arrived <= reinit_link;
       round_arrived <= round_event;
       skip_arrived <= skip_event;
     end

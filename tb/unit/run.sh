@@ -73,14 +73,14 @@ run_verilator tb_clk_mux_smp "$common/clk_mux_smp.v" "$common/clk_mux_leg.v" "$c
   "$common/cdc_sync.v" "$common/rst_sync.v" "$kit_seq"
 run_verilator tb_stream_ingress "$common/stream_ingress.v" "$common/async_fifo.v" "$common/cdc_sync.v" \
   "$common/rst_sync.v" "$common/clk_mux_smp.v" "$common/clk_mux_leg.v" "$common/clk_gate.v" "$kit_seq"
-run_verilator tb_rank "$top/rank.v" "$top/rank_tracker.v"
+run_verilator tb_rank "$top/rank.v" "$top/rank_tracker.v" "$top/reset_stage.v"
 
 # the clock mux, the stream slave and the ranking unit also from an unknown power-up state
 run_icarus tb_clk_mux_smp "$common/clk_mux_smp.v" "$common/clk_mux_leg.v" "$common/clk_gate.v" \
   "$common/cdc_sync.v" "$common/rst_sync.v" "$kit_seq"
 run_icarus tb_stream_ingress "$common/stream_ingress.v" "$common/async_fifo.v" "$common/cdc_sync.v" \
   "$common/rst_sync.v" "$common/clk_mux_smp.v" "$common/clk_mux_leg.v" "$common/clk_gate.v" "$kit_seq"
-run_icarus tb_rank "$top/rank.v" "$top/rank_tracker.v"
+run_icarus tb_rank "$top/rank.v" "$top/rank_tracker.v" "$top/reset_stage.v"
 
 if [ $failed -ne 0 ]; then
   echo "unit tests FAILED"

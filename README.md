@@ -69,10 +69,13 @@ and its exception audit) stay open too; both were tried again with signoff 1.6d 
 layout, with the same result. `signoff/pending` lists the open items with their figures.
 
 RTL freeze: the RTL was frozen at commit 474cded. After freeze an RTL change needs a reason from a
-report, a review or a failing test. Two changes followed: commit 57dbac8 (`rtl/top/basis_tx.v`, core_clk
-copies of the configuration and CTRL values), for the setup misses of records 23 to 25 on those paths,
-and commit 807d0a8 (the five core units of the top register the synchronized core reset at their
-entry), for record 27's setup misses on the reset tree across the die.
+report, a review or a failing test. Three changes followed: commit 57dbac8 (`rtl/top/basis_tx.v`, core_clk
+copies of the configuration and CTRL values), for the setup misses of records 23 to 25 on those paths;
+commit 807d0a8 (the five core units of the top register the synchronized core reset at their entry),
+for record 27's setup misses on the reset tree across the die; and the change of record 29 (a reset
+register beside each partition's group of `basis_tx` and `rank` registers, a link register on each
+partition's status output, and a cfg_clk copy of the window's index in front of the register file's
+read multiplexer), for record 28's setup misses on those paths.
 
 Targets and results
 -------------------
