@@ -230,18 +230,20 @@ result.
 Registers
 ---------
 
-The register file is an AXI4-Lite slave on ``cfg_clk`` with 32-bit data. A write needs ``awvalid`` and
-``wvalid`` together; both are accepted in the same cycle, and ``bvalid`` follows in the next cycle. A read
+The register file is an AXI4-Lite slave on ``cfg_clk`` with 32-bit data. The address and data handshakes
+of a write are independent: a beat that arrives alone is held until the other is accepted, and ``bvalid``
+follows in the cycle after the later one. A read
 is accepted when ``arvalid`` is high, and ``rvalid`` follows in the second cycle: the address is
 registered in the cycle after the handshake and the data formed from the registers, so that the address
 input and the 64-way read multiplexer are timed in separate cycles. One write and one read may be
 outstanding at a time; a new request is not accepted until the previous response has been taken. When
-a write and a read are accepted in the same cycle, the write takes effect first, so the read returns the
-written value. While the configuration domain is in reset, ``awready``, ``wready`` and ``arready`` are low
+a write completes in the cycle in which a read is accepted, the write takes effect first, so the read
+returns the written value. While the configuration domain is in reset, ``awready``, ``wready`` and ``arready`` are low
 and no response is pending.
 
 An address outside the map returns ``SLVERR`` (2) with read data 0, and a write there changes nothing.
-Every other access returns ``OKAY`` (0). Writes honour ``wstrb`` byte by byte on read-write registers.
+Every other access returns ``OKAY`` (0). Writes honour ``wstrb`` byte by byte on read-write registers and
+on STATUS.
 A write to a read-only register changes nothing and returns ``OKAY``, except the counters, which any
 write clears.
 
@@ -262,13 +264,16 @@ write clears.
      - CTRL
      - RW
      - 0
-     - [0] ENABLE, [1] RESTART (write 1 to request; reads 1 until a header has carried it), [2] STEP
-       (write 1 while ENABLE is 0 to start exactly one round; reads 1 until its header has been sent)
+     - [0] ENABLE, [1] RESTART (write 1 to request; reads 1 until a header has carried it; a write while it
+       reads 1 joins the pending request, unless that request's header was sent before the write), [2] STEP
+       (write 1 while ENABLE is 0 to start one round; reads 1 until its header has been sent; a write while
+       an earlier STEP still waits for its header adds no round; a STEP written while ENABLE is 1 is taken
+       by the next header and adds no round)
    * - 0x008
      - FORGET
      - RW
      - 8
-     - [3:0] s; a write of 0 or 1 stores 2
+     - [3:0] s; a write that leaves 0 or 1 after the byte merge stores 2
    * - 0x00C
      - LEAD
      - RW
@@ -293,7 +298,7 @@ write clears.
      - P0
      - RW
      - 16384
-     - [14:0] initial diagonal of P; a write of 0 stores 1
+     - [14:0] initial diagonal of P; a write that leaves 0 after the byte merge stores 1
    * - 0x020
      - LEAK
      - RW
@@ -354,12 +359,13 @@ write clears.
      - TX_INDEX
      - RO
      - 0
-     - [31] aligned, [15:0] newest TX index
+     - [31] aligned, [15:0] newest TX index, both one cfg_clk cycle old
    * - 0x050
      - STATE
      - RO
      - 1
-     - [0] IDLE: no round in flight and every credit returned
+     - [0] IDLE: no round in flight and every credit returned. IDLE does not wait for the ranking;
+       CHAIN_WORST and WORST show the last round at most 72 core cycles after IDLE rises
    * - 0x100 + 4g
      - CHAIN_WORST[g], g = 0 to 31
      - RO
@@ -390,12 +396,15 @@ Concurrent events
    * - a write and a read of the same register accepted together
      - the read returns the written value
    * - CTRL.RESTART written while a header is being sent
-     - the restart goes in the next header
+     - the restart goes in the next header, or joins the pending request that this header carries
+   * - CTRL.STEP written while STEP reads 1
+     - no further round, unless the pending STEP's header was sent before the write
    * - CTRL.ENABLE cleared during a round
      - the round completes, and no new round starts
    * - a write of LEAD, DELAY, FORGET, PMAX, P0, LEAK or EXCITE during a round
      - the round keeps the values that its header or its skip decision took; the order among rounds
-       that have not started is free
+       that have not started is free. DELAY is taken with the header, and EXCITE at the skip decision, at
+       most 64 core cycles after the header or after T is written, whichever is later
    * - two partitions' ``sts_reinit`` pulses in one core cycle
      - REINITS counts both
    * - a result burst reaching CHAIN_WORST in the sweep cycle that reads that chain

@@ -138,14 +138,17 @@ In test mode (``test_mode`` = 1) each synchronized reset follows its reset pin d
 
 The top's core units (window, basis generator, basis transmitter, ranking and status) register the
 synchronized core reset once more at their entry, so that its fan-out starts inside each unit and no
-reset path crosses the die in one cycle. These units enter and leave reset one ``core_clk`` edge after
-the synchronizer, all on the same edge. The five registers are scan flops, so in test mode they follow
-the pin one edge late.
+reset path crosses the die in one cycle. The basis transmitter's credit return and last bus stage of
+each partition, and the ranking unit's burst tracker of each partition, stand beside that partition and
+take the reset from a register of their own there. These units enter and leave reset one ``core_clk``
+edge after the synchronizer, all on the same edge. The 21 registers are scan flops, so in test mode
+they follow the pin one edge late.
 
 While ``smp_rst_n`` is low each sample-clock mux passes ``smp_w`` (from the sixth ``smp_w`` edge of the
 reset on, after the ``smp_d`` leg has stopped), so that the sample domain is reset from any power-up
 state. After the release the mux switches to the clock that ``smp_sel`` names, by the sequence above. Both
-sample clocks must run whenever ``smp_rst_n`` is released or ``smp_sel`` changes.
+sample clocks must run whenever ``smp_rst_n`` is released or ``smp_sel`` changes. ``smp_sel`` must then
+hold its new value until every stream's ``tready`` has risen after the switch.
 
 Every reset must be held low for at least 64 ns. This covers the 16 edges of ``smp_d`` (43.4 ns) that the
 sample-clock mux and the sample-domain synchronizers need when the mux restarts, and the two-stage
@@ -169,8 +172,9 @@ switching.
        registers keep their values.
    * - ``smp_rst_n``
      - The sample-domain logic and the clock muxes return to reset. Both FIFOs are flushed, and TX and RX
-       index alignment is lost, because flushed beats have no index. A waiting round waits for the next
-       strobe. The core-domain state is otherwise kept.
+       index alignment is lost, because flushed beats have no index. A waiting round keeps what it has
+       captured or read, and takes the rest in the numbering that the next strobe starts. The core-domain
+       state is otherwise kept.
    * - ``cfg_rst_n``
      - The configuration registers return to their reset values (ENABLE is 0, so no new round starts;
        a round in flight completes), ``irq`` is low and AXI4-Lite is not ready. STATUS, counters and rank
@@ -225,8 +229,8 @@ count as corrected errors (ECC_CORR). Any other syndrome is uncorrectable: it co
 STATUS.ECC_UNCORR, and the round is sent with the skip flag.
 
 The window keeps the newest written index and a fill count of samples written since alignment, which
-saturates at 2,048. A round that needs index T first waits until T has been written (T is not behind the
-newest index by the modulo rule, and not ahead of it). With age = (newest - T) mod 2^16, T is valid when
+saturates at 2,048. A round that needs index T first waits until T has been written (T is not ahead of
+the newest index by the modulo rule). With age = (newest - T) mod 2^16, T is valid when
 age < fill and age <= 2043, so that it lies at least 4 samples from the entry that the next write
 overwrites. A round whose index is not valid is sent with the skip flag. Reads use the core cycles in
 which no write is pending, and a write is never delayed by more than one core cycle.
@@ -255,15 +259,16 @@ E_b < EXCITE, so that P does not wind up while the TX chains are silent.
 Rounds and the basis bus
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The top holds a credit count for each partition, 2 after reset. A round starts when CTRL.ENABLE is 1 (or once for each
-write of CTRL.STEP), the TX index is aligned, every partition holds at least one credit, and the previous round's trailer has been
+The top holds a credit count for each partition, 2 after reset. A round starts when CTRL.ENABLE is 1 (or once for a
+write of CTRL.STEP; a write while an earlier STEP still waits for its header adds no round), the TX index is aligned, every partition holds at least one credit, and the previous round's trailer has been
 sent. The top then sends the header, takes one credit from every partition, and counts the round in
 ROUNDS. A ``res_free`` pulse from a partition returns one credit.
 
 The header carries the RX capture index N = newest TX index + LEAD (mod 2^16). The round then needs the TX
 index T = N - DELAY. Once T has been written, the top reads the four samples, checks them, forms the terms
 and sends eight term beats and a trailer. The trailer's skip flag is set when T is not valid, a read was
-uncorrectable, or E_b < EXCITE. Skipped rounds count in SKIPS.
+uncorrectable, or E_b < EXCITE. Skipped rounds count in SKIPS. A round whose T is not valid reads nothing
+from the window and counts no ECC event.
 
 .. list-table::
    :header-rows: 1
