@@ -19,6 +19,8 @@
 # 6. The partitions' status outputs into u_status, in the second round (below).
 # 7. The configuration registers' copies in u_basis_tx, in the second round (below).
 # 8. The window's values read in the east region, in the second round (below).
+# 9. The scan inputs, in the second round (below).
+# 10. Lockup latches clocked from a root of their tree, in the second round (below).
 # The top's own register trees are not padded. By record 26's ECO estimate the top's core_clk
 # registers spread over 424.6 to 514.7 ps, and one root alone over 430.4 to 514.7 ps (c1), so pads
 # in front of the roots (1 or 2 on five of the six in that round) leave most of the skew. The round
@@ -763,10 +765,64 @@ proc eco_rebuild_net {head spacing prefix} {
 # Each partition's three status outputs run to u_status's arrival registers in the east region, up
 # to about 800 um. The flow's repair buffered them with wire buffers up to about 200 um apart (143
 # and 148 ps a stage from u_part4's strobe error, -161.4 ps on record 28's base), and the first
-# round's setup repair stopped at -128.0 ps on them with its 40 ps margin (RSZ-0062). Their wire
-# buffers go, and each load gets a chain of repeaters.
+# round's setup repair stopped at -128.0 ps on them with its 40 ps margin (RSZ-0062); with a chain of
+# repeaters the second round still missed by 42.3 ps. Each output now passes a link register of
+# u_status, which moves to the middle of the route from the partition's pin to its arrival register
+# (the global placer had left it anywhere along the way). The wire buffers on both sides go, and each
+# load gets a chain of repeaters.
 proc eco_status_links {spacing} {
   set total 0
+  foreach part {0 1 2 3 4 5 6 7} {
+    set block_inst [$::eco_block findInst u_part$part]
+    if {$block_inst eq "NULL"} { error "ECO: no u_part$part" }
+    foreach pin {sts_missed sts_strobe_err sts_reinit} {
+      set head [[$block_inst findITerm $pin] getNet]
+      if {$head eq "NULL"} { error "ECO: u_part$part/$pin is not connected" }
+      # the link register behind the pin's wire buffers
+      set front [list $head]
+      set link ""
+      while {[llength $front] && $link eq ""} {
+        set net [lindex $front 0]
+        set front [lrange $front 1 end]
+        foreach load [eco_loads $net] {
+          set cell [$load getInst]
+          if {[string match u_status/*_link* [$cell getName]]} {
+            set link $cell
+          } elseif {![$cell isBlock] && [string match BUF* [[$cell getMaster] getName]]} {
+            lappend front [[eco_output $cell] getNet]
+          }
+        }
+      }
+      if {$link eq ""} { error "ECO: u_part$part/$pin reaches no link register of u_status" }
+      set out [[eco_output $link] getNet]
+      set arrivals [eco_loads $out]
+      set target ""
+      while {[llength $arrivals]} {
+        set load [lindex $arrivals 0]
+        set arrivals [lrange $arrivals 1 end]
+        set cell [$load getInst]
+        # the next flop of the scan chain is no arrival register
+        if {[[$load getMTerm] getName] eq "SI"} continue
+        if {![$cell isBlock] && [string match BUF* [[$cell getMaster] getName]]} {
+          set arrivals [concat $arrivals [eco_loads [[eco_output $cell] getNet]]]
+        } else {
+          set target [eco_pin_xy $load]
+          break
+        }
+      }
+      if {$target eq ""} { error "ECO: [$link getName] drives no register" }
+      lassign [eco_best_route [eco_pin_xy [$block_inst findITerm $pin]] $target 10 0] blocked length points
+      if {[llength $points]} {
+        lassign [lindex $points [expr {[llength $points] / 2}]] x y
+        $link setLocation [expr {int($x)}] [expr {int($y)}]
+        lappend ::eco_moved_cells [$link getName]
+      }
+      lassign [eco_rebuild_net $out $spacing eco_${pin}_link_$part] removed loads added
+      incr total $added
+      puts [format "ECO: %s moved to the middle of a route of %.1f um, %d buffers removed behind it, %d repeaters" \
+              [$link getName] [expr {double($length) / [$::eco_block getDbUnitsPerMicron]}] $removed $added]
+    }
+  }
   foreach part {0 1 2 3 4 5 6 7} {
     set block_inst [$::eco_block findInst u_part$part]
     if {$block_inst eq "NULL"} { error "ECO: no u_part$part" }
@@ -865,8 +921,83 @@ proc eco_window_links {spacing} {
   puts "ECO: window links, [dict size $heads] nets, $removed_total buffers removed, $total repeaters"
 }
 
+# ---- 9. the scan inputs
+# In WIDE and DUAL each scan_in port is bounded to one core period to the first flop of its chain,
+# which can stand across the die from the port (record 28: scan_in[32] into the TX FIFO, -81.0 ps
+# through the repair's wire buffers). Behind each port's input buffer the net is built again like
+# the status outputs.
+proc eco_scan_in_links {spacing} {
+  set total 0
+  set ports 0
+  foreach port [$::eco_block getBTerms] {
+    if {![string match {scan_in\[*} [$port getName]]} continue
+    set head [$port getNet]
+    if {$head eq "NULL"} { error "ECO: [$port getName] is not connected" }
+    set loads [eco_loads $head]
+    if {[llength $loads] == 1 && [regexp {^input[0-9]+$} [[[lindex $loads 0] getInst] getName]]} {
+      set head [[eco_output [[lindex $loads 0] getInst]] getNet]
+    }
+    lassign [eco_rebuild_net $head $spacing eco_sin_$ports] removed loads added
+    incr total $added
+    incr ports
+  }
+  if {!$ports} { error "ECO: no scan_in port" }
+  puts "ECO: scan inputs, $ports ports, $total repeaters"
+}
+
+# ---- 10. lockup latches on a root of their tree
+# The stitcher hangs each lockup latch on its earlier flop's clock net, and the tree builder can
+# leave it there on a root: on record 28 scan_lockup_0_0 stood on the c0 sample region's root net
+# beside the region's tree, about 200 ps ahead of every other sample register. A latch whose clock
+# net also drives clock buffers moves to the leaf net below them with the register clock pin nearest
+# to it. Branches behind clock gates are left out.
+proc eco_lockup_leaves {} {
+  set moved 0
+  foreach inst [$::eco_block getInsts] {
+    if {![string match scan_lockup_* [$inst getName]]} continue
+    set clock_pin [$inst findITerm CLK]
+    set net [$clock_pin getNet]
+    if {$net eq "NULL"} { error "ECO: [$inst getName] has no clock" }
+    set front {}
+    foreach load [eco_loads $net] {
+      set cell [$load getInst]
+      if {![$cell isBlock] && [string match BUF* [[$cell getMaster] getName]]} { lappend front $cell }
+    }
+    if {![llength $front]} continue
+    lassign [eco_pin_xy $clock_pin] x y
+    set best ""
+    set nearest ""
+    while {[llength $front]} {
+      set cell [lindex $front 0]
+      set front [lrange $front 1 end]
+      set out [[eco_output $cell] getNet]
+      foreach load [eco_loads $out] {
+        set sink [$load getInst]
+        if {[$sink isBlock]} continue
+        set master [[$sink getMaster] getName]
+        if {[string match BUF* $master]} {
+          lappend front $sink
+        } elseif {[regexp {^(SDF|DFF|DLL|DHL)} $master]} {
+          set distance [eco_distance [eco_pin_xy $load] [list $x $y]]
+          if {$nearest eq "" || $distance < $nearest} {
+            set nearest $distance
+            set best $out
+          }
+        }
+      }
+    }
+    if {$best eq ""} { error "ECO: no register below the clock net of [$inst getName]" }
+    $clock_pin disconnect
+    $clock_pin connect $best
+    lappend ::eco_changed_nets [$net getName] [$best getName]
+    incr moved
+    puts "ECO: [$inst getName] moved from [$net getName] to [$best getName], [format %.1f [expr {double($nearest) / [$::eco_block getDbUnitsPerMicron]}]] um from its nearest register"
+  }
+  puts "ECO: lockup latches, $moved moved to a leaf net"
+}
+
 # the make target names the edits of the round (ECO_EDIT_STEPS): the first round makes the first
-# five, the second the last three
+# five, the second the other five
 if {![info exists ::env(ECO_EDIT_STEPS)] || ![llength $::env(ECO_EDIT_STEPS)]} {
   error "ECO: ECO_EDIT_STEPS names no edit"
 }
@@ -887,6 +1018,8 @@ foreach step $::env(ECO_EDIT_STEPS) {
     6 { eco_status_links 80 }
     7 { eco_config_links 80 }
     8 { eco_window_links 80 }
+    9 { eco_scan_in_links 80 }
+    10 { eco_lockup_leaves }
     default { error "ECO: no edit $step" }
   }
 }

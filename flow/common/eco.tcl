@@ -59,7 +59,11 @@ foreach net [$block getNets] {
 puts "ECO: $unwired of [llength [$block getNets]] nets unwired"
 global_route -start_incremental
 
-# a level's own edits, inside the incremental global route so that their nets get new routes
+# a level's own edits, inside the incremental global route so that their nets get new routes. An
+# edit lists the cells that it moves in eco_moved_cells, which are legalized with the new ones, and
+# the nets whose pins it changes without a new cell in eco_changed_nets.
+set ::eco_moved_cells {}
+set ::eco_changed_nets {}
 set nets_before [dict create]
 foreach net [$block getNets] { dict set nets_before [$net getName] 1 }
 if {[info exists ::env(ECO_EDIT_TCL)] && $::env(ECO_EDIT_TCL) ne ""} {
@@ -133,7 +137,8 @@ set moved {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst isFixed]} continue
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+      && [lsearch -exact $::eco_moved_cells $name] < 0} {
     $inst setPlacementStatus LOCKED
   } else {
     lappend moved $inst
@@ -209,6 +214,11 @@ foreach inst $moved {
     if {$net eq "NULL" || [$net isSpecial]} continue
     dict set touched [$net getName] $net
   }
+}
+foreach name $::eco_changed_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { error "ECO: no net $name among the edits' changed nets" }
+  dict set touched $name $net
 }
 foreach inst $blocked_insts {
   foreach iterm [$inst getITerms] {
