@@ -949,8 +949,8 @@ proc eco_scan_in_links {spacing} {
 # The stitcher hangs each lockup latch on its earlier flop's clock net, and the tree builder can
 # leave it there on a root: on record 28 scan_lockup_0_0 stood on the c0 sample region's root net
 # beside the region's tree, about 200 ps ahead of every other sample register. A latch whose clock
-# net also drives clock buffers moves to the leaf net below them with the register clock pin nearest
-# to it. Branches behind clock gates are left out.
+# net drives clock buffers and no register moves to the leaf net below them with the register clock
+# pin nearest to it. Branches behind clock gates are left out.
 proc eco_lockup_leaves {} {
   set moved 0
   foreach inst [$::eco_block getInsts] {
@@ -959,11 +959,18 @@ proc eco_lockup_leaves {} {
     set net [$clock_pin getNet]
     if {$net eq "NULL"} { error "ECO: [$inst getName] has no clock" }
     set front {}
+    set registers 0
     foreach load [eco_loads $net] {
       set cell [$load getInst]
-      if {![$cell isBlock] && [string match BUF* [[$cell getMaster] getName]]} { lappend front $cell }
+      if {$cell eq $inst || [$cell isBlock]} continue
+      set master [[$cell getMaster] getName]
+      if {[string match BUF* $master]} {
+        lappend front $cell
+      } elseif {[regexp {^(SDF|DFF|DLL|DHL)} $master]} {
+        incr registers
+      }
     }
-    if {![llength $front]} continue
+    if {![llength $front] || $registers} continue
     lassign [eco_pin_xy $clock_pin] x y
     set best ""
     set nearest ""
