@@ -37,7 +37,7 @@ $(SDC_DIR)/%.sdc: constraints/%/common.sdc constraints/%/boundary.sdc constraint
 # did not, the run's files are dated after the checkout, in the order of the stages, so that the
 # flow goes on from the last stage that it finished.
 level_inputs = $(sort $(wildcard rtl/*.vh rtl/common/*.v rtl/$(if $(filter pim_part,$(1)),part,top)/*.v) \
-	$(filter-out %/eco.sdc %/views.sdc,$(wildcard constraints/$(1)/*.sdc)) \
+	$(filter-out %/eco.sdc %/eco_shift.sdc %/views.sdc,$(wildcard constraints/$(1)/*.sdc)) \
 	$(filter-out %/eco_edit.tcl,$(wildcard flow/$(1)/*)) \
 	$(filter-out %/eco.tcl %/eco_route.tcl %/write_views.tcl,$(wildcard flow/common/*)) scripts/escape_reference_pins.py) \
 	$(if $(filter cavally_pim,$(1)),$(addprefix $(call results,pim_part)/,pim_part.lef pim_part_slow.lib pim_part_fast.lib 6_final.gds))
@@ -113,11 +113,12 @@ $(1)-final: $(1)-route
 # at -36.3 ps) and 20% of slew (347.7 ps where it took every pin to 320 ps), and it buffers every wire
 # over 150 um, the length of least delay per um that the repair finds for the flow's wire RC (151 um;
 # record 23's second round missed setup on a path of long wires between its buffers, with 117 nets
-# in its layout that had a load over 150 um from the driver). Round two makes the level's edits 6 to 8
-# where it has them (the top's long links between units, record 28) and repairs what the extraction
-# shows, with no margin; it also routes again the nets that round one's repair swapped between a
-# cell's pins (eco_swapped_nets.py), whose wires an ECO stage without the pin-net tracking of eco.tcl
-# left on the old pins (record 23).
+# in its layout that had a load over 150 um from the driver). Round two makes the level's edits 6 to 10
+# where it has them (the top's long links between units and scan inputs, and lockup latches on a
+# tree's root, records 28 and 29) and repairs what the extraction shows, with no margin but the hold
+# margin for SHIFT on paths into the partitions (constraints/LEVEL/eco_shift.sdc). It also routes
+# again the nets that round one's repair swapped between a cell's pins (eco_swapped_nets.py), whose
+# wires an ECO stage without the pin-net tracking of eco.tcl left on the old pins (record 23).
 $(1)-eco1: ECO_ARGS = SETUP_SLACK_MARGIN=40 SLEW_MARGIN=20 ECO_MAX_WIRE_LENGTH=150 \
 	ECO_SDC=$$(abspath $$(wildcard constraints/$(1)/eco.sdc)) ECO_EDIT_TCL=$$(abspath $$(wildcard flow/$(1)/eco_edit.tcl)) \
 	ECO_EDIT_STEPS="1 2 3 4 5"
@@ -129,7 +130,8 @@ $(1)-eco1: $(1)-final
 	cp $$(call results_variant,$(1),eco1)/6_1_fill.sdc $$(call results_variant,$(1),eco1)/6_final.sdc
 	$$(call orfs,$(1)) NUM_CORES=$(ECO_CORES) FLOW_VARIANT=eco1 do-6_report do-gds
 $(1)-eco: ECO_ARGS = SETUP_SLACK_MARGIN=0 HOLD_SLACK_MARGIN=0 ECO_REROUTE_FILE=$$(call results_variant,$(1),eco)/swapped_nets.txt \
-	ECO_EDIT_TCL=$$(abspath $$(wildcard flow/$(1)/eco_edit.tcl)) ECO_EDIT_STEPS="6 7 8"
+	ECO_SDC=$$(abspath $$(wildcard constraints/$(1)/eco_shift.sdc)) \
+	ECO_EDIT_TCL=$$(abspath $$(wildcard flow/$(1)/eco_edit.tcl)) ECO_EDIT_STEPS="6 7 8 9 10"
 $(1)-eco: $(1)-eco1
 	mkdir -p $$(call results_variant,$(1),eco)
 	for ext in odb sdc spef; do cp $$(call results_variant,$(1),eco1)/6_final.$$$$ext $$(call results_variant,$(1),eco)/6_eco_in.$$$$ext; done
@@ -216,9 +218,12 @@ check-fails-layout:
 	sh scripts/clock_figures.sh bad
 	tb/scan/bad_inputs.sh
 	sh scripts/partition_drop.sh bad
+	BUILD_DIR=$(PROJECT_DIR)/build/mode_switch/bad THREADS=3 sh scripts/mode_switch.sh --bad $(call results,pim_part)/6_final.odb
+	$(MAKE) views-check-fails
 
 # own checks on the final layouts: scan shift through every chain, clock figures, flat timing, the
-# SLVT share and the partitions' supply drop at the top's feed points
+# SLVT share, the partitions' supply drop at the top's feed points and the mode switch on both levels'
+# netlists
 .PHONY: check-fails-layout own-checks
 own-checks:
 	status=0; \
@@ -227,6 +232,10 @@ own-checks:
 	sh scripts/clock_figures.sh check || status=1; \
 	sh scripts/partition_drop.sh check || status=1; \
 	sh scripts/reset_x.sh || status=1; \
+	BUILD_DIR=$(PROJECT_DIR)/build/mode_switch/pim_part THREADS=3 \
+	  sh scripts/mode_switch.sh $(call results,pim_part)/6_final.odb || status=1; \
+	BUILD_DIR=$(PROJECT_DIR)/build/mode_switch/cavally_pim THREADS=3 \
+	  sh scripts/mode_switch.sh --top $(call results_variant,cavally_pim,eco)/6_final.odb || status=1; \
 	exit $$status
 
 # every level from a clean build to GDS, then sign-off of each; a level that fails does not stop the
@@ -241,18 +250,57 @@ signoff:
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
-# hand-off views of each level: GDS, LEF, Liberty per corner, netlist, SDC per mode
+# hand-off views of each level: the final layouts, then the views written and checked from them
 views:
 	$(MAKE) pim_part-final
 	$(MAKE) pim_part-abstract PART_VIEW_SOURCE=6_final
 	$(MAKE) cavally_pim-eco
-	for level in $(LEVELS); do \
-	  variant=base; [ $$level = cavally_pim ] && variant=eco; \
-	  mkdir -p $(BUILD)/views/$$level; \
-	  cp $(BUILD)/results/asap7/$$level/$$variant/6_final.gds $(BUILD)/results/asap7/$$level/$$variant/6_final.v $(BUILD)/views/$$level/; \
-	  cp constraints/$$level/*.sdc $(BUILD)/views/$$level/; \
+	$(MAKE) views-write
+	$(MAKE) views-check
+
+# views-write starts no flow run, so it can be run again on existing results (PART_FINAL, TOP_FINAL)
+VIEWS ?= $(BUILD)/views
+VIEW_LOGS ?= $(BUILD)/logs/views
+VIEW_CORNERS := slow fast typical
+PART_FINAL ?= $(call results,pim_part)
+TOP_FINAL ?= $(call results_variant,cavally_pim,eco)
+
+# VIEWS/LEVEL holds the level's GDS, netlist, abstract LEF, and Liberty and SPEF per corner, and SDC
+# per mode, and no other file. The kit has one set of extraction rules (rcx_patterns.rules, with a
+# single model), so the three SPEF files of a level are each the flow's one extraction (6_final.spef)
+# under the corner's name: the corners differ in the cells' Liberty, not in the wires' RC. The top's
+# abstract and Liberty are written like the partition's, one session a corner, with the partition's
+# Liberty of the same corner. The SDC of each mode is the committed files as the flow reads them,
+# written out with the port budgets as numbers against a register's clock pin, so that it loads
+# without the sign-off library; a fresh session checks that it times every path group as they do.
+.PHONY: views-write views-check views-check-fails
+views-write:
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)/pim_part $(VIEWS)/cavally_pim $(VIEW_LOGS)
+	cp $(PART_FINAL)/6_final.gds $(VIEWS)/pim_part/pim_part.gds
+	cp $(PART_FINAL)/6_final.v $(VIEWS)/pim_part/pim_part.v
+	cp $(PART_FINAL)/pim_part.lef $(VIEWS)/pim_part/pim_part.lef
+	cp $(TOP_FINAL)/6_final.gds $(VIEWS)/cavally_pim/cavally_pim.gds
+	cp $(TOP_FINAL)/6_final.v $(VIEWS)/cavally_pim/cavally_pim.v
+	for corner in $(VIEW_CORNERS); do \
+	  cp $(PART_FINAL)/pim_part_$$corner.lib $(VIEWS)/pim_part/pim_part_$$corner.lib || exit 1; \
+	  cp $(PART_FINAL)/6_final.spef $(VIEWS)/pim_part/pim_part_$$corner.spef || exit 1; \
+	  cp $(TOP_FINAL)/6_final.spef $(VIEWS)/cavally_pim/cavally_pim_$$corner.spef || exit 1; \
+	  $(call orfs,cavally_pim) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    RESULTS_DIR=$(abspath $(VIEWS))/cavally_pim LOG_DIR=$(abspath $(VIEW_LOGS)) PART_DIR=$(abspath $(PART_FINAL)) \
+	    CORNER=$$corner DATABASE=$(abspath $(TOP_FINAL))/6_final.odb SPEF=$(abspath $(TOP_FINAL))/6_final.spef \
+	    CONSTRAINTS=$(PROJECT_DIR)/constraints/cavally_pim \
+	    TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib $$(PART_DIR)/pim_part_typical.lib' \
+	    || exit 1; \
 	done
-	cp $(call results,pim_part)/pim_part.lef $(call results,pim_part)/pim_part_*.lib $(BUILD)/views/pim_part/
+	VIEWS=$(VIEWS) LOGS=$(VIEW_LOGS) CORNERS="$(VIEW_CORNERS)" THREADS=$(NUM_CORES) sh scripts/views.sh write
+
+views-check:
+	VIEWS=$(VIEWS) LOGS=$(VIEW_LOGS) CORNERS="$(VIEW_CORNERS)" THREADS=$(NUM_CORES) sh scripts/views.sh check
+
+# the checks of views-write and views-check on bad inputs, after views-write
+views-check-fails:
+	VIEWS=$(VIEWS) LOGS=$(VIEW_LOGS) CORNERS="$(VIEW_CORNERS)" THREADS=$(NUM_CORES) sh scripts/views.sh bad
 
 clean-flow:
 	rm -rf $(BUILD)

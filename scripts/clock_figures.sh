@@ -184,10 +184,33 @@ case $action in
       flat_timing PART_NETLIST="$part_netlist" TOP_NETLIST="$top_netlist" PART_SPEF=$bad/absent.spef TOP_SPEF="$top_spef"
 
     # flat timing: slack and a clock figure over their limits, in one run
-    expect_failure flat_setup_and_insertion "FLAT FAIL: setup core_clk worst slack" \
+    expect_failure flat_setup_and_insertion "FLAT FAIL: setup core_clk at slow, worst slack" \
       flat_timing PART_NETLIST="$part_netlist" TOP_NETLIST="$top_netlist" PART_SPEF="$part_spef" TOP_SPEF="$top_spef" \
       SDC="$top_sdc $bad/setup_uncertainty.sdc $bad/late_core_source.sdc"
     expect_in_log flat_setup_and_insertion "FLAT FAIL: core_clk insertion"
+
+    # flat timing: one leaf of the top's core_clk tree slowed in the slow corner's extraction alone. Its
+    # registers capture late on paths from other leaves, so hold misses at the slow corner, and the
+    # worst endpoint must be one of them.
+    slow_leaf=$logs/slow_leaf
+    if python3 scripts/slow_clock_leaf.py --netlist "$top_netlist" --spef "$top_spef" --out "$slow_leaf.spef" \
+        --registers "$slow_leaf.registers" >"$slow_leaf.log" 2>&1; then
+      cat "$slow_leaf.log"
+      expect_failure flat_hold_slow_leaf "FLAT FAIL: hold core_clk at slow, worst slack" \
+        flat_timing CORNER=slow PART_NETLIST="$part_netlist" TOP_NETLIST="$top_netlist" PART_SPEF="$part_spef" \
+        TOP_SPEF="$slow_leaf.spef"
+      endpoint=$(sed -n 's/^FLAT FAIL: hold core_clk at slow, .*, worst at //p' "$logs/bad_flat_hold_slow_leaf.log")
+      if [ -n "$endpoint" ] && grep -Fxq "${endpoint%/*}" "$slow_leaf.registers"; then
+        echo "clock-figures: flat_hold_slow_leaf misses worst at $endpoint, a register of the slowed leaf"
+      else
+        echo "clock-figures: flat_hold_slow_leaf misses worst at '$endpoint', not a register of the slowed leaf"
+        failures=$((failures + 1))
+      fi
+    else
+      echo "clock-figures: no slowed leaf written ($slow_leaf.log)"
+      cat "$slow_leaf.log"
+      failures=$((failures + 1))
+    fi
 
     # SLVT share
     expect_failure slvt_no_top_netlist "SLVT FAIL: TOP_NETLIST: cannot read" \

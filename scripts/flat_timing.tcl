@@ -43,46 +43,52 @@ foreach file $sdc_files {
 set_propagated_clock [all_clocks]
 puts "$check_name cavally_pim flat, $mode at the $corner corner, [llength [get_cells -hierarchical *]] instances"
 
-# worst slack, TNS and endpoints of every path group: setup at the slow corner, hold at the fast one
-set side [dict get {slow max fast min} $corner]
-set check [dict get {max setup min hold} $side]
+# worst slack, TNS and endpoints of every path group: setup and hold at the slow corner, hold at the
+# fast one
+set checks [dict get {slow {setup hold} fast {hold}} $corner]
 set active [dict get {WIDE {core_clk cfg_clk smp_w} DUAL {core_clk cfg_clk smp_d} SHIFT {scan_clk}} $mode]
 set results {}
 puts ""
-puts [format "%-14s %10s %10s %12s %10s" "$check group" endpoints failing "worst ps" "TNS ps"]
-foreach group [sta::path_group_names] {
-  if {$group eq "unconstrained"} {
-    continue
-  }
-  set worst ""
-  set total 0.0
-  set failing 0
-  set paths [find_timing_paths -path_delay $side -path_group [list $group] -group_path_count 100000000 -endpoint_path_count 1]
-  foreach path $paths {
-    set slack [get_property $path slack]
-    if {$worst eq "" || $slack < $worst} {
-      set worst $slack
+puts [format "%-6s %-7s %-14s %10s %10s %12s %10s" check corner group endpoints failing "worst ps" "TNS ps"]
+foreach check $checks {
+  set side [dict get {setup max hold min} $check]
+  foreach group [sta::path_group_names] {
+    if {$group eq "unconstrained"} {
+      continue
     }
-    if {$slack < 0} {
-      set total [expr {$total + $slack}]
-      incr failing
+    set worst ""
+    set worst_endpoint ""
+    set total 0.0
+    set failing 0
+    set paths [find_timing_paths -path_delay $side -path_group [list $group] -group_path_count 100000000 -endpoint_path_count 1]
+    foreach path $paths {
+      set slack [get_property $path slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+        set worst_endpoint [get_full_name [get_property $path endpoint]]
+      }
+      if {$slack < 0} {
+        set total [expr {$total + $slack}]
+        incr failing
+      }
     }
-  }
-  if {$worst eq ""} {
-    puts [format "%-14s %10d" $group 0]
-    if {$group in $active} {
-      fail "$check of $group: no endpoint in $mode"
+    if {$worst eq ""} {
+      puts [format "%-6s %-7s %-14s %10d" $check $corner $group 0]
+      if {$group in $active} {
+        fail "$check $group at $corner, no endpoint in $mode"
+      }
+      continue
     }
-    continue
+    puts [format "%-6s %-7s %-14s %10d %10d %12.1f %10.1f" $check $corner $group [llength $paths] $failing $worst $total]
+    lappend results $check $group $worst $total $failing [llength $paths] $worst_endpoint
   }
-  puts [format "%-14s %10d %10d %12.1f %10.1f" $group [llength $paths] $failing $worst $total]
-  lappend results $group $worst $total
 }
 puts ""
-foreach {group worst total} $results {
-  set text [format "%s %s worst slack %.1f ps, TNS %.1f ps" $check $group $worst $total]
+foreach {check group worst total failing count endpoint} $results {
+  set text [format "%s %s at %s, worst slack %.1f ps, TNS %.1f ps, %d of %d endpoints failing" \
+              $check $group $corner $worst $total $failing $count]
   if {$worst < 0} {
-    fail $text
+    fail "$text, worst at $endpoint"
   } else {
     puts "$check_name PASS: $text"
   }

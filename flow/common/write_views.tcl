@@ -1,6 +1,7 @@
 # timing view of one corner and the abstract of a level, from a database after its tree. One session a
 # corner, because with several loaded the fast view takes the slow clock-to-output.
-# env: DATABASE, CORNER (slow or fast), CONSTRAINTS, DESIGN_NAME, RESULTS_DIR
+# env: DATABASE, SPEF (empty before routing), CORNER (slow, fast or typical), CONSTRAINTS, DESIGN_NAME,
+# RESULTS_DIR
 set corner $::env(CORNER)
 define_corners $corner
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
