@@ -80,4 +80,3 @@ export TNS_END_PERCENT = 100
 # global route goes on with overflow left, so that detailed routing and the congestion report show
 # where the channels run short (the report: reports/.../congestion.rpt)
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
-export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/global_route.tcl

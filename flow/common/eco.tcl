@@ -57,10 +57,6 @@ foreach net [$block getNets] {
   }
 }
 puts "ECO: $unwired of [llength [$block getNets]] nets unwired"
-# the level's settings of the flow's global route (its clock layers)
-if {[env_var_exists_and_non_empty PRE_GLOBAL_ROUTE_TCL]} {
-  source $::env(PRE_GLOBAL_ROUTE_TCL)
-}
 global_route -start_incremental
 
 # a level's own edits, inside the incremental global route so that their nets get new routes. An
