@@ -532,6 +532,26 @@ violations that sign-off counts.
      - 0 (router); the kit's deck 0 (399 of 1,995 windows)
      - 7,488 (sign-off's count)
      - 28
+   * - partition again on this machine, sign-off (``signoff run``)
+     - pim_part
+     - sign-off, SIGNOFF PASS
+     - +40.9
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 6,969 (sign-off's count)
+     - 29
+   * - base on the RTL of commit ad76d48 (reset and link registers), stopped in the global-route stage
+     - cavally_pim
+     - global route, repair stopped
+     - -1,037.0 (global-route estimate, u_regs/newest_q[13]; a core_clk trunk net routed round the die)
+     - -62,476
+     - -686.6 at 872 endpoints (estimate), -647.6 when stopped
+     - 0
+     - not run
+     - not read
+     - 29
 
 The clock-tree run used RTL between the first and the restructured version, and was stopped when the
 RTL changed. Its repair log shows the sample-domain paths into the RX FIFO failing (-392.9 ps before

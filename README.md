@@ -11,7 +11,11 @@ modes WIDE, DUAL and SHIFT.
 
 ![pim_part routed (run 14): register files on the outer edge, sequencer (brown), MAC (orange), RX stream (blue), basis buffers (green)](runs/pim_part_routed.png)
 
-The design is not signed off. The partition `pim_part` is routed to GDS from this repository's flow
+The design is not signed off. The top level has no finished layout of the RTL at this commit: record
+29 changed the RTL (reset and link registers beside their loads, below) and its base run was stopped
+in the global-route stage, where the router had sent a trunk net of the core_clk plan round the die
+(about 400 ps on the c1 region's tree). The top's figures below are from record 28's layouts, on the
+RTL before commit ad76d48. The partition `pim_part` is routed to GDS from this repository's flow
 and its sign-off run gives SIGNOFF PASS (run 14, rebuilt from an empty folder to the same figures in
 run 15 and again on a new machine in record 24), with every own clock target of the partition met.
 The top level was routed and repaired in two ECO rounds on its routed database in record 23 (a
@@ -90,7 +94,7 @@ files' typical-only timing views are estimates, as the command notes.
 | core_clk setup, pim_part, WIDE and DUAL | slack >= 0 at SS | +40.9 ps | 14 | met |
 | Hold, pim_part | >= 0 at FF | +9.2 ps | 14 | met |
 | SHIFT setup, pim_part | slack >= 0 | +1,341.4 ps | 14 | met |
-| `signoff run`, pim_part | SIGNOFF PASS | SIGNOFF PASS, 28 checks (IR drop 0.86%, DRC 0, 62.5 mW); the same figures rebuilt on a new machine | 14, 24 | met |
+| `signoff run`, pim_part | SIGNOFF PASS | SIGNOFF PASS, 28 checks (IR drop 0.86%, DRC 0, 62.5 mW); the same figures rebuilt on a new machine, twice | 14, 24, 29 | met |
 | pim_part core_clk insertion (own, partition target) | 270 ps | 221.9 ps at SS, 153.6 ps at FF | 14 | met |
 | pim_part core_clk skew (own) | 60 ps | 43.6 ps at SS, 44.5 ps at FF | 14 | met |
 | pim_part sample insertion through its mux (own) | 300 ps | smp_w 227.2 ps, smp_d 230.6 ps at SS (run 07: 307.9 ps) | 14 | met |
@@ -110,9 +114,10 @@ files' typical-only timing views are estimates, as the command notes.
 | Bench, coverage, mutants, both levels | pass | pass | CI | pass |
 | Four-state reset simulation (own) | no unknown control output | passes; fails with +no_reset | `scripts/reset_x.sh` | pass |
 | Scan shift through every chain (own) | every chain | pim_part 4 chains (7,189 flops) routed; the top's 36 chains (64,439 flops, 10 lockup latches) on record 23's netlist and on record 25's first ECO round; 64,539 flops on record 27's first round; 64,544 flops and 10 lockup latches on record 28's second round | 15, 23, 25, 27, 28 | met |
-| Mode-switch netlist simulation (own) | no phase under half the smp_w period, no lost or repeated sample | pim_part routed: 720 switches, every phase at least 1,017 ps, 49,280 beats once each; the top's netlist of record 28's second ECO round: 80 switches in zero and unit delay, shortest phase 1,017 ps. Record 27's first round failed in unit delay before any switch: the model's registers switched 1 ps after their clock with no data delay, so 101 TX FIFO registers one clock buffer behind their write pointers raced (record 28); the unit-delay registers now switch 50 ps after their clock, and that netlist passes too | 15, 23, 28 | met |
+| Mode-switch netlist simulation (own) | no phase under half the smp_w period, no lost or repeated sample | pim_part routed: 720 switches, every phase at least 1,017 ps, 49,280 beats once each; the top's netlist of record 28's second ECO round: 80 switches in zero and unit delay, shortest phase 1,017 ps. `make own-checks` runs it on both levels' final netlists, and `make check-fails-layout` its bad cases (record 29: the partition on this machine PASS, its six bad cases fail; the top not run). Record 27's first round failed in unit delay before any switch: the model's registers switched 1 ps after their clock with no data delay, so 101 TX FIFO registers one clock buffer behind their write pointers raced (record 28); the unit-delay registers now switch 50 ps after their clock, and that netlist passes too | 15, 23, 28 | met |
 | `signoff --early` | pass at each level | pim_part on its placed database, cavally_pim on its synthesized netlist | CI | pass |
-| Flat timing across the hierarchy (own) | slack >= 0 | record 28, second ECO round: WIDE at SS setup core_clk -103.2 ps, cfg_clk -58.0 ps, bounded paths -152.0 ps at 20 endpoints; WIDE hold at FF met (core_clk +1.0 ps, cfg_clk +14.9 ps, smp_w +9.2 ps, smp_d +22.9 ps); SHIFT setup met, hold at FF -16.8 ps (TNS -571.3 ps). Record 27's first round: setup core_clk -63.4 ps, SHIFT hold -2.1 ps | 27, 28 | open |
+| Flat timing across the hierarchy (own) | slack >= 0 | record 28, second ECO round: WIDE at SS setup core_clk -103.2 ps, cfg_clk -58.0 ps, bounded paths -152.0 ps at 20 endpoints; WIDE hold at FF met (core_clk +1.0 ps, cfg_clk +14.9 ps, smp_w +9.2 ps, smp_d +22.9 ps); SHIFT setup met, hold at FF -16.8 ps (TNS -571.3 ps). Hold at SS was not timed on any top layout: the check times it since record 29 and has not yet run on a top layout. Record 27's first round: setup core_clk -63.4 ps, SHIFT hold -2.1 ps | 27, 28, 29 | open |
+| Hand-off views (own check `make views-check`) | GDS, LEF, Liberty, netlist, SPEF per corner, SDC per mode that loads without the sign-off library, for both levels | pim_part: written and checked, its three mode SDCs timed again in a fresh session to the same figures; nine bad inputs fail (record 29). cavally_pim: not written, no finished layout of the current RTL | 29 | partition met, top not run |
 
 `MAC_UNITS` is 1. The first synthesis with two MAC units gave 64,860 cells and one gave 48,045, so one
 unit comes nearer the 27,000-cell estimate; both are well over it. The largest parts of the partition
@@ -129,20 +134,29 @@ cells), 395 um2 of taps and 13,548 um2 of window SRAMs beside the eight partitio
 Open items
 ----------
 
+- The top's base on the current RTL (record 29) stopped in its global-route stage. The router's
+  passes that remove overflow sent the trunk net from `clk_trunk_core_clock_regs_c1_1_buf` to the
+  next trunk buffer, 85 um west in the channel between the partition rows, down to the die's south
+  edge strip and back (94.6 fF against 15.1 fF estimated, 399.8 ps at the next buffer at FF), so the
+  c1 region's registers came about 400 ps late and the stage's repair met -1,037 ps of setup and
+  -686.6 ps of hold. Setting the clock layers to M4 to M7 before that global route changed nothing
+  (the same demand and figures). The trunk nets must be kept in the channel before the base, both
+  ECO rounds and sign-off can run on the current RTL.
 - Setup on record 28's second ECO round misses by 103.3 ps at 21 endpoints. The core reset now
   leaves its synchronizer through one register in each core unit, which took the reset tree across
   the die out of record 27's misses, but two units span the die: `basis_tx`'s reset register stands
   at the west of the channel and its arrival registers by each partition (the worst path, with the
   sync-reset gate placed beside the reset source and the long wire after it), and `u_rank`'s stands
   in the east while its burst trackers stand by their partitions (-40.5 ps). A register of the reset
-  beside each group of far registers, or the sync-reset gates moved beside their registers, would
-  take these out. The other misses: a `scan_in` port's bound into the TX FIFO (-81.0 ps), the
+  beside each group of far registers now stands in the RTL (record 29), not yet laid out. The other misses: a `scan_in` port's bound into the TX FIFO (-81.0 ps), the
   window's values into the AXI read data (-58.0 ps, after edit 8's repeaters) and one partition's
   status output (-42.3 ps, after edit 6). The long links between units in the flow's own repair
   are buffered with wire buffers up to about 200 um apart; on record 28's first round one repair
   buffer was legalized into the die's south edge strip off the partition that its straight route
   crossed (655.8 ps of slew, -374.5 ps), which edits 6 to 8 of the second round avoid by chains
-  along the channels.
+  along the channels. Record 29 adds a link register on each status output (edit 6 places it
+  halfway), a cfg_clk copy of the window's index ahead of the read multiplexer, and repeater chains
+  on the scan inputs (edit 9), none laid out yet.
 - Detailed routing of the ECO rounds: on record 25's base the first round stalled at 1,776
   violations in the east band, which the base run had barely routed; the band is now sized at 40%
   density (record 26). On that base the rounds' incremental routing failed two ways (record 27): the
@@ -172,7 +186,8 @@ Open items
   325 ps. The check holds them to it as written, and the miss stays listed.
 - Restricting the clock nets to M5 to M7 at global route (a probe on record 24's tree step) took the
   trees 25 to 36 ps earlier and the top's core_clk spread from 84.8 to 76.2 ps, with the worst setup
-  slack 39 ps lower; the flow keeps M4 to M7 until those paths are read.
+  slack 39 ps lower. The flow's own global route sets no clock layers (the platform's settings are
+  read at the floorplan only), and record 29's base routed a trunk net on M2 and M3.
 - The first ECO round's repair swapped the nets on two pins of three cells, and the stage, which
   routed again only the nets of new or resized cells, left four nets' wires on the old pins; the
   second round routed them again, and the stage now tracks every cell's pins through the repair
@@ -252,7 +267,7 @@ Layout
 | `flow/` | flow settings and Tcl per level (floorplan, pins, macros, power grid, scan, clock tree) |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations; `*.limits.toml` are the specification's targets |
 | `runs/` | run table and records |
-| `scripts/` | own checks: floorplan and scan targets, reset, scan shift, clock tree, flat timing, SLVT share, supply drop inside the partitions fed where the top's M7 columns cross them; `escape_reference_pins.py` mends the constraints that each flow stage writes |
+| `scripts/` | own checks: floorplan and scan targets, reset, scan shift, clock tree, flat timing (setup at SS, hold at SS and FF), SLVT share, supply drop inside the partitions fed where the top's M7 columns cross them, mode switch, hand-off views; `escape_reference_pins.py` mends the constraints that each flow stage writes |
 
 Tools
 -----
@@ -282,4 +297,8 @@ commit bbf8ebe, the second from 72e9afd); record 25 ran the first round on recor
 57dbac8. The Makefile follows the content of each level's inputs
 (a hash under `build/flow/stamps`) and builds a level's base run again only where it changed. The ECO rounds run at 12 threads (`ECO_CORES`), the flow's
 stages at 8 (`NUM_CORES`). `make check-fails-layout` runs the bad inputs of the checks that read
-routed designs.
+routed designs. `make views` builds both levels and writes their hand-off views into
+`build/flow/views/LEVEL/` (GDS, netlist, abstract LEF, Liberty and SPEF per corner, an SDC per mode
+written out of the timer), and `make views-check` checks that folder; `make views-write` writes the
+views from existing results without starting a flow run. The kit has one set of extraction rules,
+so each corner's SPEF is the flow's one extraction.
