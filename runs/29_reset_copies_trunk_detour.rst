@@ -74,7 +74,12 @@ c1) and its setup misses follow from it.
 A first fix set the clock nets' layers to M4 to M7 before the global route (the platform's
 ``MIN_CLK_ROUTING_LAYER``; the flow sources the platform's layer settings only at the floorplan).
 It changed nothing: the same demand to the unit and the same repair figures to the picosecond. It was
-taken out again (commit 7e23e83). The base from the tree onward was run on this machine with the
+taken out again (commit 7e23e83). A probe that disconnected and connected the trunk's load again
+inside an incremental global route after the full one left the net at the same 84.0 fF of wire. The
+guides of the full route show why the router leaves the channel: between the two buffers (x 344 to
+429 um, y 96 to 104 um) 1,186 horizontal guide segments longer than 3 um cross it on M2, M4 and M6,
+most of them ``u_rank``'s nets (106), ``u_basis_tx``'s (51), the partitions' result energies (42) and
+the basis bus bits 33 to 38 (128). The base from the tree onward was run on this machine with the
 stamp of the level's inputs set by hand, since the hook read only by the global-route stage was the
 one change; the stamp is no longer needed now that the hook is gone.
 
@@ -103,8 +108,9 @@ No top layout of the new RTL exists, so flat timing (either corner), the top's m
 the top's views, its scan shift, its sign-off and the 'tool:' rows could not run on it; the layouts of
 record 28, on the RTL before commit ad76d48, are not on this machine. The flat hold at the slow corner
 of any delivered top layout has therefore still not been measured. The next work: keep the clock
-trunk nets in the channel at the global route (for example by routing them before the other nets
-or with a layer range that the router honours, checked by the net's guide), then the base, both ECO
+trunk nets in the channel at the global route (for example by routing them before the other nets,
+by capacity kept free for them in the channel, or by fewer of the basis bus's and the ranking unit's
+wires along it, each checked by the trunk's guide), then the base, both ECO
 rounds with edits 6 to 10, sign-off, flat timing at both corners, and the views.
 
 Before and after
