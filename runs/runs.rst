@@ -552,6 +552,36 @@ violations that sign-off counts.
      - not run
      - not read
      - 29
+   * - base with the trackers moved apart (first try, the north tracker always west), stopped in the tree step
+     - cavally_pim
+     - tree step, stopped
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not read
+     - 30
+   * - base with the trackers moved apart (commit f75e11d)
+     - cavally_pim
+     - GDS (flow)
+     - -199.45 (flow's report; global-route repair from -801.8 to -216.8)
+     - -3,318
+     - hold repaired at the global-route stage (730 endpoints, 542 buffers); flow count 6 endpoints
+     - 0 (18 extra passes)
+     - 0 after the 9th iteration
+     - 7,669 (standard cells)
+     - 30
+   * - first ECO round on that base (``make cavally_pim-eco1``, edits 1 to 5)
+     - cavally_pim
+     - GDS (variant eco1)
+     - -293.73 (flow's report; repair's estimate -82.3 with 40 ps margin; u_window/ecc_uncorrectable[2] to u_status across the die)
+     - -4,395
+     - flow count 0
+     - 0 (the round's incremental global route)
+     - 0 after the 5th iteration
+     - 7,898 (standard cells)
+     - 30
 
 The clock-tree run used RTL between the first and the restructured version, and was stopped when the
 RTL changed. Its repair log shows the sample-domain paths into the RX FIFO failing (-392.9 ps before

@@ -1,9 +1,9 @@
 # The burst trackers of a column's north and south partitions (u_rank g_tracker[c] and [c+4]) both
 # sit by their partitions' result pins, which face each other across the channel between the rows,
 # so global placement puts the two on the same stretch of the channel. In record 29's base the
-# trackers of column 1 (about 1,050 cells) lay on x 331 to 366 um, and every horizontal overflow
-# left after the global router's 20th pass lay there; the router cleared it by sending the core_clk
-# trunk that crosses that stretch round by the south strip. This moves the tracker that lies further west
+# trackers of column 1 (about 1,050 cells) lay on x 331 to 366 um, where the global router's overflow
+# after its 20th pass stood, and the router cleared it by sending the core_clk trunk that crosses
+# that stretch round by the south strip. This moves the tracker that lies further west
 # further west and the other one east, each by its own width (the middle 80% of its cells' x, about
 # 17 to 20 um after the first global placement), so that the pair and the cells between them take
 # about three times the stretch.

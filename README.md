@@ -11,11 +11,13 @@ modes WIDE, DUAL and SHIFT.
 
 ![pim_part routed (run 14): register files on the outer edge, sequencer (brown), MAC (orange), RX stream (blue), basis buffers (green)](runs/pim_part_routed.png)
 
-The design is not signed off. The top level has no finished layout of the RTL at this commit: record
-29 changed the RTL (reset and link registers beside their loads, below) and its base run was stopped
-in the global-route stage, where the router had sent a trunk net of the core_clk plan round the die
-(about 400 ps on the c1 region's tree). The top's figures below are from record 28's layouts, on the
-RTL before commit ad76d48. The partition `pim_part` is routed to GDS from this repository's flow
+The design is not signed off. Record 30 built the top's base run on the RTL at this commit to GDS
+(record 29's run of it had been stopped in global routing, where a core_clk trunk net was sent round
+the die past two burst trackers placed on one stretch of the channel; the trackers are now moved
+apart after global placement): routed with no violation, flow setup -199.45 ps before any ECO round,
+and its flat timing, mode-switch simulation and hand-off views were run on it (the table below).
+The top's sign-off figures below are from record 28's layouts, on the RTL before commit ad76d48;
+no ECO round or sign-off of the current RTL's top has finished. The partition `pim_part` is routed to GDS from this repository's flow
 and its sign-off run gives SIGNOFF PASS (run 14, rebuilt from an empty folder to the same figures in
 run 15 and again on a new machine in record 24), with every own clock target of the partition met.
 The top level was routed and repaired in two ECO rounds on its routed database in record 23 (a
@@ -114,10 +116,10 @@ files' typical-only timing views are estimates, as the command notes.
 | Bench, coverage, mutants, both levels | pass | pass | CI | pass |
 | Four-state reset simulation (own) | no unknown control output | passes; fails with +no_reset | `scripts/reset_x.sh` | pass |
 | Scan shift through every chain (own) | every chain | pim_part 4 chains (7,189 flops) routed; the top's 36 chains (64,439 flops, 10 lockup latches) on record 23's netlist and on record 25's first ECO round; 64,539 flops on record 27's first round; 64,544 flops and 10 lockup latches on record 28's second round | 15, 23, 25, 27, 28 | met |
-| Mode-switch netlist simulation (own) | no phase under half the smp_w period, no lost or repeated sample | pim_part routed: 720 switches, every phase at least 1,017 ps, 49,280 beats once each; the top's netlist of record 28's second ECO round: 80 switches in zero and unit delay, shortest phase 1,017 ps. `make own-checks` runs it on both levels' final netlists, and `make check-fails-layout` its bad cases (record 29: the partition on this machine PASS, its six bad cases fail; the top not run). Record 27's first round failed in unit delay before any switch: the model's registers switched 1 ps after their clock with no data delay, so 101 TX FIFO registers one clock buffer behind their write pointers raced (record 28); the unit-delay registers now switch 50 ps after their clock, and that netlist passes too | 15, 23, 28 | met |
+| Mode-switch netlist simulation (own) | no phase under half the smp_w period, no lost or repeated sample | pim_part routed: 720 switches, every phase at least 1,017 ps, 49,280 beats once each; the top's netlist of record 28's second ECO round: 80 switches in zero and unit delay, shortest phase 1,017 ps. `make own-checks` runs it on both levels' final netlists, and `make check-fails-layout` its bad cases (record 29: the partition on this machine PASS, its six bad cases fail; record 30: the top's base on the current RTL PASS, 80 switches in zero and unit delay). Record 27's first round failed in unit delay before any switch: the model's registers switched 1 ps after their clock with no data delay, so 101 TX FIFO registers one clock buffer behind their write pointers raced (record 28); the unit-delay registers now switch 50 ps after their clock, and that netlist passes too | 15, 23, 28, 30 | met |
 | `signoff --early` | pass at each level | pim_part on its placed database, cavally_pim on its synthesized netlist | CI | pass |
-| Flat timing across the hierarchy (own) | slack >= 0 | record 28, second ECO round: WIDE at SS setup core_clk -103.2 ps, cfg_clk -58.0 ps, bounded paths -152.0 ps at 20 endpoints; WIDE hold at FF met (core_clk +1.0 ps, cfg_clk +14.9 ps, smp_w +9.2 ps, smp_d +22.9 ps); SHIFT setup met, hold at FF -16.8 ps (TNS -571.3 ps). Hold at SS was not timed on any top layout: the check times it since record 29 and has not yet run on a top layout. Record 27's first round: setup core_clk -63.4 ps, SHIFT hold -2.1 ps | 27, 28, 29 | open |
-| Hand-off views (own check `make views-check`) | GDS, LEF, Liberty, netlist, SPEF per corner, SDC per mode that loads without the sign-off library, for both levels | pim_part: written and checked, its three mode SDCs timed again in a fresh session to the same figures; nine bad inputs fail (record 29). cavally_pim: not written, no finished layout of the current RTL | 29 | partition met, top not run |
+| Flat timing across the hierarchy (own) | slack >= 0 | record 30, the top's base on the current RTL (no ECO round): hold at SS WIDE and DUAL met (core_clk +15.8 ps, smp_d +5.8 ps in DUAL), SHIFT scan_clk -89.8 ps at 362 endpoints and asynchronous -2.1 ps at 2; hold at FF core_clk -9.2 ps at 1 endpoint (WIDE, DUAL), smp_d -12.3 ps at 87 (DUAL), SHIFT -59.1 ps at 488; setup at SS core_clk -199.4 ps, cfg_clk -102.4 ps, bounded paths -1,666.6 ps; clock figures met (core_clk 87.3 / 80.8 ps across the block, sample 45.2 to 80.7 ps, legs 29.0 / 25.0 ps). The bad input that slows one leaf at the slow corner alone fails at a register of that leaf on these inputs. Record 28, second ECO round (RTL before commit ad76d48): WIDE at SS setup core_clk -103.2 ps, hold at FF met, SHIFT hold at FF -16.8 ps; hold at SS not timed | 28, 30 | open |
+| Hand-off views (own check `make views-check`) | GDS, LEF, Liberty, netlist, SPEF per corner, SDC per mode that loads without the sign-off library, for both levels | pim_part: written and checked, its three mode SDCs timed again in a fresh session to the same figures; nine bad inputs fail (record 29). cavally_pim: written from the base of record 30 and checked the same way (27 path groups each mode, loading in a fresh session); not yet from an ECO round of the current RTL | 29, 30 | partition met, top written from the base |
 
 `MAC_UNITS` is 1. The first synthesis with two MAC units gave 64,860 cells and one gave 48,045, so one
 unit comes nearer the 27,000-cell estimate; both are well over it. The largest parts of the partition
@@ -134,14 +136,14 @@ cells), 395 um2 of taps and 13,548 um2 of window SRAMs beside the eight partitio
 Open items
 ----------
 
-- The top's base on the current RTL (record 29) stopped in its global-route stage. The router's
-  passes that remove overflow sent the trunk net from `clk_trunk_core_clock_regs_c1_1_buf` to the
-  next trunk buffer, 85 um west in the channel between the partition rows, down to the die's south
-  edge strip and back (94.6 fF against 15.1 fF estimated, 399.8 ps at the next buffer at FF), so the
-  c1 region's registers came about 400 ps late and the stage's repair met -1,037 ps of setup and
-  -686.6 ps of hold. Setting the clock layers to M4 to M7 before that global route changed nothing
-  (the same demand and figures). The trunk nets must be kept in the channel before the base, both
-  ECO rounds and sign-off can run on the current RTL.
+- The top's layout of the current RTL exists only as record 30's base and its first ECO round; the
+  second round (edits 6 to 10, the SHIFT hold margin into the partitions) and the sign-off of a
+  round are still to run. Record 29's base had been stopped in global routing, where the router sent
+  a core_clk trunk net round the die: the two burst trackers of a column lay on one stretch of the
+  channel between the rows (about 1,050 cells on 35 um in column 1), and the overflow there was
+  cleared by the trunk's detour. `flow/cavally_pim/tracker_spread.tcl` now moves the two apart after
+  global placement; record 30's base then routed with no overflow and no violation, the trunk net at
+  15.3 fF (94.6 fF in record 29's global route).
 - Setup on record 28's second ECO round misses by 103.3 ps at 21 endpoints. The core reset now
   leaves its synchronizer through one register in each core unit, which took the reset tree across
   the die out of record 27's misses, but two units span the die: `basis_tx`'s reset register stands
