@@ -145,7 +145,12 @@ the results of all eight partitions (312 nets) ran along the channel to it, and 
 tracks at its east end (run 13). So the eight burst trackers are left out of the region and keep the
 places that global placement gives them near their partitions' result pins, and each sends its entry
 to the table over 9 wires (a valid and 8 data bits, specification,
-Results and ranking). The table, its read port and the sweep stand in the east region beside the
+Results and ranking). A column's north and south partitions face each other across the channel, so
+global placement puts their two trackers on one stretch of it; in column 1 about 1,050 cells on
+35 um, where the global router cleared its overflow by sending a core_clk trunk net round the die
+(record 29). After the first global placement the tracker of each column that lies further west moves
+west and the other east, each by its own width (``tracker_spread.tcl``), and both keep those places
+after the second, as the east region's cells keep theirs. The table, its read port and the sweep stand in the east region beside the
 register file.
 The register file's configuration and CTRL values are read by the round logic of ``basis_tx`` beside
 the SRAM window, about 600 um west along the channel, with one core period for the crossing (cfg_clk

@@ -90,3 +90,82 @@ repair's wire buffers, so the figures show what those rounds exist for.
   SDC, written out of the timer, times the top's 27 path groups as the committed constraints do
   (WIDE at SS: core_clk -199.45 ps over 12,225 endpoints in both) and loads in a fresh session without
   the sign-off library. The partition's views passed again.
+
+The first ECO round and its sign-off
+------------------------------------
+
+Run: ``make ECO_CORES=10 -o cavally_pim-final cavally_pim-eco1`` on this base (edits 1 to 5: the
+scan-enable tree of 340 buffers, the sample legs' repeaters, two clock nets split, the partitions'
+clock pins padded, the SHIFT lag evened out). Its repair (40 ps setup margin) ended at -82.3 ps
+(``u_status/reinit_link[0]``) and repaired hold at 1,177 endpoints with 131 buffers; detailed routing
+reached 0 violations in its fifth iteration (layout picture ``cavally_pim_run30_eco1.png``). The flow's report: setup -293.73 ps, 65 setup and 0
+hold endpoints, 30 slew violations by its count. The worst path is ``u_window/ecc_uncorrectable[2]``
+in the west region to ``u_status/uncorrectable_arrived[2]`` in the east, through the repair's wire
+buffers, one wire of them at 510.7 ps of slew; edit 8 of the second round rebuilds that link as a
+repeater chain.
+
+Sign-off of the round (``signoff run -j 6 signoff/cavally_pim.toml -D variant=eco1 --only
+lock,design,size,logic,timing,layout,lvs,levels``, 48 minutes; drc was not run): SIGNOFF PARTIAL,
+19 checks pass (LVS, equivalence, routing, power, crossings, clocks, constraints, corners among
+them), open ir, slack, electrical and exceptions.
+
+- Setup at SS -293.7 ps at 68 of 16,072 endpoints (WIDE and DUAL, the window-to-status link above),
+  -159.7 ps at TT and -87.6 ps at FF on the same path; recovery -56.0 ps at 4 endpoints (``core_rst_n``
+  into ``u_tx_ingress/u_smp_rst_sync``); hold met in every mode and corner (+11.7 ps).
+- Slew over at 30 pins at SS (worst ``wire20844/A`` 623.5 ps against 320).
+- The two 'tool:' items, tried again on this layout with signoff 1.6d: the supply drop reads
+  3.03% (VDD) and 3.10% (VSS) with each partition's current at its centre, and the exception audit
+  finds no path for the same six lines of ``dual.sdc`` and ``shift.sdc``; both as before.
+
+Flat timing of the round (both corners, three modes): hold at SS met in every mode (WIDE core_clk
++22.4 ps, cfg_clk +40.5, smp_w +16.3, smp_d +51.1; DUAL smp_d +24.5; SHIFT scan_clk +11.3,
+asynchronous +31.3 ps); hold at FF met in WIDE and DUAL (core_clk +7.6 ps, smp_d +13.6 ps in DUAL)
+and missed in SHIFT by 1.6 ps at 2 endpoints (``u_part5/u_basis_rx/port_data[6]``); setup at SS
+core_clk -293.7 ps at 53 endpoints, cfg_clk -93.1 ps at 12, bounded paths -239.7 ps at 35 (the core
+reset port into ``u_part4``'s synchronizer), SHIFT setup met. Clock figures met: core_clk across the
+block 79.6 / 77.6 ps, cfg_clk 47.1 / 74.4 ps, smp_w 52.9 / 45.9 ps, smp_d 55.8 / 48.5 ps (SS / FF),
+the leg match 13.0 / 14.0 ps; the top's own shares miss as before (core_clk registers 518.6 ps with
+74.7 ps skew at SS, sample registers 587.4 ps). SLVT share: the top's own 21.9% of cells, overall
+18.9%. The mode-switch simulation of the round's netlist passes (80 switches in zero and unit
+delay, every phase at least 1,017 ps), and the round's hand-off views were written and checked like
+the base's (each mode's SDC times the 27 groups as the committed constraints do; WIDE at SS core_clk
+-293.73 ps over 12,225 endpoints in both).
+
+Not run, and next
+-----------------
+
+The second ECO round (edits 6 to 10 and the 50 ps SHIFT hold margin at the partitions' core_clk
+pins) was not run in this record, nor the kit's DRC deck (``signoff run --only drc``) on either
+layout, nor the top's scan shift simulation. The next work is that round on this first round,
+its sign-off with drc, and the same flat, mode-switch and views runs on it.
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - record 29, base (stopped)
+     - record 30, base
+     - record 30, first ECO round
+   * - c1 trunk net
+     - 94.6 fF (global-route estimate)
+     - 15.3 fF (flow extraction)
+     - not read
+   * - setup
+     - -1,037.0 ps (global-route estimate)
+     - -199.45 ps (flow), -199.4 ps (flat, SS)
+     - -293.7 ps (sign-off and flat, SS)
+   * - hold at SS (flat)
+     - not timed
+     - SHIFT -89.8 ps at 362, asynchronous -2.1 ps; WIDE and DUAL met
+     - met in every mode (+11.3 ps)
+   * - hold at FF (flat)
+     - not timed
+     - WIDE -9.2 ps, DUAL -12.3 ps, SHIFT -59.1 ps
+     - WIDE, DUAL met (+7.6 ps); SHIFT -1.6 ps at 2
+   * - detailed routing
+     - not reached
+     - 0 after the 9th iteration
+     - 0 after the 5th iteration

@@ -582,6 +582,16 @@ violations that sign-off counts.
      - 0 after the 5th iteration
      - 7,898 (standard cells)
      - 30
+   * - first ECO round on that base, sign-off (``signoff run -D variant=eco1``, drc not run)
+     - cavally_pim
+     - sign-off, SIGNOFF PARTIAL (open ir, slack, electrical, exceptions)
+     - -293.7 at 68 of 16,072 endpoints (SS); recovery -56.0 at 4
+     - -4,679
+     - +11.7 (met in every mode and corner)
+     - 0
+     - not run
+     - 7,503 (sign-off's count)
+     - 30
 
 The clock-tree run used RTL between the first and the restructured version, and was stopped when the
 RTL changed. Its repair log shows the sample-domain paths into the RX FIFO failing (-392.9 ps before

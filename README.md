@@ -14,10 +14,13 @@ modes WIDE, DUAL and SHIFT.
 The design is not signed off. Record 30 built the top's base run on the RTL at this commit to GDS
 (record 29's run of it had been stopped in global routing, where a core_clk trunk net was sent round
 the die past two burst trackers placed on one stretch of the channel; the trackers are now moved
-apart after global placement): routed with no violation, flow setup -199.45 ps before any ECO round,
-and its flat timing, mode-switch simulation and hand-off views were run on it (the table below).
-The top's sign-off figures below are from record 28's layouts, on the RTL before commit ad76d48;
-no ECO round or sign-off of the current RTL's top has finished. The partition `pim_part` is routed to GDS from this repository's flow
+apart after global placement) and ran the first ECO round on it. Sign-off of that round (drc not
+run): SIGNOFF PARTIAL, setup -293.7 ps at 68 endpoints on the window-to-status link across the die,
+recovery -56.0 ps at 4, slew over at 30 pins, hold met in every mode and corner; LVS, equivalence,
+routing, power, crossings, clocks and constraints pass. Flat, hold is met at SS in every mode and at
+FF but for 1.6 ps at 2 SHIFT endpoints. The second ECO round, which rebuilds those long links, has
+not run on this RTL; the top's figures in the table below are record 30's where it names them, else
+from record 28's layouts on the RTL before commit ad76d48. The partition `pim_part` is routed to GDS from this repository's flow
 and its sign-off run gives SIGNOFF PASS (run 14, rebuilt from an empty folder to the same figures in
 run 15 and again on a new machine in record 24), with every own clock target of the partition met.
 The top level was routed and repaired in two ECO rounds on its routed database in record 23 (a
@@ -72,7 +75,7 @@ Flat, core_clk's skew across the block (81.7 and 85.8 ps) and the leg match (35.
 met, the sample skew across the block misses (212.1 ps at FF) on a lockup latch clocked at a
 region's root, and SHIFT hold misses by 16.8 ps at FF. Two items where the sign-off command itself reads wrong (its point-load supply drop,
 and its exception audit) stay open too; both were tried again with signoff 1.6d on record 28's
-layout, with the same result. `signoff/pending` lists the open items with their figures.
+layout and on record 30's first ECO round, with the same result. `signoff/pending` lists the open items with their figures.
 
 RTL freeze: the RTL was frozen at commit 474cded. After freeze an RTL change needs a reason from a
 report, a review or a failing test. Three changes followed: commit 57dbac8 (`rtl/top/basis_tx.v`, core_clk
@@ -104,22 +107,22 @@ files' typical-only timing views are estimates, as the command notes.
 | pim_part size | 27,000 cells planned | 51,004 placed cells routed (48,921 synthesized), MAC_UNITS = 1 | 14 | over the estimate |
 | cavally_pim size | 18,000 cells planned | 41,588 placed cells of its own (13,533 tap cells besides) | 16 | over the estimate |
 | Placed setup, cavally_pim, WIDE and DUAL | >= -51 ps | core_clk +74.1 ps, cfg_clk +92.6 ps, smp_w/smp_d +137.2 ps | 06 | met at placement |
-| Top clock tree: insertion 595 ps (core) and 700 ps (sample) flat, skew 100 ps across the block, legs within 40 ps | see limits | record 28, second ECO round (SS / FF, extracted, flat, WIDE): core_clk 533.7 ps with 81.7 / 85.8 ps across the block, cfg_clk 475.7 ps with 26.4 / 48.9 ps, sample behind the muxes 610.1 and 617.5 ps, legs within 35.1 / 28.6 ps; sample across the block 307.2 / 212.1 ps (smp_w) and 318.8 / 212.1 ps (smp_d), earliest at the lockup latch `scan_lockup_0_0`, whose clock pin hangs on the c0 sample region's root net ahead of its tree; the top's own shares (SS): core_clk registers 531.1 ps with 79.1 ps skew (325 and 40), partitions' core_clk pins up to 323.2 ps (met), cfg_clk skew 26.4 ps (met), sample registers 583.2 and 579.1 ps with 280.3 ps skew (400 and 40, the lockup latch), partitions' sample pins up to 399.9 ps (met). Record 27's first round: core_clk 90.7 / 97.8 ps across the block, sample 111.6 / 103.3 ps at FF, legs 56.5 ps at SS | 27, 28 | record 28: core_clk and cfg_clk skew, every insertion and the leg match met; the sample skew across the block missed (lockup latch) |
+| Top clock tree: insertion 595 ps (core) and 700 ps (sample) flat, skew 100 ps across the block, legs within 40 ps | see limits | record 30, first ECO round on the current RTL (SS / FF, flow extraction, flat, WIDE): core_clk 523.5 ps with 79.6 / 77.6 ps across the block, cfg_clk 506.4 ps with 47.1 / 74.4 ps, sample behind the muxes 604.6 and 600.6 ps with 52.9 / 45.9 ps (smp_w) and 55.8 / 48.5 ps (smp_d) across the block, legs within 13.0 / 14.0 ps: met; the top's own shares (SS): core_clk registers 518.6 ps with 74.7 ps skew (325 and 40), sample registers 587.4 ps (400), partitions' pins met. Record 28, second ECO round: record 28, second ECO round (SS / FF, extracted, flat, WIDE): core_clk 533.7 ps with 81.7 / 85.8 ps across the block, cfg_clk 475.7 ps with 26.4 / 48.9 ps, sample behind the muxes 610.1 and 617.5 ps, legs within 35.1 / 28.6 ps; sample across the block 307.2 / 212.1 ps (smp_w) and 318.8 / 212.1 ps (smp_d), earliest at the lockup latch `scan_lockup_0_0`, whose clock pin hangs on the c0 sample region's root net ahead of its tree; the top's own shares (SS): core_clk registers 531.1 ps with 79.1 ps skew (325 and 40), partitions' core_clk pins up to 323.2 ps (met), cfg_clk skew 26.4 ps (met), sample registers 583.2 and 579.1 ps with 280.3 ps skew (400 and 40, the lockup latch), partitions' sample pins up to 399.9 ps (met). Record 27's first round: core_clk 90.7 / 97.8 ps across the block, sample 111.6 / 103.3 ps at FF, legs 56.5 ps at SS | 27, 28, 30 | record 30: every flat figure met; the top's own shares missed |
 | Top global route | no overflow | 0 (runs 16, 19 and record 24); run 13 did not converge (13,592 after 10) | 19, 24 | met |
-| Top detailed routing | no violation | 0 after 14 iterations (run 19) and after 12 on record 24's new clock plan, 0 after each ECO round of record 23 (17 and 6 iterations); the kit's DRC deck: 0 on run 16's layout and on record 21's (399 of 1,995 windows), the deck on record 23's layout: 0 (399 of 1,995 windows); record 25's first ECO round: 0 after the router, the deck 0 (399 of 1,995 windows); its second round 109 after 20 iterations, stopped; record 26: the first round on record 25's base 1,776 after 9 iterations in the east band, stopped; the base with the east band at 40%: 0 after its 7th iteration (record 25's base: its 16th), its first ECO round 1,031 from the 5th to the 64th iteration after a pin-access retry; record 27: its first ECO round routed incrementally stopped on a pin without access point in four attempts, routed again from scratch 0 after its 6th iteration, the kit's DRC deck 0 (399 of 1,995 windows); its second round 0 after its 7th iteration, the deck 0 (399 of 1,995 windows); record 28: the base 0 after its 7th iteration, its first ECO round 0 after its 6th, its second 0 after its 11th, the deck 0 (399 of 1,995 windows) | 23, 24, 25, 26, 27, 28 | met on every signed layout |
-| Top setup and hold, routed (`signoff run`, extracted) | slack >= 0 | record 28, second ECO round: WIDE and DUAL setup -103.3 ps at 21 of 15,958 endpoints (`u_basis_tx/unit_rst_n` to `free_arrived[6]` by partition 6; then a `scan_in` port's bound into the TX FIFO -81.0 ps, `u_window` into `u_regs/s_axil_rdata` -58.0 ps, a status output of `u_part4` -42.3 ps, `u_rank`'s reset register to a burst tracker -40.5 ps), hold +3.7 ps (met in every mode and corner), slew 361.8 ps at 2 pins (320). Record 27's first round: setup -63.4 ps at 113 endpoints (the core reset tree, which the RTL now cuts), hold -1.9 ps at 4 | 27, 28 | open |
-| Top supply drop | 1% | `signoff run`: 3.03% (VDD), 3.10% (VSS), fed at each partition's centre (tried again with signoff 1.6d in runs 21, 23 and records 25 and 28: the same); own check fed at the real crossings (partition grid only): 0.910% (VDD) and 0.719% (VSS) on record 21's layout, 0.910% (VDD) and 0.816% (VSS) on record 28's second ECO round | 21, 23, 25, 28 | open (tool) |
+| Top detailed routing | no violation | 0 after 14 iterations (run 19) and after 12 on record 24's new clock plan, 0 after each ECO round of record 23 (17 and 6 iterations); the kit's DRC deck: 0 on run 16's layout and on record 21's (399 of 1,995 windows), the deck on record 23's layout: 0 (399 of 1,995 windows); record 25's first ECO round: 0 after the router, the deck 0 (399 of 1,995 windows); its second round 109 after 20 iterations, stopped; record 26: the first round on record 25's base 1,776 after 9 iterations in the east band, stopped; the base with the east band at 40%: 0 after its 7th iteration (record 25's base: its 16th), its first ECO round 1,031 from the 5th to the 64th iteration after a pin-access retry; record 27: its first ECO round routed incrementally stopped on a pin without access point in four attempts, routed again from scratch 0 after its 6th iteration, the kit's DRC deck 0 (399 of 1,995 windows); its second round 0 after its 7th iteration, the deck 0 (399 of 1,995 windows); record 28: the base 0 after its 7th iteration, its first ECO round 0 after its 6th, its second 0 after its 11th, the deck 0 (399 of 1,995 windows); record 30: the base on the current RTL 0 after its 9th iteration, its first ECO round 0 after its 5th, the deck not run | 23, 24, 25, 26, 27, 28, 30 | met on every signed layout |
+| Top setup and hold, routed (`signoff run`, extracted) | slack >= 0 | record 30, first ECO round on the current RTL: WIDE and DUAL setup -293.7 ps at 68 of 16,072 endpoints at SS (`u_window/ecc_uncorrectable[2]` to `u_status/uncorrectable_arrived[2]` across the die through the repair's wire buffers), recovery -56.0 ps at 4 (`core_rst_n` into `u_tx_ingress/u_smp_rst_sync`), hold +11.7 ps (met in every mode and corner), slew 623.5 ps at 30 pins (320). Record 28's second round (RTL before commit ad76d48): setup -103.3 ps at 21 endpoints, hold +3.7 ps | 28, 30 | open |
+| Top supply drop | 1% | `signoff run`: 3.03% (VDD), 3.10% (VSS), fed at each partition's centre (tried again with signoff 1.6d in runs 21, 23 and records 25 and 28: the same); the same on record 30's first round; own check fed at the real crossings (partition grid only): 0.910% (VDD) and 0.719% (VSS) on record 21's layout, 0.910% (VDD) and 0.816% (VSS) on record 28's second ECO round | 21, 23, 25, 28, 30 | open (tool) |
 | pim_part rebuild before the clock fixes | SIGNOFF PASS | FAIL: IR drop 1.31% (VDD) at a clock leaf buffer, clock slew 94.0 ps at 19 pins (register-file clock hung behind another file) | 12 | fixed in run 14 |
-| SLVT share | 32% | pim_part 18.5% of cells (16.1% of area), the top's own 21.9% (17.7%), overall 18.9% (16.3%) on record 28's second ECO round; record 27's first round: the top's own 20.9% (17.4%), overall 18.8% (16.3%) | 27, 28 | met |
+| SLVT share | 32% | pim_part 18.5% of cells (16.1% of area), the top's own 21.9% (17.7%), overall 18.9% (16.3%) on record 28's second ECO round; the top's own 21.9% of cells, overall 18.9% on record 30's first round; record 27's first round: the top's own 20.9% (17.4%), overall 18.8% (16.3%) | 27, 28, 30 | met |
 | Chain update | 512 / MAC units + 96 = 608 cycles | 515 (partition bench), 509 (top bench) | signoff bench | met |
 | MAC units | 1 to 2 | 1 | ID register, top bench | met |
 | Bench, coverage, mutants, both levels | pass | pass | CI | pass |
 | Four-state reset simulation (own) | no unknown control output | passes; fails with +no_reset | `scripts/reset_x.sh` | pass |
 | Scan shift through every chain (own) | every chain | pim_part 4 chains (7,189 flops) routed; the top's 36 chains (64,439 flops, 10 lockup latches) on record 23's netlist and on record 25's first ECO round; 64,539 flops on record 27's first round; 64,544 flops and 10 lockup latches on record 28's second round | 15, 23, 25, 27, 28 | met |
-| Mode-switch netlist simulation (own) | no phase under half the smp_w period, no lost or repeated sample | pim_part routed: 720 switches, every phase at least 1,017 ps, 49,280 beats once each; the top's netlist of record 28's second ECO round: 80 switches in zero and unit delay, shortest phase 1,017 ps. `make own-checks` runs it on both levels' final netlists, and `make check-fails-layout` its bad cases (record 29: the partition on this machine PASS, its six bad cases fail; record 30: the top's base on the current RTL PASS, 80 switches in zero and unit delay). Record 27's first round failed in unit delay before any switch: the model's registers switched 1 ps after their clock with no data delay, so 101 TX FIFO registers one clock buffer behind their write pointers raced (record 28); the unit-delay registers now switch 50 ps after their clock, and that netlist passes too | 15, 23, 28, 30 | met |
+| Mode-switch netlist simulation (own) | no phase under half the smp_w period, no lost or repeated sample | pim_part routed: 720 switches, every phase at least 1,017 ps, 49,280 beats once each; the top's netlist of record 28's second ECO round: 80 switches in zero and unit delay, shortest phase 1,017 ps. `make own-checks` runs it on both levels' final netlists, and `make check-fails-layout` its bad cases (record 29: the partition on this machine PASS, its six bad cases fail; record 30: the top's base on the current RTL and its first ECO round PASS, 80 switches each in zero and unit delay). Record 27's first round failed in unit delay before any switch: the model's registers switched 1 ps after their clock with no data delay, so 101 TX FIFO registers one clock buffer behind their write pointers raced (record 28); the unit-delay registers now switch 50 ps after their clock, and that netlist passes too | 15, 23, 28, 30 | met |
 | `signoff --early` | pass at each level | pim_part on its placed database, cavally_pim on its synthesized netlist | CI | pass |
-| Flat timing across the hierarchy (own) | slack >= 0 | record 30, the top's base on the current RTL (no ECO round): hold at SS WIDE and DUAL met (core_clk +15.8 ps, smp_d +5.8 ps in DUAL), SHIFT scan_clk -89.8 ps at 362 endpoints and asynchronous -2.1 ps at 2; hold at FF core_clk -9.2 ps at 1 endpoint (WIDE, DUAL), smp_d -12.3 ps at 87 (DUAL), SHIFT -59.1 ps at 488; setup at SS core_clk -199.4 ps, cfg_clk -102.4 ps, bounded paths -1,666.6 ps; clock figures met (core_clk 87.3 / 80.8 ps across the block, sample 45.2 to 80.7 ps, legs 29.0 / 25.0 ps). The bad input that slows one leaf at the slow corner alone fails at a register of that leaf on these inputs. Record 28, second ECO round (RTL before commit ad76d48): WIDE at SS setup core_clk -103.2 ps, hold at FF met, SHIFT hold at FF -16.8 ps; hold at SS not timed | 28, 30 | open |
-| Hand-off views (own check `make views-check`) | GDS, LEF, Liberty, netlist, SPEF per corner, SDC per mode that loads without the sign-off library, for both levels | pim_part: written and checked, its three mode SDCs timed again in a fresh session to the same figures; nine bad inputs fail (record 29). cavally_pim: written from the base of record 30 and checked the same way (27 path groups each mode, loading in a fresh session); not yet from an ECO round of the current RTL | 29, 30 | partition met, top written from the base |
+| Flat timing across the hierarchy (own) | slack >= 0 | record 30, first ECO round on the current RTL: hold at SS met in every mode (lowest +11.3 ps, SHIFT scan_clk), hold at FF met in WIDE and DUAL (+7.6 ps) and missed in SHIFT by 1.6 ps at 2 endpoints; setup at SS core_clk -293.7 ps, cfg_clk -93.1 ps, bounded paths -239.7 ps; clock figures met. Its base: hold at SS SHIFT -89.8 ps at 362 endpoints, asynchronous -2.1 ps; hold at FF -9.2 ps (WIDE), -12.3 ps (DUAL), -59.1 ps (SHIFT). The bad input that slows one leaf at the slow corner alone fails at a register of that leaf on the base's inputs. Record 28, second ECO round (RTL before commit ad76d48): setup core_clk -103.2 ps, hold at FF met, SHIFT hold at FF -16.8 ps; hold at SS not timed | 28, 30 | open |
+| Hand-off views (own check `make views-check`) | GDS, LEF, Liberty, netlist, SPEF per corner, SDC per mode that loads without the sign-off library, for both levels | pim_part: written and checked, its three mode SDCs timed again in a fresh session to the same figures; nine bad inputs fail (record 29). cavally_pim: written from record 30's base and from its first ECO round and checked the same way (27 path groups each mode, loading in a fresh session); `make views` reads the second round, not yet run on this RTL | 29, 30 | partition met, top written from the first round |
 
 `MAC_UNITS` is 1. The first synthesis with two MAC units gave 64,860 cells and one gave 48,045, so one
 unit comes nearer the 27,000-cell estimate; both are well over it. The largest parts of the partition
@@ -136,9 +139,11 @@ cells), 395 um2 of taps and 13,548 um2 of window SRAMs beside the eight partitio
 Open items
 ----------
 
-- The top's layout of the current RTL exists only as record 30's base and its first ECO round; the
-  second round (edits 6 to 10, the SHIFT hold margin into the partitions) and the sign-off of a
-  round are still to run. Record 29's base had been stopped in global routing, where the router sent
+- The top's layout of the current RTL exists only as record 30's base and its first ECO round,
+  whose sign-off misses setup by 293.7 ps on the window-to-status link across the die and slew at
+  30 pins of the repair's wire buffers; the second round (edits 6 to 10, among them edit 8's repeater
+  chains on such links, and the SHIFT hold margin into the partitions), its sign-off with drc and the
+  top's scan shift are still to run. Record 29's base had been stopped in global routing, where the router sent
   a core_clk trunk net round the die: the two burst trackers of a column lay on one stretch of the
   channel between the rows (about 1,050 cells on 35 um in column 1), and the overflow there was
   cleared by the trunk's detour. `flow/cavally_pim/tracker_spread.tcl` now moves the two apart after
