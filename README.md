@@ -118,7 +118,7 @@ files' typical-only timing views are estimates, as the command notes.
 | MAC units | 1 to 2 | 1 | ID register, top bench | met |
 | Bench, coverage, mutants, both levels | pass | pass | CI | pass |
 | Four-state reset simulation (own) | no unknown control output | passes; fails with +no_reset | `scripts/reset_x.sh` | pass |
-| Scan shift through every chain (own) | every chain | pim_part 4 chains (7,189 flops) routed; the top's 36 chains (64,439 flops, 10 lockup latches) on record 23's netlist and on record 25's first ECO round; 64,539 flops on record 27's first round; 64,544 flops and 10 lockup latches on record 28's second round | 15, 23, 25, 27, 28 | met |
+| Scan shift through every chain (own) | every chain | pim_part 4 chains (7,189 flops) routed; the top's 36 chains (64,439 flops, 10 lockup latches) on record 23's netlist and on record 25's first ECO round; 64,539 flops on record 27's first round; 64,544 flops and 10 lockup latches on record 28's second round; 64,601 flops and 10 lockup latches on record 30's first round (current RTL) | 15, 23, 25, 27, 28, 30 | met |
 | Mode-switch netlist simulation (own) | no phase under half the smp_w period, no lost or repeated sample | pim_part routed: 720 switches, every phase at least 1,017 ps, 49,280 beats once each; the top's netlist of record 28's second ECO round: 80 switches in zero and unit delay, shortest phase 1,017 ps. `make own-checks` runs it on both levels' final netlists, and `make check-fails-layout` its bad cases (record 29: the partition on this machine PASS, its six bad cases fail; record 30: the top's base on the current RTL and its first ECO round PASS, 80 switches each in zero and unit delay). Record 27's first round failed in unit delay before any switch: the model's registers switched 1 ps after their clock with no data delay, so 101 TX FIFO registers one clock buffer behind their write pointers raced (record 28); the unit-delay registers now switch 50 ps after their clock, and that netlist passes too | 15, 23, 28, 30 | met |
 | `signoff --early` | pass at each level | pim_part on its placed database, cavally_pim on its synthesized netlist | CI | pass |
 | Flat timing across the hierarchy (own) | slack >= 0 | record 30, first ECO round on the current RTL: hold at SS met in every mode (lowest +11.3 ps, SHIFT scan_clk), hold at FF met in WIDE and DUAL (+7.6 ps) and missed in SHIFT by 1.6 ps at 2 endpoints; setup at SS core_clk -293.7 ps, cfg_clk -93.1 ps, bounded paths -239.7 ps; clock figures met. Its base: hold at SS SHIFT -89.8 ps at 362 endpoints, asynchronous -2.1 ps; hold at FF -9.2 ps (WIDE), -12.3 ps (DUAL), -59.1 ps (SHIFT). The bad input that slows one leaf at the slow corner alone fails at a register of that leaf on the base's inputs. Record 28, second ECO round (RTL before commit ad76d48): setup core_clk -103.2 ps, hold at FF met, SHIFT hold at FF -16.8 ps; hold at SS not timed | 28, 30 | open |
@@ -142,8 +142,8 @@ Open items
 - The top's layout of the current RTL exists only as record 30's base and its first ECO round,
   whose sign-off misses setup by 293.7 ps on the window-to-status link across the die and slew at
   30 pins of the repair's wire buffers; the second round (edits 6 to 10, among them edit 8's repeater
-  chains on such links, and the SHIFT hold margin into the partitions), its sign-off with drc and the
-  top's scan shift are still to run. Record 29's base had been stopped in global routing, where the router sent
+  chains on such links, and the SHIFT hold margin into the partitions), and its sign-off are still to
+  run. Record 29's base had been stopped in global routing, where the router sent
   a core_clk trunk net round the die: the two burst trackers of a column lay on one stretch of the
   channel between the rows (about 1,050 cells on 35 um in column 1), and the overflow there was
   cleared by the trunk's detour. `flow/cavally_pim/tracker_spread.tcl` now moves the two apart after
