@@ -155,7 +155,8 @@ Open items
   at the west of the channel and its arrival registers by each partition (the worst path, with the
   sync-reset gate placed beside the reset source and the long wire after it), and `u_rank`'s stands
   in the east while its burst trackers stand by their partitions (-40.5 ps). A register of the reset
-  beside each group of far registers now stands in the RTL (record 29), not yet laid out. The other misses: a `scan_in` port's bound into the TX FIFO (-81.0 ps), the
+  beside each group of far registers now stands in the RTL (record 29) and was laid out in record 30,
+  whose first ECO round's worst setup path is the window-to-status link (-293.7 ps). The other misses: a `scan_in` port's bound into the TX FIFO (-81.0 ps), the
   window's values into the AXI read data (-58.0 ps, after edit 8's repeaters) and one partition's
   status output (-42.3 ps, after edit 6). The long links between units in the flow's own repair
   are buffered with wire buffers up to about 200 um apart; on record 28's first round one repair
@@ -163,7 +164,8 @@ Open items
   crossed (655.8 ps of slew, -374.5 ps), which edits 6 to 8 of the second round avoid by chains
   along the channels. Record 29 adds a link register on each status output (edit 6 places it
   halfway), a cfg_clk copy of the window's index ahead of the read multiplexer, and repeater chains
-  on the scan inputs (edit 9), none laid out yet.
+  on the scan inputs (edit 9); the RTL parts are in record 30's layouts, and the second round's edits have not
+  run on this RTL.
 - Detailed routing of the ECO rounds: on record 25's base the first round stalled at 1,776
   violations in the east band, which the base run had barely routed; the band is now sized at 40%
   density (record 26). On that base the rounds' incremental routing failed two ways (record 27): the
