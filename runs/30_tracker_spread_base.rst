@@ -105,9 +105,9 @@ buffers, one wire of them at 510.7 ps of slew; edit 8 of the second round rebuil
 repeater chain.
 
 Sign-off of the round (``signoff run -j 6 signoff/cavally_pim.toml -D variant=eco1 --only
-lock,design,size,logic,timing,layout,lvs,levels``, 48 minutes; drc was not run): SIGNOFF PARTIAL,
-19 checks pass (LVS, equivalence, routing, power, crossings, clocks, constraints, corners among
-them), open ir, slack, electrical and exceptions.
+lock,design,size,logic,timing,layout,lvs,levels``, 48 minutes): SIGNOFF PARTIAL, 19 checks pass (LVS, equivalence, routing, power, crossings, clocks, constraints, corners among
+them), open ir, slack, electrical and exceptions. The kit's DRC deck, run on its own (``--only drc
+-j 10``, 39 minutes), passes on 399 of the die's 1,995 windows.
 
 - Setup at SS -293.7 ps at 68 of 16,072 endpoints (WIDE and DUAL, the window-to-status link above),
   -159.7 ps at TT and -87.6 ps at FF on the same path; recovery -56.0 ps at 4 endpoints (``core_rst_n``

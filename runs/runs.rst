@@ -582,14 +582,14 @@ violations that sign-off counts.
      - 0 after the 5th iteration
      - 7,898 (standard cells)
      - 30
-   * - first ECO round on that base, sign-off (``signoff run -D variant=eco1``, drc not run)
+   * - first ECO round on that base, sign-off (``signoff run -D variant=eco1``, drc in a run of its own)
      - cavally_pim
      - sign-off, SIGNOFF PARTIAL (open ir, slack, electrical, exceptions)
      - -293.7 at 68 of 16,072 endpoints (SS); recovery -56.0 at 4
      - -4,679
      - +11.7 (met in every mode and corner)
      - 0
-     - not run
+     - 0 (the kit's deck, 399 of 1,995 windows)
      - 7,503 (sign-off's count)
      - 30
 

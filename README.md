@@ -14,12 +14,12 @@ modes WIDE, DUAL and SHIFT.
 The design is not signed off. Record 30 built the top's base run on the RTL at this commit to GDS
 (record 29's run of it had been stopped in global routing, where a core_clk trunk net was sent round
 the die past two burst trackers placed on one stretch of the channel; the trackers are now moved
-apart after global placement) and ran the first ECO round on it. Sign-off of that round (drc not
-run): SIGNOFF PARTIAL, setup -293.7 ps at 68 endpoints on the window-to-status link across the die,
+apart after global placement) and ran the first ECO round on it. Sign-off of that round:
+SIGNOFF PARTIAL, setup -293.7 ps at 68 endpoints on the window-to-status link across the die,
 recovery -56.0 ps at 4, slew over at 30 pins, hold met in every mode and corner; LVS, equivalence,
 routing, power, crossings, clocks and constraints pass. Flat, hold is met at SS in every mode and at
 FF but for 1.6 ps at 2 SHIFT endpoints. The second ECO round, which rebuilds those long links, has
-not run on this RTL; the top's figures in the table below are record 30's where it names them, else
+not run on this RTL. The kit's DRC deck passes on that first round (399 of 1,995 windows). The top's figures in the table below are record 30's where it names them, else
 from record 28's layouts on the RTL before commit ad76d48. The partition `pim_part` is routed to GDS from this repository's flow
 and its sign-off run gives SIGNOFF PASS (run 14, rebuilt from an empty folder to the same figures in
 run 15 and again on a new machine in record 24), with every own clock target of the partition met.
@@ -109,7 +109,7 @@ files' typical-only timing views are estimates, as the command notes.
 | Placed setup, cavally_pim, WIDE and DUAL | >= -51 ps | core_clk +74.1 ps, cfg_clk +92.6 ps, smp_w/smp_d +137.2 ps | 06 | met at placement |
 | Top clock tree: insertion 595 ps (core) and 700 ps (sample) flat, skew 100 ps across the block, legs within 40 ps | see limits | record 30, first ECO round on the current RTL (SS / FF, flow extraction, flat, WIDE): core_clk 523.5 ps with 79.6 / 77.6 ps across the block, cfg_clk 506.4 ps with 47.1 / 74.4 ps, sample behind the muxes 604.6 and 600.6 ps with 52.9 / 45.9 ps (smp_w) and 55.8 / 48.5 ps (smp_d) across the block, legs within 13.0 / 14.0 ps: met; the top's own shares (SS): core_clk registers 518.6 ps with 74.7 ps skew (325 and 40), sample registers 587.4 ps (400), partitions' pins met. Record 28, second ECO round: record 28, second ECO round (SS / FF, extracted, flat, WIDE): core_clk 533.7 ps with 81.7 / 85.8 ps across the block, cfg_clk 475.7 ps with 26.4 / 48.9 ps, sample behind the muxes 610.1 and 617.5 ps, legs within 35.1 / 28.6 ps; sample across the block 307.2 / 212.1 ps (smp_w) and 318.8 / 212.1 ps (smp_d), earliest at the lockup latch `scan_lockup_0_0`, whose clock pin hangs on the c0 sample region's root net ahead of its tree; the top's own shares (SS): core_clk registers 531.1 ps with 79.1 ps skew (325 and 40), partitions' core_clk pins up to 323.2 ps (met), cfg_clk skew 26.4 ps (met), sample registers 583.2 and 579.1 ps with 280.3 ps skew (400 and 40, the lockup latch), partitions' sample pins up to 399.9 ps (met). Record 27's first round: core_clk 90.7 / 97.8 ps across the block, sample 111.6 / 103.3 ps at FF, legs 56.5 ps at SS | 27, 28, 30 | record 30: every flat figure met; the top's own shares missed |
 | Top global route | no overflow | 0 (runs 16, 19 and record 24); run 13 did not converge (13,592 after 10) | 19, 24 | met |
-| Top detailed routing | no violation | 0 after 14 iterations (run 19) and after 12 on record 24's new clock plan, 0 after each ECO round of record 23 (17 and 6 iterations); the kit's DRC deck: 0 on run 16's layout and on record 21's (399 of 1,995 windows), the deck on record 23's layout: 0 (399 of 1,995 windows); record 25's first ECO round: 0 after the router, the deck 0 (399 of 1,995 windows); its second round 109 after 20 iterations, stopped; record 26: the first round on record 25's base 1,776 after 9 iterations in the east band, stopped; the base with the east band at 40%: 0 after its 7th iteration (record 25's base: its 16th), its first ECO round 1,031 from the 5th to the 64th iteration after a pin-access retry; record 27: its first ECO round routed incrementally stopped on a pin without access point in four attempts, routed again from scratch 0 after its 6th iteration, the kit's DRC deck 0 (399 of 1,995 windows); its second round 0 after its 7th iteration, the deck 0 (399 of 1,995 windows); record 28: the base 0 after its 7th iteration, its first ECO round 0 after its 6th, its second 0 after its 11th, the deck 0 (399 of 1,995 windows); record 30: the base on the current RTL 0 after its 9th iteration, its first ECO round 0 after its 5th, the deck not run | 23, 24, 25, 26, 27, 28, 30 | met on every signed layout |
+| Top detailed routing | no violation | 0 after 14 iterations (run 19) and after 12 on record 24's new clock plan, 0 after each ECO round of record 23 (17 and 6 iterations); the kit's DRC deck: 0 on run 16's layout and on record 21's (399 of 1,995 windows), the deck on record 23's layout: 0 (399 of 1,995 windows); record 25's first ECO round: 0 after the router, the deck 0 (399 of 1,995 windows); its second round 109 after 20 iterations, stopped; record 26: the first round on record 25's base 1,776 after 9 iterations in the east band, stopped; the base with the east band at 40%: 0 after its 7th iteration (record 25's base: its 16th), its first ECO round 1,031 from the 5th to the 64th iteration after a pin-access retry; record 27: its first ECO round routed incrementally stopped on a pin without access point in four attempts, routed again from scratch 0 after its 6th iteration, the kit's DRC deck 0 (399 of 1,995 windows); its second round 0 after its 7th iteration, the deck 0 (399 of 1,995 windows); record 28: the base 0 after its 7th iteration, its first ECO round 0 after its 6th, its second 0 after its 11th, the deck 0 (399 of 1,995 windows); record 30: the base on the current RTL 0 after its 9th iteration, its first ECO round 0 after its 5th, the deck 0 (399 of 1,995 windows) | 23, 24, 25, 26, 27, 28, 30 | met on every signed layout |
 | Top setup and hold, routed (`signoff run`, extracted) | slack >= 0 | record 30, first ECO round on the current RTL: WIDE and DUAL setup -293.7 ps at 68 of 16,072 endpoints at SS (`u_window/ecc_uncorrectable[2]` to `u_status/uncorrectable_arrived[2]` across the die through the repair's wire buffers), recovery -56.0 ps at 4 (`core_rst_n` into `u_tx_ingress/u_smp_rst_sync`), hold +11.7 ps (met in every mode and corner), slew 623.5 ps at 30 pins (320). Record 28's second round (RTL before commit ad76d48): setup -103.3 ps at 21 endpoints, hold +3.7 ps | 28, 30 | open |
 | Top supply drop | 1% | `signoff run`: 3.03% (VDD), 3.10% (VSS), fed at each partition's centre (tried again with signoff 1.6d in runs 21, 23 and records 25 and 28: the same); the same on record 30's first round; own check fed at the real crossings (partition grid only): 0.910% (VDD) and 0.719% (VSS) on record 21's layout, 0.910% (VDD) and 0.816% (VSS) on record 28's second ECO round | 21, 23, 25, 28, 30 | open (tool) |
 | pim_part rebuild before the clock fixes | SIGNOFF PASS | FAIL: IR drop 1.31% (VDD) at a clock leaf buffer, clock slew 94.0 ps at 19 pins (register-file clock hung behind another file) | 12 | fixed in run 14 |
