@@ -113,9 +113,9 @@ $(1)-final: $(1)-route
 # at -36.3 ps) and 20% of slew (347.7 ps where it took every pin to 320 ps), and it buffers every wire
 # over 150 um, the length of least delay per um that the repair finds for the flow's wire RC (151 um;
 # record 23's second round missed setup on a path of long wires between its buffers, with 117 nets
-# in its layout that had a load over 150 um from the driver). Round two makes the level's edits 6 to 10
-# where it has them (the top's long links between units and scan inputs, and lockup latches on a
-# tree's root, records 28 and 29) and repairs what the extraction shows, with no margin but the hold
+# in its layout that had a load over 150 um from the driver). Round two makes the level's edits 6 to 13
+# where it has them (the top's cfg_clk regions and latest sample branch, its long links between
+# units and scan inputs, and lockup latches on a tree's root) and repairs what the extraction shows, with no margin but the hold
 # margin for SHIFT on paths into the partitions (constraints/LEVEL/eco_shift.sdc). It also routes
 # again the nets that round one's repair swapped between a cell's pins (eco_swapped_nets.py), whose
 # wires an ECO stage without the pin-net tracking of eco.tcl left on the old pins (record 23).
@@ -131,7 +131,7 @@ $(1)-eco1: $(1)-final
 	$$(call orfs,$(1)) NUM_CORES=$(ECO_CORES) FLOW_VARIANT=eco1 do-6_report do-gds
 $(1)-eco: ECO_ARGS = SETUP_SLACK_MARGIN=0 HOLD_SLACK_MARGIN=0 ECO_REROUTE_FILE=$$(call results_variant,$(1),eco)/swapped_nets.txt \
 	ECO_SDC=$$(abspath $$(wildcard constraints/$(1)/eco_shift.sdc)) \
-	ECO_EDIT_TCL=$$(abspath $$(wildcard flow/$(1)/eco_edit.tcl)) ECO_EDIT_STEPS="6 7 8 9 10"
+	ECO_EDIT_TCL=$$(abspath $$(wildcard flow/$(1)/eco_edit.tcl)) ECO_EDIT_STEPS="12 13 6 7 8 9 10 11"
 $(1)-eco: $(1)-eco1
 	mkdir -p $$(call results_variant,$(1),eco)
 	for ext in odb sdc spef; do cp $$(call results_variant,$(1),eco1)/6_final.$$$$ext $$(call results_variant,$(1),eco)/6_eco_in.$$$$ext; done

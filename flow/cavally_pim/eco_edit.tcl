@@ -21,6 +21,9 @@
 # 8. The window's values read in the east region, in the second round (below).
 # 9. The scan inputs, in the second round (below).
 # 10. Lockup latches clocked from a root of their tree, in the second round (below).
+# 11. Every other link between units across the die, in the second round (below).
+# 12. cfg_clk's regional trees brought to its latest, in the second round (below).
+# 13. The sample registers' latest branch split, in the second round (below).
 # The top's own register trees are not padded. By record 26's ECO estimate the top's core_clk
 # registers spread over 424.6 to 514.7 ps, and one root alone over 430.4 to 514.7 ps (c1), so pads
 # in front of the roots (1 or 2 on five of the six in that round) leave most of the skew. The round
@@ -479,53 +482,60 @@ proc eco_clock_split {limit} {
   }
   set split 0
   dict for {name slew} $nets {
-    set net [$::eco_block findNet $name]
-    if {$net eq "NULL"} { error "ECO: no net $name" }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    }
-    # the tree builder's and the plan's buffers, and the BUFx16f wire buffers that the builder's
-    # clock-net repair adds (a lockup latch hung on one at 170 ps in record 24's tree-step trial)
-    if {$driver eq "" || ![string match BUFx*_ASAP7_75t_SL [[$driver getMaster] getName]]} {
-      error "ECO: clock net $name has no clock buffer driver"
-    }
-    set feed [[$driver findITerm A] getNet]
-    set points {}
-    foreach iterm [eco_loads $net] {
-      lappend points [concat [eco_pin_xy $iterm] [list $iterm]]
-    }
-    lassign [eco_pin_xy [eco_output $driver]] bx by
-    set halves [eco_two_groups $points [list $bx $by]]
-    set far ""
-    set farthest -1
-    foreach half $halves {
-      lassign [eco_centroid $half] cx cy
-      set distance [expr {abs($cx - $bx) + abs($cy - $by)}]
-      if {$distance > $farthest} { set farthest $distance; set far $half }
-    }
-    set out [odb::dbNet_create $::eco_block "${name}_split"]
-    $out setSigType CLOCK
-    # the copy stands at its group's centroid, or halfway to it where that lies over 40 um from the
-    # buffer, so that a far group's wire is shared between the feed net and the copy's own net
-    lassign [eco_centroid $far] cx cy
-    set reach [expr {40 * [$::eco_block getDbUnitsPerMicron]}]
-    if {[eco_distance [list $cx $cy] [list $bx $by]] > $reach} {
-      set cx [expr {($cx + $bx) / 2}]
-      set cy [expr {($cy + $by) / 2}]
-    }
-    foreach p $far {
-      [lindex $p 2] disconnect
-      [lindex $p 2] connect $out
-    }
-    eco_buffer "[$driver getName]_split" [[$driver getMaster] getName] $cx $cy $feed $out
-    # the net keeps its wire to the pins that moved, which the router takes up again
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    puts "ECO: clock net $name ([format %.1f $slew] ps at the slow corner), [llength $far] of [llength $points] sinks to a copy of [$driver getName] at [format %.1f [expr {double($cx) / [$::eco_block getDbUnitsPerMicron]}]] [format %.1f [expr {double($cy) / [$::eco_block getDbUnitsPerMicron]}]] um"
+    eco_split_clock_net $name "[format %.1f $slew] ps at the slow corner"
     incr split
   }
   puts "ECO: $split clock nets split"
+}
+
+# a clock net's sinks in two groups by location; the half farther from its buffer moves to a copy of
+# the buffer (edit 3)
+proc eco_split_clock_net {name why} {
+  set net [$::eco_block findNet $name]
+  if {$net eq "NULL"} { error "ECO: no net $name" }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  # the tree builder's and the plan's buffers, and the BUFx16f wire buffers that the builder's
+  # clock-net repair adds (a lockup latch hung on one at 170 ps in record 24's tree-step trial)
+  if {$driver eq "" || ![string match BUFx*_ASAP7_75t_SL [[$driver getMaster] getName]]} {
+    error "ECO: clock net $name has no clock buffer driver"
+  }
+  set feed [[$driver findITerm A] getNet]
+  set points {}
+  foreach iterm [eco_loads $net] {
+    lappend points [concat [eco_pin_xy $iterm] [list $iterm]]
+  }
+  lassign [eco_pin_xy [eco_output $driver]] bx by
+  set halves [eco_two_groups $points [list $bx $by]]
+  set far ""
+  set farthest -1
+  foreach half $halves {
+    lassign [eco_centroid $half] cx cy
+    set distance [expr {abs($cx - $bx) + abs($cy - $by)}]
+    if {$distance > $farthest} { set farthest $distance; set far $half }
+  }
+  set out [odb::dbNet_create $::eco_block "${name}_split"]
+  if {$out eq "NULL"} { error "ECO: could not create net ${name}_split" }
+  $out setSigType CLOCK
+  # the copy stands at its group's centroid, or halfway to it where that lies over 40 um from the
+  # buffer, so that a far group's wire is shared between the feed net and the copy's own net
+  lassign [eco_centroid $far] cx cy
+  set reach [expr {40 * [$::eco_block getDbUnitsPerMicron]}]
+  if {[eco_distance [list $cx $cy] [list $bx $by]] > $reach} {
+    set cx [expr {($cx + $bx) / 2}]
+    set cy [expr {($cy + $by) / 2}]
+  }
+  foreach p $far {
+    [lindex $p 2] disconnect
+    [lindex $p 2] connect $out
+  }
+  eco_buffer "[$driver getName]_split" [[$driver getMaster] getName] $cx $cy $feed $out
+  # the net keeps its wire to the pins that moved, which the router takes up again
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  puts "ECO: clock net $name ($why), [llength $far] of [llength $points] sinks to a copy of [$driver getName] at [format %.1f [expr {double($cx) / [$::eco_block getDbUnitsPerMicron]}]] [format %.1f [expr {double($cy) / [$::eco_block getDbUnitsPerMicron]}]] um"
 }
 
 # ---- 4. the partitions' clock pins against the routed arrivals
@@ -730,9 +740,66 @@ proc eco_shift_balance {step} {
   puts [format "ECO: shift, %d pad buffers in front of the top's own scan_clk loads" [expr {max($count, 0)}]]
 }
 
+# as eco_repeat_loads, but the loads farther than spacing (um) from the driver are first put in
+# groups: the farthest load left and every other left within radius (um) of it. A group of one gets a
+# chain to its load, a larger group a chain to its centre, whose last repeater drives the group.
+# Returns the number of repeaters.
+proc eco_repeat_groups {net spacing radius master prefix} {
+  set units [$::eco_block getDbUnitsPerMicron]
+  set from [eco_driver_xy $net]
+  lassign $from fx fy
+  set left {}
+  foreach iterm [eco_loads $net] {
+    lassign [eco_pin_xy $iterm] x y
+    set distance [expr {abs($x - $fx) + abs($y - $fy)}]
+    if {$distance > $spacing * $units} { lappend left [list $x $y $iterm $distance] }
+  }
+  set added 0
+  set group_index 0
+  while {[llength $left]} {
+    set left [lsort -integer -decreasing -index 3 $left]
+    lassign [lindex $left 0] sx sy
+    set group {}
+    set rest {}
+    foreach item $left {
+      lassign $item x y
+      if {abs($x - $sx) + abs($y - $sy) <= $radius * $units} { lappend group $item } else { lappend rest $item }
+    }
+    set left $rest
+    incr group_index
+    if {[llength $group] == 1} {
+      lassign [lindex $group 0] x y
+      lassign [eco_best_route $from [list $x $y] $spacing 0] blocked length points
+    } else {
+      lassign [eco_centroid $group] x y
+      lassign [eco_best_route $from [list $x $y] $spacing 1] blocked length points
+    }
+    if {![llength $points]} continue
+    set in $net
+    set i 0
+    foreach p $points {
+      incr i
+      lassign $p px py
+      set out [odb::dbNet_create $::eco_block "${prefix}_${group_index}_$i"]
+      if {$out eq "NULL"} { error "ECO: could not create net ${prefix}_${group_index}_$i" }
+      eco_buffer "${prefix}_${group_index}_${i}_buf" $master [expr {int($px)}] [expr {int($py)}] $in $out
+      set in $out
+      incr added
+    }
+    foreach item $group {
+      set iterm [lindex $item 2]
+      $iterm disconnect
+      $iterm connect $in
+    }
+    puts "ECO: [$net getName], [llength $group] loads, [llength $points] repeaters over [format %.1f [expr {double($length) / $units}]] um, $blocked over a macro"
+  }
+  return $added
+}
+
 # a net's buffers go, and each of the loads behind them farther than spacing (um) from the net's
-# driver gets a chain of repeaters of its own. Returns {buffers loads repeaters}.
-proc eco_rebuild_net {head spacing prefix} {
+# driver gets a chain of repeaters of its own, or with a radius (um) each group of them
+# (eco_repeat_groups). Returns {buffers loads repeaters}.
+proc eco_rebuild_net {head spacing prefix {radius 0}} {
   set buffers {}
   set nets {}
   set sinks {}
@@ -757,7 +824,11 @@ proc eco_rebuild_net {head spacing prefix} {
   foreach cell $buffers { odb::dbInst_destroy $cell }
   foreach net $nets { odb::dbNet_destroy $net }
   foreach load $sinks { $load connect $head }
-  set added [eco_repeat_loads $head $spacing BUFx12f_ASAP7_75t_R $prefix]
+  if {$radius > 0} {
+    set added [eco_repeat_groups $head $spacing $radius BUFx12f_ASAP7_75t_R $prefix]
+  } else {
+    set added [eco_repeat_loads $head $spacing BUFx12f_ASAP7_75t_R $prefix]
+  }
   return [list [llength $buffers] [llength $sinks] $added]
 }
 
@@ -1003,8 +1074,200 @@ proc eco_lockup_leaves {} {
   puts "ECO: lockup latches, $moved moved to a leaf net"
 }
 
+# ---- 11. every other long link
+# Edits 6 to 9 take the links that record 28's layout missed on. The other links between units
+# still rested on the repair's wire buffers, up to about 200 um apart: on record 30's first round 399
+# nets of at most 20 loads, each driven by a cell that is no buffer, reached a load more than 200 um
+# from their driver through buffers alone. Among them were u_window's error flags through an inverter
+# of u_window's half way across the die (-293.7 ps into u_status, one wire at 510.7 ps of slew),
+# core_rst_n to the synchronizers of u_tx_ingress (-120.3 ps against its bound, -56.0 ps of recovery)
+# and the scan links between units. Each such net is built again like the status outputs, once edits
+# 6 to 9 have built theirs (a net whose buffers include one of their repeaters is left as it is),
+# except that loads within 30 um of each other share one chain (eco_repeat_groups). Nets with more
+# loads are trees whose buffers stand among their loads, and scan_en has its own (edit 1). Behind a
+# port the input buffer stays, as for the scan inputs.
+# the loads behind a net's buffers, the number of those buffers and how many of them are the edits'
+# own repeaters, and the distance (database units) from the net's driver to its farthest such load
+proc eco_link_reach {head} {
+  set front [list $head]
+  set buffers 0
+  set own 0
+  set sinks {}
+  while {[llength $front]} {
+    set net [lindex $front 0]
+    set front [lrange $front 1 end]
+    foreach load [eco_loads $net] {
+      set cell [$load getInst]
+      if {![$cell isBlock] && [string match BUF* [[$cell getMaster] getName]]} {
+        incr buffers
+        if {[string match eco_* [$cell getName]]} { incr own }
+        lappend front [[eco_output $cell] getNet]
+      } else {
+        lappend sinks $load
+      }
+    }
+  }
+  lassign [eco_driver_xy $head] dx dy
+  set far 0
+  foreach load $sinks {
+    lassign [eco_pin_xy $load] x y
+    set far [expr {max($far, abs($x - $dx) + abs($y - $dy))}]
+  }
+  return [list $buffers $own [llength $sinks] $far]
+}
+
+proc eco_long_links {distance max_loads spacing radius} {
+  set units [$::eco_block getDbUnitsPerMicron]
+  set heads {}
+  foreach net [$::eco_block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {CLOCK POWER GROUND ANALOG}} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver ne ""} {
+      # a port's input buffer drives the head behind the port
+      if {![$driver isBlock] && [string match BUF* [[$driver getMaster] getName]]} {
+        if {![regexp {^input[0-9]+$} [$driver getName]]} continue
+        set port_net [[$driver findITerm A] getNet]
+        if {$port_net eq "NULL" || ![llength [$port_net getBTerms]]} continue
+        if {[[lindex [$port_net getBTerms] 0] getName] eq "scan_en"} continue
+      }
+    } else {
+      # a port without an input buffer
+      set ports [$net getBTerms]
+      if {[llength $ports] != 1 || [[lindex $ports 0] getIoType] ne "INPUT"} continue
+      if {[[lindex $ports 0] getName] eq "scan_en"} continue
+      set loads [eco_loads $net]
+      if {[llength $loads] == 1 && [regexp {^input[0-9]+$} [[[lindex $loads 0] getInst] getName]]} continue
+    }
+    lassign [eco_link_reach $net] buffers own loads far
+    if {!$buffers || $own || $loads > $max_loads} continue
+    if {$far > $distance * $units} { lappend heads $net }
+  }
+  if {![llength $heads]} { error "ECO: no long link left to build" }
+  set total 0
+  set removed_total 0
+  set index 0
+  foreach head $heads {
+    lassign [eco_rebuild_net $head $spacing eco_link_$index $radius] removed loads added
+    incr total $added
+    incr removed_total $removed
+    incr index
+  }
+  puts "ECO: long links, [llength $heads] nets, $removed_total buffers removed, $total repeaters"
+}
+
+# ---- 12. cfg_clk's regional trees
+# The top's cfg_clk registers hang on regional roots (clock_plan.tcl): cfg_clock_regs_east for u_regs
+# and cfg_clock_regs_c1 for the two flops of u_cfg_rst_sync. The flow's balance padded each root to
+# the core_clk registers' mean on the placement estimate; on record 30's first round, with the
+# extraction, the east region's registers came at 499.2 to 506.4 ps at SS and the c1 region's at 459.3
+# and 459.6 ps, 47.1 ps of skew against the 40 ps of the top's own share. A region whose latest
+# register stands a step or more before the clock's latest gets pad buffers behind its root, one for
+# each step (ps), rounded to the nearest.
+proc eco_region_clock_pins {net} {
+  set pins {}
+  set front [list $net]
+  while {[llength $front]} {
+    set next [lindex $front 0]
+    set front [lrange $front 1 end]
+    foreach load [eco_loads $next] {
+      set cell [$load getInst]
+      if {[$cell isBlock]} continue
+      set master [[$cell getMaster] getName]
+      if {[string match BUF* $master] || [string match INV* $master]} {
+        # the tree's dummy loads drive no net
+        set out [[eco_output $cell] getNet]
+        if {$out ne "NULL"} { lappend front $out }
+      } elseif {[[$load getMTerm] getName] eq "CLK"} {
+        lappend pins "[$cell getName]/CLK"
+      }
+    }
+  }
+  return $pins
+}
+
+proc eco_region_pads {prefix step} {
+  set_case_analysis 0 [get_ports test_mode]
+  set latest [dict create]
+  foreach region {west east c0 c1 c2 c3} {
+    set net [$::eco_block findNet ${prefix}_$region]
+    if {$net eq "NULL"} continue
+    set pins [eco_region_clock_pins $net]
+    if {![llength $pins]} continue
+    set values [lmap pin $pins {get_property [get_pins $pin] arrival_max_rise}]
+    dict set latest $region [tcl::mathfunc::max {*}$values]
+    puts [format "ECO: %s_%s, %d registers, %.1f to %.1f ps" $prefix $region [llength $pins] \
+            [tcl::mathfunc::min {*}$values] [dict get $latest $region]]
+  }
+  unset_case_analysis [get_ports test_mode]
+  if {[dict size $latest] < 2} { error "ECO: fewer than two regions of $prefix" }
+  set all [tcl::mathfunc::max {*}[dict values $latest]]
+  dict for {region value} $latest {
+    set count [expr {int(floor(($all - $value) / $step + 0.5))}]
+    if {$count <= 0} continue
+    set root [$::eco_block findNet ${prefix}_$region]
+    set driver [eco_output_driver $root]
+    lassign [eco_pin_xy [$driver findITerm Y]] x y
+    set loads [eco_loads $root]
+    foreach iterm $loads { $iterm disconnect }
+    set in $root
+    for {set i 1} {$i <= $count} {incr i} {
+      set net [odb::dbNet_create $::eco_block "clk_pad_eco_${prefix}_${region}_$i"]
+      if {$net eq "NULL"} { error "ECO: could not create net clk_pad_eco_${prefix}_${region}_$i" }
+      $net setSigType CLOCK
+      eco_buffer "clk_pad_eco_${prefix}_${region}_${i}_buf" BUFx4f_ASAP7_75t_SL $x $y $in $net
+      set in $net
+    }
+    foreach iterm $loads { $iterm connect $in }
+    puts [format "ECO: %s_%s, latest %.1f ps against %.1f ps, %d pad buffers" $prefix $region $value $all $count]
+  }
+}
+
+proc eco_output_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  error "ECO: [$net getName] has no driving cell"
+}
+
+# ---- 13. the sample registers' latest branch
+# On record 30's first round the top's sample registers behind the mux came at 551.7 to 587.4 ps at
+# SS (smp_w), the latest under clkbuf_3_2__f_sample_clock_regs_west, which drives eleven leaf buffers
+# over 30 um of wire, the farthest six at 583.8 to 587.4 ps and the others of the west region at
+# 566 to 570 ps. The net that drives the latest register's leaf buffer is split like the nets of
+# edit 3, so that each half drives half the load and wire. A wider buffer in its place was tried in
+# the timer on that layout and came later (BUFx16f 587.8 ps, BUFx24 590.9 ps), its input being the
+# larger load.
+proc eco_latest_branch_split {clock} {
+  set_case_analysis 0 [get_ports test_mode]
+  set latest ""
+  set pin ""
+  foreach candidate [get_pins -hierarchical */CLK] {
+    set name [get_full_name $candidate]
+    if {[string match u_smp_clk_mux/* $name]} continue
+    set clocks [lmap c [get_property $candidate clocks] {get_name $c}]
+    if {$clock ni $clocks} continue
+    set arrival [get_property $candidate arrival_max_rise]
+    if {$latest eq "" || $arrival > $latest} {
+      set latest $arrival
+      set pin $name
+    }
+  }
+  unset_case_analysis [get_ports test_mode]
+  if {$pin eq ""} { error "ECO: no register of $clock" }
+  set leaf_net [$::eco_block findNet [get_full_name [get_nets -of_objects [get_pins $pin]]]]
+  if {$leaf_net eq "NULL"} { error "ECO: no clock net at $pin" }
+  set leaf [eco_output_driver $leaf_net]
+  set branch [[$leaf findITerm A] getNet]
+  puts [format "ECO: %s latest at %s, %.1f ps, leaf %s on %s" $clock $pin $latest [$leaf getName] [$branch getName]]
+  eco_split_clock_net [$branch getName] "the latest $clock register's branch"
+}
+
 # the make target names the edits of the round (ECO_EDIT_STEPS): the first round makes the first
-# five, the second the other five
+# five, the second the other seven, the clock edits (12, 13) first, while the timer's clock arrivals
+# stand on the extraction alone
 if {![info exists ::env(ECO_EDIT_STEPS)] || ![llength $::env(ECO_EDIT_STEPS)]} {
   error "ECO: ECO_EDIT_STEPS names no edit"
 }
@@ -1027,6 +1290,9 @@ foreach step $::env(ECO_EDIT_STEPS) {
     8 { eco_window_links 80 }
     9 { eco_scan_in_links 80 }
     10 { eco_lockup_leaves }
+    11 { eco_long_links 200 20 80 30 }
+    12 { eco_region_pads cfg_clock_regs 14.0 }
+    13 { eco_latest_branch_split smp_w }
     default { error "ECO: no edit $step" }
   }
 }
