@@ -142,15 +142,18 @@ proc eco_channel_y {} {
   return [expr {($south + $north) / 2}]
 }
 
-# count points equally spaced along a route of corners, at fractions i / (count + 1)
-proc eco_route_points {corners count} {
+# count points equally spaced along a route of corners, at fractions i / (count + 1); with a phase
+# (0 to 1) of a step, the points stand that much of a step earlier and one more stands in the last
+# step, so that no step grows
+proc eco_route_points {corners count {phase 0.0}} {
   set length 0
   foreach a [lrange $corners 0 end-1] b [lrange $corners 1 end] {
     set length [expr {$length + abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
   }
   set points {}
-  for {set i 1} {$i <= $count} {incr i} {
-    set at [expr {double($length) * $i / ($count + 1)}]
+  set last [expr {$phase > 0.0 ? $count + 1 : $count}]
+  for {set i 1} {$i <= $last} {incr i} {
+    set at [expr {double($length) * ($i - $phase) / ($count + 1)}]
     set walked 0
     foreach a [lrange $corners 0 end-1] b [lrange $corners 1 end] {
       lassign $a ax ay
@@ -220,8 +223,10 @@ proc eco_blocked_points {points boxes} {
 # it, y to the end), and by each channel between the partitions of a row (x to the channel, y along
 # it, x to the end). Its repeaters stand at equal steps of at most spacing (um): with last 0 they
 # stand between the ends (the end is a load), with last 1 the last stands at the end (the end is a
-# group of loads that it drives). Returns {blocked length points}.
-proc eco_best_route {from to spacing last} {
+# group of loads that it drives). A phase (0 to 1) moves the repeaters of a route of two steps or
+# more that much of a step towards its start, with one more in the last step (eco_route_points).
+# Returns {blocked length points}.
+proc eco_best_route {from to spacing last {phase 0.0}} {
   set units [$::eco_block getDbUnitsPerMicron]
   if {![info exists ::eco_boxes]} {
     set ::eco_boxes [eco_macro_boxes]
@@ -241,10 +246,11 @@ proc eco_best_route {from to spacing last} {
   foreach corners $candidates {
     set length [eco_route_length $corners]
     set steps [expr {max(1, int(ceil(double($length) / ($spacing * $units))))}]
+    set shift [expr {$steps > 1 ? $phase : 0.0}]
     if {$last} {
-      set points [concat [eco_route_points $corners [expr {$steps - 1}]] [list $to]]
+      set points [concat [eco_route_points $corners [expr {$steps - 1}] $shift] [list $to]]
     } else {
-      set points [eco_route_points $corners [expr {$steps - 1}]]
+      set points [eco_route_points $corners [expr {$steps - 1}] $shift]
     }
     set blocked [eco_blocked_points $points $::eco_boxes]
     if {$best eq "" || $blocked < [lindex $best 0] || ($blocked == [lindex $best 0] && $length < [lindex $best 1])} {
@@ -258,14 +264,17 @@ proc eco_best_route {from to spacing last} {
 # equal steps of at most spacing along the route of eco_best_route from the driver to it.
 # Record 22: along x first, the root net's chains crossed the south partition row, the legalizer
 # moved their repeaters to the die's south edge, and the last hop of 120 um left 338.7 ps of slew.
-# Returns the number of repeaters.
-proc eco_repeat_loads {net spacing master prefix} {
+# With stagger, each chain takes the next of five phases (eco_chain_phase). Returns the number of
+# repeaters.
+proc eco_repeat_loads {net spacing master prefix {stagger 0}} {
   set units [$::eco_block getDbUnitsPerMicron]
   set from [eco_driver_xy $net]
   set added 0
   foreach iterm [eco_loads $net] {
-    lassign [eco_best_route $from [eco_pin_xy $iterm] $spacing 0] blocked length points
+    set phase [expr {$stagger ? [eco_chain_phase] : 0.0}]
+    lassign [eco_best_route $from [eco_pin_xy $iterm] $spacing 0 $phase] blocked length points
     if {![llength $points]} continue
+    if {$stagger} { set points [eco_free_points $points $master] }
     # no brackets or other specials in the new names, which the repair's net lookup would miss
     regsub -all {[^A-Za-z0-9_/]} [[$iterm getInst] getName] _ name
     $iterm disconnect
@@ -284,6 +293,75 @@ proc eco_repeat_loads {net spacing master prefix} {
     puts "ECO: [$net getName] to $name, [llength $points] repeaters over [format %.1f [expr {double($length) / $units}]] um, $blocked over a macro"
   }
   return $added
+}
+
+# Chains of one edit that start in one unit and end in another have routes of about the same length
+# along the same channel, so with the same steps their repeaters stood side by side: on record 31's
+# first try of the second round 91 of edit 7's repeaters stood within 40 um of the row channel
+# (x 590 to 630 um) among 530 cells of the burst tracker there, and the router's violations
+# gathered there (985 of 1,710 after its fifth iteration). The chains of the second round's rebuilt
+# nets take the phases 0, 0.2, 0.4, 0.6 and 0.8 of a step in turn, which spreads their repeaters
+# along the channel.
+set ::eco_chain_count 0
+proc eco_chain_phase {} {
+  set phase [expr {($::eco_chain_count % 5) / 5.0}]
+  incr ::eco_chain_count
+  return $phase
+}
+
+# The same tracker's cells filled 70% of the 11 by 5 um at x 610 to 621 um, y 99 to 104 um before the
+# round, and 26 repeaters of the second round's chains (12 of them the fifth of an edit 7 chain)
+# took it to 80%. A staggered chain's repeater that would stand in a 5 um bin over 60% full (all
+# cells by their centres when the round's first chain is built, plus the repeaters placed since)
+# moves by 5, 10 or 15 um along x or y, the nearest first, to a bin within that fill off the hard
+# macros, and stays where it was if there is none.
+proc eco_fill_map {} {
+  set ::eco_fill [dict create]
+  set ::eco_fill_bin [expr {5 * [$::eco_block getDbUnitsPerMicron]}]
+  foreach inst [$::eco_block getInsts] {
+    if {[[$inst getMaster] isBlock] || [string match FILLER* [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    set key [eco_fill_key [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    dict set ::eco_fill $key [expr {[eco_fill_at $key] + double([$box getDX]) * [$box getDY]}]
+  }
+}
+proc eco_fill_key {x y} {
+  return "[expr {int($x) / $::eco_fill_bin}] [expr {int($y) / $::eco_fill_bin}]"
+}
+proc eco_fill_at {key} {
+  return [expr {[dict exists $::eco_fill $key] ? [dict get $::eco_fill $key] : 0.0}]
+}
+proc eco_free_points {points master} {
+  if {![info exists ::eco_fill]} { eco_fill_map }
+  set cell [eco_master $master]
+  set area [expr {double([$cell getWidth]) * [$cell getHeight]}]
+  set limit [expr {0.6 * $::eco_fill_bin * $::eco_fill_bin}]
+  set units [$::eco_block getDbUnitsPerMicron]
+  set moved {}
+  foreach p $points {
+    lassign $p x y
+    set best [list $x $y]
+    if {[eco_fill_at [eco_fill_key $x $y]] + $area > $limit} {
+      foreach d {5 10 15} {
+        set found 0
+        foreach {dx dy} [list $d 0 -$d 0 0 $d 0 -$d] {
+          set nx [expr {$x + $dx * $units}]
+          set ny [expr {$y + $dy * $units}]
+          if {[eco_blocked_points [list [list $nx $ny]] $::eco_boxes]} continue
+          if {[eco_fill_at [eco_fill_key $nx $ny]] + $area <= $limit} {
+            set best [list $nx $ny]
+            set found 1
+            break
+          }
+        }
+        if {$found} break
+      }
+    }
+    set key [eco_fill_key {*}$best]
+    dict set ::eco_fill $key [expr {[eco_fill_at $key] + $area}]
+    lappend moved $best
+  }
+  return $moved
 }
 
 # ---- 1. scan-enable tree
@@ -742,8 +820,8 @@ proc eco_shift_balance {step} {
 
 # as eco_repeat_loads, but the loads farther than spacing (um) from the driver are first put in
 # groups: the farthest load left and every other left within radius (um) of it. A group of one gets a
-# chain to its load, a larger group a chain to its centre, whose last repeater drives the group.
-# Returns the number of repeaters.
+# chain to its load, a larger group a chain to its centre, whose last repeater drives the group; the
+# chains are staggered (eco_chain_phase). Returns the number of repeaters.
 proc eco_repeat_groups {net spacing radius master prefix} {
   set units [$::eco_block getDbUnitsPerMicron]
   set from [eco_driver_xy $net]
@@ -767,14 +845,16 @@ proc eco_repeat_groups {net spacing radius master prefix} {
     }
     set left $rest
     incr group_index
+    set phase [eco_chain_phase]
     if {[llength $group] == 1} {
       lassign [lindex $group 0] x y
-      lassign [eco_best_route $from [list $x $y] $spacing 0] blocked length points
+      lassign [eco_best_route $from [list $x $y] $spacing 0 $phase] blocked length points
     } else {
       lassign [eco_centroid $group] x y
-      lassign [eco_best_route $from [list $x $y] $spacing 1] blocked length points
+      lassign [eco_best_route $from [list $x $y] $spacing 1 $phase] blocked length points
     }
     if {![llength $points]} continue
+    set points [eco_free_points $points $master]
     set in $net
     set i 0
     foreach p $points {
@@ -798,7 +878,7 @@ proc eco_repeat_groups {net spacing radius master prefix} {
 
 # a net's buffers go, and each of the loads behind them farther than spacing (um) from the net's
 # driver gets a chain of repeaters of its own, or with a radius (um) each group of them
-# (eco_repeat_groups). Returns {buffers loads repeaters}.
+# (eco_repeat_groups), the chains staggered (eco_chain_phase). Returns {buffers loads repeaters}.
 proc eco_rebuild_net {head spacing prefix {radius 0}} {
   set buffers {}
   set nets {}
@@ -827,7 +907,7 @@ proc eco_rebuild_net {head spacing prefix {radius 0}} {
   if {$radius > 0} {
     set added [eco_repeat_groups $head $spacing $radius BUFx12f_ASAP7_75t_R $prefix]
   } else {
-    set added [eco_repeat_loads $head $spacing BUFx12f_ASAP7_75t_R $prefix]
+    set added [eco_repeat_loads $head $spacing BUFx12f_ASAP7_75t_R $prefix 1]
   }
   return [list [llength $buffers] [llength $sinks] $added]
 }
