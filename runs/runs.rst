@@ -592,6 +592,36 @@ violations that sign-off counts.
      - 0 (the kit's deck, 399 of 1,995 windows)
      - 7,503 (sign-off's count)
      - 30
+   * - second ECO round on record 30's first round, edits 6 to 10 (commit cdb4707)
+     - cavally_pim
+     - detailed routing, stopped in its first pass to start the round with edits 11 to 13
+     - +0.7 (repair's estimate; -77.6 after the edits)
+     - not read
+     - 98 hold buffers
+     - 0 (the round's incremental global route)
+     - not reached
+     - not read
+     - 31
+   * - second ECO round, edits 12, 13 and 6 to 11 (commit fb5b755)
+     - cavally_pim
+     - detailed routing, stopped after its 8th iteration
+     - 0.0 (repair's estimate, met after the edits)
+     - not read
+     - 87 hold buffers
+     - 0 (the round's incremental global route)
+     - 1,057 after the 8th iteration, most at the third burst tracker in the row channel
+     - not read
+     - 31
+   * - second ECO round, the same with staggered chains (commit c15cfdd)
+     - cavally_pim
+     - detailed routing to 1 violation; final report not reached in the session
+     - 0.0 (repair's estimate; -34.2 after the edits)
+     - not read
+     - 87 hold buffers
+     - 0 (the round's incremental global route)
+     - 1 after the LASTITER iteration (from 37,133; 1,003 after the 8th, 4 after the 14th), an M2 short at the third burst tracker
+     - not read
+     - 31
 
 The clock-tree run used RTL between the first and the restructured version, and was stopped when the
 RTL changed. Its repair log shows the sample-domain paths into the RX FIFO failing (-392.9 ps before
