@@ -82,7 +82,9 @@ round, each try from the first round's result:
    two.
    Its further iterations: 1,574, 1,339 (after the fifth; 789 of them within x 600 to 620 um, y 100
    to 120 um, again among the third tracker's cells), 1,223, 1,109, 1,003, 857, 331, 193, 27, 23, 4,
-   then 2 after the 15th to 18th and 1 from the 19th on. DRTTAIL
+   then 2 after the 15th to 18th and 1 from the 19th on, to its 42nd, after which its iterations
+   took about 5 minutes each. The run was stopped in its 43rd iteration at the session's end, before
+   the router's default end at 64 iterations, so no database of the routed round was written.
 
 Where the second round stands
 -----------------------------
@@ -106,14 +108,17 @@ iteration is an M2 short at x 615.4 um, y 104.9 um, between ``bas_data[171]`` an
 Not run
 -------
 
-The round's sign-off, the kit's DRC deck on it, flat timing at both corners, the mode-switch and
-scan shift simulations and the hand-off views of the round were not run in this record: the router
-ended too close to the session's end. The top's signed layout stays record 30's first round, with
+The round's final report and GDS, its sign-off, the kit's DRC deck on it, flat timing at both
+corners, the mode-switch and scan shift simulations and the hand-off views of the round were not
+run in this record: the router had not ended when the session did, and wrote no database. The top's signed layout stays record 30's first round, with
 the figures of that record. No RTL changed.
 
 Next
 ----
 
-- The round's final report and GDS (``do-6_report do-gds`` of the flow, as the make target runs them
-  after the round), its sign-off with the DRC deck, and the own checks and views on it.
-- If the short stays in the routed result, an ECO stage that routes the two nets again.
+- The round again (``make ECO_CORES=12 -o cavally_pim-final -o cavally_pim-eco1 cavally_pim-eco``,
+  about 2 hours 20 minutes to the router's 19th iteration on this try). The ECO stage's router now
+  stops after its 30th iteration (``flow/common/eco_route.tcl``), so that the database is written
+  with what is left.
+- If the short stays, an ECO stage that routes the two nets again; then the round's sign-off with
+  the DRC deck, and the own checks and views on it.

@@ -614,12 +614,12 @@ violations that sign-off counts.
      - 31
    * - second ECO round, the same with staggered chains (commit c15cfdd)
      - cavally_pim
-     - detailed routing to 1 violation; final report not reached in the session
+     - detailed routing, stopped in its 43rd iteration at the session's end (no database written)
      - 0.0 (repair's estimate; -34.2 after the edits)
      - not read
      - 87 hold buffers
      - 0 (the round's incremental global route)
-     - 1 after the LASTITER iteration (from 37,133; 1,003 after the 8th, 4 after the 14th), an M2 short at the third burst tracker
+     - 1 from the 19th to the 42nd iteration (from 37,133; 1,003 after the 8th, 4 after the 14th), an M2 short at the third burst tracker
      - not read
      - 31
 

@@ -30,7 +30,12 @@ proc eco_blocked_pin {} {
   return [lindex $pins end]
 }
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 -drc_report_iter_step 5]
+# The router stops after its 30th iteration, so that the round's database is written with what is
+# left: record 31's second round stood at one violation from its 19th iteration on, and its later
+# iterations took about 5 minutes each, to the default of 64, past the session's end, with no
+# database. A violation that is left shows in the report and in sign-off's routing check.
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 -drc_report_iter_step 5 \
+                  -droute_end_iter 30]
 if {!$touched_count} {
   puts "ECO: no cell or net changed, no routing"
   set fh [open $::env(REPORTS_DIR)/6_eco_drc.rpt w]

@@ -23,9 +23,9 @@ LVS, equivalence, routing, power, crossings, clocks and constraints pass, as doe
 The second ECO round, which rebuilds every long link between units as a chain of repeaters
 (edits 6 to 11) and evens out cfg_clk's regions and the latest sample branch (edits 12 and 13),
 gives the top's final layout, which `make own-checks`, `make views` and `make signoff` read. On this
-RTL it routed to one violation (an M2 short in the row channel) in record 31, whose session ended
-before its final report, so it has no sign-off yet and those targets read no finished result of this
-RTL's top. `signoff/pending` and the open items below give each miss with its
+RTL its router came down to one violation (an M2 short in the row channel) in record 31, whose
+session ended before the router did, so no database of it was written, and those targets read no
+finished result of this RTL's top. `signoff/pending` and the open items below give each miss with its
 figure; the history of the layouts is in `runs/runs.rst` and the records beside it.
 
 RTL freeze: the RTL was frozen at commit 474cded. After freeze an RTL change needs a reason from a
@@ -60,7 +60,7 @@ files' typical-only timing views are estimates, as the command notes.
 | Placed setup, cavally_pim, WIDE and DUAL | >= -51 ps | core_clk +74.1 ps, cfg_clk +92.6 ps, smp_w/smp_d +137.2 ps | 06 | met at placement |
 | Top clock tree: insertion 595 ps (core) and 700 ps (sample) flat, skew 100 ps across the block, legs within 40 ps | see limits | record 30, first ECO round (SS / FF, flow extraction, flat, WIDE): core_clk 523.5 ps with 79.6 / 77.6 ps across the block, cfg_clk 506.4 ps with 47.1 / 74.4 ps, sample behind the muxes 604.6 and 600.6 ps with 52.9 / 45.9 ps (smp_w) and 55.8 / 48.5 ps (smp_d) across the block, legs within 13.0 / 14.0 ps: met; the top's own shares (SS): core_clk registers 518.6 ps with 74.7 ps skew (325 and 40), cfg_clk skew 47.1 ps (40), sample registers 587.4 ps (400): missed; the partitions' pins met | 30 | flat figures met; the top's own shares missed |
 | Top global route | no overflow | 0 on record 30's base (18 extra passes) and in each ECO round's incremental global route (records 30 and 31) | 30, 31 | met |
-| Top detailed routing | no violation | record 30: the base 0 after its 9th iteration, its first ECO round 0 after its 5th; the kit's DRC deck on that round 0 (399 of 1,995 windows). Record 31, second ECO round: 1 after its LASTITER iteration (from 37,133 after its first pass), an M2 short at the third burst tracker in the row channel | 30, 31 | met on the signed layout; the second round open |
+| Top detailed routing | no violation | record 30: the base 0 after its 9th iteration, its first ECO round 0 after its 5th; the kit's DRC deck on that round 0 (399 of 1,995 windows). Record 31, second ECO round: 1 from its 19th to its 42nd iteration (37,133 after its first pass), an M2 short at the third burst tracker in the row channel, stopped in its 43rd with no database written | 30, 31 | met on the signed layout; the second round open |
 | Top setup and hold, routed (`signoff run`, extracted) | slack >= 0 | record 30, first ECO round: WIDE and DUAL setup -293.7 ps at 68 of 16,072 endpoints at SS (`u_window/ecc_uncorrectable[2]` to `u_status/uncorrectable_arrived[2]` across the die through the repair's wire buffers), recovery -56.0 ps at 4 (`core_rst_n` into `u_tx_ingress/u_smp_rst_sync`), hold +11.7 ps (met in every mode and corner), slew 623.5 ps at 30 pins (320) | 30 | open |
 | Top supply drop | 1% | `signoff run`: 3.03% (VDD), 3.10% (VSS) on record 30's first round, each partition's current at its centre; own check fed at the real crossings (partition grid only): 0.910% (VDD) and 0.816% (VSS) on record 28's second ECO round | 28, 30 | open (tool) |
 | pim_part rebuild before the clock fixes | SIGNOFF PASS | FAIL: IR drop 1.31% (VDD) at a clock leaf buffer, clock slew 94.0 ps at 19 pins (register-file clock hung behind another file) | 12 | fixed in run 14 |
@@ -94,8 +94,9 @@ Open items
   setup and hold, and its detailed routing came down to one violation, an M2 short at x 615.4 um,
   y 104.9 um between `bas_data[171]` and a chain of edit 7, in the 12 um row channel between the
   partition rows where every link from west to east runs, at the cells of the third burst tracker
-  (`u_rank/g_tracker[2]`), which fill about 70% of the channel there. The round's final report,
-  GDS, sign-off and own checks are still to run.
+  (`u_rank/g_tracker[2]`), which fill about 70% of the channel there. The session ended in the
+  router's 43rd iteration, before it wrote the round's database; the ECO stage's router now stops
+  after its 30th iteration. The round, its sign-off and the own checks on it are still to run.
 - Setup and recovery on the top's current layout (record 30's first ECO round): setup -293.7 ps at
   68 of 16,072 endpoints at SS, `u_window/ecc_uncorrectable[2]` to `u_status/uncorrectable_arrived[2]`
   through an inverter half way across the die and the repair's wire buffers; recovery -56.0 ps at 4
@@ -191,7 +192,7 @@ each own check on a bad input. `make signoff`
 rebuilds every level, runs the full sign-off of each and the own checks (`make own-checks`); it takes
 hours and runs outside CI. On the RTL at this commit its partition steps ran in record 29 (run 14's
 figures again), and its top step ran through the base and the first ECO round (record 30); the
-second round routed to one violation and ended before its final report (record 31). The Makefile follows the content of each level's inputs
+second round's router came down to one violation and had not ended when record 31's session did. The Makefile follows the content of each level's inputs
 (a hash under `build/flow/stamps`) and builds a level's base run again only where it changed. The ECO rounds run at 12 threads (`ECO_CORES`), the flow's
 stages at 8 (`NUM_CORES`). `make check-fails-layout` runs the bad inputs of the checks that read
 routed designs. `make views` builds both levels and writes their hand-off views into
