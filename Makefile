@@ -39,14 +39,15 @@ $(SDC_DIR)/%.sdc: constraints/%/common.sdc constraints/%/boundary.sdc constraint
 level_inputs = $(sort $(wildcard rtl/*.vh rtl/common/*.v rtl/$(if $(filter pim_part,$(1)),part,top)/*.v) \
 	$(filter-out %/eco.sdc %/eco_shift.sdc %/views.sdc,$(wildcard constraints/$(1)/*.sdc)) \
 	$(filter-out %/eco_edit.tcl,$(wildcard flow/$(1)/*)) \
-	$(filter-out %/eco.tcl %/eco_route.tcl %/write_views.tcl,$(wildcard flow/common/*)) scripts/escape_reference_pins.py) \
+	$(filter-out %/eco.tcl %/eco_route.tcl %/eco_mend.tcl %/write_views.tcl,$(wildcard flow/common/*)) scripts/escape_reference_pins.py) \
 	$(if $(filter cavally_pim,$(1)),$(addprefix $(call results,pim_part)/,pim_part.lef pim_part_slow.lib pim_part_fast.lib 6_final.gds))
 
 # an ECO round (FLOW_VARIANT $(2)): the edits and repair (flow/common/eco.tcl, with the target's
 # ECO_ARGS) and the routing (flow/common/eco_route.tcl), each in a process of its own. An attempt whose
 # router stops on a pin without access point adds the pin to 6_eco_blocked.txt and leaves
 # 6_eco_retry; the round then starts again from its input, with the new cells beside the listed pins
-# moved away. After a fourth such stop the round fails.
+# moved away. After a fourth such stop the round fails. Violations that its router leaves are routed
+# again net by net (flow/common/eco_mend.tcl).
 eco_round = rm -f $(call results_variant,$(1),$(2))/6_eco_blocked.txt $(call results_variant,$(1),$(2))/6_eco_retry; \
 	for attempt in 1 2 3 4; do \
 	  $(call orfs,$(1)) NUM_CORES=$(ECO_CORES) FLOW_VARIANT=$(2) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco.tcl \
@@ -59,7 +60,9 @@ eco_round = rm -f $(call results_variant,$(1),$(2))/6_eco_blocked.txt $(call res
 	done; \
 	if [ -f $(call results_variant,$(1),$(2))/6_eco_retry ]; then \
 	  echo "ECO: a pin without access point in 4 attempts: $$(cat $(call results_variant,$(1),$(2))/6_eco_blocked.txt)"; exit 1; \
-	fi
+	fi; \
+	$(call orfs,$(1)) NUM_CORES=$(ECO_CORES) FLOW_VARIANT=$(2) run \
+	  RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco_mend.tcl RUN_LOG_NAME_STEM=6_eco_mend || exit 1
 
 # stages per level
 define level_rules
