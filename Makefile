@@ -66,7 +66,7 @@ eco_round = rm -f $(call results_variant,$(1),$(2))/6_eco_blocked.txt $(call res
 
 # stages per level
 define level_rules
-.PHONY: $(1)-inputs $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-final $(1)-eco1 $(1)-eco $(1)-timing $(1)-check
+.PHONY: $(1)-inputs $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-final $(1)-eco1 $(1)-eco $(1)-eco3 $(1)-timing $(1)-check
 $(1)-inputs:
 	mkdir -p $(BUILD)/stamps
 	cat $$(call level_inputs,$(1)) > /dev/null || exit 1; \
@@ -110,8 +110,8 @@ $(1)-final: $(1)-route
 # then the flow's final report and GDS. Round one (FLOW_VARIANT eco1) starts from the flow's run and
 # makes the level's own edits (flow/LEVEL/eco_edit.tcl) with its added constraints
 # (constraints/LEVEL/eco.sdc); their new nets have no extraction while it repairs, so round two
-# (FLOW_VARIANT eco) repairs again against the extraction of round one's routing. Round two's
-# result is the level's final one. Round one repairs with margins for what the placement estimate
+# (FLOW_VARIANT eco) repairs again against the extraction of round one's routing, and round three
+# (eco3, below) repairs what is left on round two's routed wires. Round one repairs with margins for what the placement estimate
 # misses after routing: 40 ps of setup (record 22: endpoints that its repair took to +0.3 ps ended
 # at -36.3 ps) and 20% of slew (347.7 ps where it took every pin to 320 ps), and it buffers every wire
 # over 150 um, the length of least delay per um that the repair finds for the flow's wire RC (151 um;
@@ -148,6 +148,23 @@ $(1)-eco: $(1)-eco1
 	python3 scripts/escape_reference_pins.py $$(call results_variant,$(1),eco)/6_1_fill.sdc
 	cp $$(call results_variant,$(1),eco)/6_1_fill.sdc $$(call results_variant,$(1),eco)/6_final.sdc
 	$$(call orfs,$(1)) NUM_CORES=$(ECO_CORES) FLOW_VARIANT=eco do-6_report do-gds
+# Round three (FLOW_VARIANT eco3) makes the level's edit 14 where it has it (the top: the clock and
+# scan-enable pins of the registers that edit 6 moved, to nearer nets) and repairs what is left on
+# round two's routed layout against that layout's extraction, with round two's constraints. It keeps
+# every wire that it does not change (ECO_KEEP_WIRES), so that only the changed nets and its new and
+# resized cells' nets are routed again. Its margins, 10 ps of setup and 5 ps of hold, are for the
+# placement estimate of those nets, which it repairs against before they are routed. Its result is
+# the level's final one.
+$(1)-eco3: ECO_ARGS = SETUP_SLACK_MARGIN=10 HOLD_SLACK_MARGIN=5 ECO_KEEP_WIRES=1 \
+	ECO_SDC=$$(abspath $$(wildcard constraints/$(1)/eco_shift.sdc)) \
+	ECO_EDIT_TCL=$$(abspath $$(wildcard flow/$(1)/eco_edit.tcl)) ECO_EDIT_STEPS="14"
+$(1)-eco3: $(1)-eco
+	mkdir -p $$(call results_variant,$(1),eco3)
+	for ext in odb sdc spef; do cp $$(call results_variant,$(1),eco)/6_final.$$$$ext $$(call results_variant,$(1),eco3)/6_eco_in.$$$$ext; done
+	$$(call eco_round,$(1),eco3)
+	python3 scripts/escape_reference_pins.py $$(call results_variant,$(1),eco3)/6_1_fill.sdc
+	cp $$(call results_variant,$(1),eco3)/6_1_fill.sdc $$(call results_variant,$(1),eco3)/6_final.sdc
+	$$(call orfs,$(1)) NUM_CORES=$(ECO_CORES) FLOW_VARIANT=eco3 do-6_report do-gds
 
 # setup and hold per mode, at the slow and fast corners, on the placed database unless DATABASE names
 # another (PROPAGATED=1 once the tree is built)
@@ -238,7 +255,7 @@ own-checks:
 	BUILD_DIR=$(PROJECT_DIR)/build/mode_switch/pim_part THREADS=3 \
 	  sh scripts/mode_switch.sh $(call results,pim_part)/6_final.odb || status=1; \
 	BUILD_DIR=$(PROJECT_DIR)/build/mode_switch/cavally_pim THREADS=3 \
-	  sh scripts/mode_switch.sh --top $(call results_variant,cavally_pim,eco)/6_final.odb || status=1; \
+	  sh scripts/mode_switch.sh --top $(call results_variant,cavally_pim,eco3)/6_final.odb || status=1; \
 	exit $$status
 
 # every level from a clean build to GDS, then sign-off of each; a level that fails does not stop the
@@ -248,7 +265,7 @@ signoff:
 	status=0; \
 	{ $(MAKE) pim_part-final && $(MAKE) pim_part-abstract PART_VIEW_SOURCE=6_final; } || status=1; \
 	signoff run -j $(NUM_CORES) signoff/pim_part.toml || status=1; \
-	$(MAKE) cavally_pim-eco || status=1; \
+	$(MAKE) cavally_pim-eco3 || status=1; \
 	signoff run -j $(NUM_CORES) signoff/cavally_pim.toml || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
@@ -257,7 +274,7 @@ signoff:
 views:
 	$(MAKE) pim_part-final
 	$(MAKE) pim_part-abstract PART_VIEW_SOURCE=6_final
-	$(MAKE) cavally_pim-eco
+	$(MAKE) cavally_pim-eco3
 	$(MAKE) views-write
 	$(MAKE) views-check
 
@@ -266,7 +283,7 @@ VIEWS ?= $(BUILD)/views
 VIEW_LOGS ?= $(BUILD)/logs/views
 VIEW_CORNERS := slow fast typical
 PART_FINAL ?= $(call results,pim_part)
-TOP_FINAL ?= $(call results_variant,cavally_pim,eco)
+TOP_FINAL ?= $(call results_variant,cavally_pim,eco3)
 
 # VIEWS/LEVEL holds the level's GDS, netlist, abstract LEF, and Liberty and SPEF per corner, and SDC
 # per mode, and no other file. The kit has one set of extraction rules (rcx_patterns.rules, with a

@@ -9,7 +9,7 @@ modes=${MODES:-WIDE DUAL SHIFT}
 threads=${THREADS:-2}
 results=build/flow/results/asap7
 # the final result of each level: the partition's flow run, the top's ECO round on its flow run
-final() { if [ "$1" = cavally_pim ]; then echo "$results/$1/eco"; else echo "$results/$1/base"; fi; }
+final() { if [ "$1" = cavally_pim ]; then echo "$results/$1/eco3"; else echo "$results/$1/base"; fi; }
 bad=tests/cases/clock_bad
 failures=0
 mkdir -p "$logs"

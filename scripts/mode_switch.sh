@@ -38,7 +38,7 @@ case "${1:-}" in
 esac
 # the final result of each level: the partition's flow run, the top's ECO round on its flow run
 variant=base
-[ "$level" = cavally_pim ] && variant=eco
+[ "$level" = cavally_pim ] && variant=eco3
 source_netlist=${1:-${MODE_SWITCH_NETLIST:-$root/build/flow/results/asap7/$level/$variant/6_final.odb}}
 
 # the partition's netlist runs its own testbench with the monitors and the neighbour variants; the

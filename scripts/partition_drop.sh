@@ -8,7 +8,7 @@ threads=${THREADS:-3}
 results=build/flow/results/asap7
 bad=tests/cases/drop_bad
 # the top's final result is its ECO round on the flow's run
-export TOP_DATABASE=${TOP_DATABASE:-$results/cavally_pim/eco/6_final.odb}
+export TOP_DATABASE=${TOP_DATABASE:-$results/cavally_pim/eco3/6_final.odb}
 export PART_DATABASE=${PART_DATABASE:-$results/pim_part/base/6_final.odb}
 export SPEF=${SPEF:-$results/pim_part/base/6_final.spef}
 export ACTIVITY=${ACTIVITY:-build/signoff/pim_part/activity/activity.tcl}

@@ -18,7 +18,7 @@ default_netlist() {
   else
     # the final result: the partition's flow run, the top's ECO round on its flow run
     if [ "$1" = cavally_pim ]; then
-      echo "$root/build/flow/results/asap7/$1/eco/6_final.odb"
+      echo "$root/build/flow/results/asap7/$1/eco3/6_final.odb"
     else
       echo "$root/build/flow/results/asap7/$1/base/6_final.odb"
     fi

@@ -7,12 +7,13 @@ patience = 3
 related_clocks = [["cfg_clk", "core_clk"]]
 
 [vars]
-variant = "eco"
+variant = "eco3"
 
 [files]
 synth = "build/flow/results/asap7/cavally_pim/base/1_2_yosys.v"
-# the layout is the last ECO round on the flow's routed database (make cavally_pim-eco); another
-# stage is judged with -D variant=NAME (base: the flow's run, eco1: the first ECO round)
+# the layout is the last ECO round on the flow's routed database (make cavally_pim-eco3); another
+# stage is judged with -D variant=NAME (base: the flow's run, eco1 and eco: the first and second
+# ECO rounds)
 odb = "build/flow/results/asap7/cavally_pim/$variant/6_final.odb"
 gds = "build/flow/results/asap7/cavally_pim/$variant/6_final.gds"
 

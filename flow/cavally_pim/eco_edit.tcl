@@ -24,6 +24,8 @@
 # 11. Every other link between units across the die, in the second round (below).
 # 12. cfg_clk's regional trees brought to its latest, in the second round (below).
 # 13. The sample registers' latest branch split, in the second round (below).
+# 14. The clock and scan-enable pins of the link registers that edit 6 moves, in the third round
+#     (below).
 # The top's own register trees are not padded. By record 26's ECO estimate the top's core_clk
 # registers spread over 424.6 to 514.7 ps, and one root alone over 430.4 to 514.7 ps (c1), so pads
 # in front of the roots (1 or 2 on five of the six in that round) leave most of the skew. The round
@@ -1345,9 +1347,61 @@ proc eco_latest_branch_split {clock} {
   eco_split_clock_net [$branch getName] "the latest $clock register's branch"
 }
 
+# ---- 14. the clock and scan-enable pins of the moved link registers, in the third round
+# Edit 6 moves each status link register of u_status to the middle of its route and builds its
+# output again, but leaves its clock and scan-enable pins on the leaf and tree nets of the east
+# region that it had, up to 340 um away. On record 32's second round these wires, routed, gave 1,586
+# ps of slew at a link register's clock pin and 1,884 ps at its scan-enable pin (the flow's
+# extraction, SS). Each pin moves to the net of the nearest buffer of the same kind: a leaf of the
+# core_clk register trees, a leaf of the scan-enable tree (edit 1, level 0). The scan input, a
+# signal net, is left to the round's repair, which sees its routed wire.
+proc eco_nearest_net {pattern xy} {
+  set best ""
+  set best_distance 0
+  foreach inst [$::eco_block getInsts] {
+    if {![string match $pattern [$inst getName]]} continue
+    lassign [eco_pin_xy [eco_output $inst]] x y
+    set distance [expr {abs($x - [lindex $xy 0]) + abs($y - [lindex $xy 1])}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} { error "ECO: no buffer $pattern" }
+  return [list [[eco_output $best] getNet] $best_distance]
+}
+
+proc eco_link_leaves {} {
+  set units [$::eco_block getDbUnitsPerMicron]
+  set count 0
+  set links 0
+  foreach inst [$::eco_block getInsts] {
+    if {![string match u_status/*_link* [$inst getName]]} continue
+    incr links
+    foreach {pin pattern} {CLK clkbuf_leaf_*_core_clock_regs_* SE scan_en_tree_0_*_buf} {
+      set iterm [$inst findITerm $pin]
+      set old [$iterm getNet]
+      if {$old eq "NULL"} { error "ECO: [$inst getName]/$pin is not connected" }
+      set xy [eco_pin_xy $iterm]
+      lassign [eco_driver_xy $old] ox oy
+      set old_distance [expr {abs($ox - [lindex $xy 0]) + abs($oy - [lindex $xy 1])}]
+      lassign [eco_nearest_net $pattern $xy] new distance
+      if {$new eq $old || $distance >= $old_distance} continue
+      $iterm disconnect
+      $iterm connect $new
+      lappend ::eco_changed_nets [$old getName] [$new getName]
+      incr count
+      puts [format "ECO: %s/%s from %s (%.1f um) to %s (%.1f um)" [$inst getName] $pin [$old getName] \
+              [expr {double($old_distance) / $units}] [$new getName] [expr {double($distance) / $units}]]
+    }
+  }
+  if {!$links} { error "ECO: no link register of u_status" }
+  puts "ECO: $count pins of $links link registers moved to nearer nets"
+}
+
 # the make target names the edits of the round (ECO_EDIT_STEPS): the first round makes the first
-# five, the second the other seven, the clock edits (12, 13) first, while the timer's clock arrivals
-# stand on the extraction alone
+# five, the second the next eight, the clock edits (12, 13) first, while the timer's clock arrivals
+# stand on the extraction alone, and the third edit 14
 if {![info exists ::env(ECO_EDIT_STEPS)] || ![llength $::env(ECO_EDIT_STEPS)]} {
   error "ECO: ECO_EDIT_STEPS names no edit"
 }
@@ -1373,6 +1427,7 @@ foreach step $::env(ECO_EDIT_STEPS) {
     11 { eco_long_links 200 20 80 30 }
     12 { eco_region_pads cfg_clock_regs 14.0 }
     13 { eco_latest_branch_split smp_w }
+    14 { eco_link_leaves }
     default { error "ECO: no edit $step" }
   }
 }

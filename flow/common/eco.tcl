@@ -2,7 +2,8 @@
 # own extraction, then only the new and resized cells legalized, and the design routed again (below).
 # env: the flow's, plus ECO_INPUT (the routed database's stem in RESULTS_DIR, with .odb, .sdc, .spef),
 # and optionally ECO_SDC (constraints added to the flow's), ECO_EDIT_TCL (a level's own edits),
-# ECO_MAX_WIRE_LENGTH (the repair's longest unbuffered wire, um) and ECO_REROUTE_FILE (below)
+# ECO_MAX_WIRE_LENGTH (the repair's longest unbuffered wire, um), ECO_REROUTE_FILE (below) and
+# ECO_KEEP_WIRES (1: only the changed nets lose their wires, below)
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_INPUT).odb $::env(ECO_INPUT).sdc
 set_propagated_clock [all_clocks]
@@ -47,9 +48,12 @@ remove_fillers
 # their wires unless the round changes them, since the trees were balanced against their routed
 # arrivals: in record 27's second round, which routed them again, core_clk skew across the block at
 # FF rose from 97.8 to 104.1 ps and smp_w's from 111.6 to 133.2 ps.
+# A round with ECO_KEEP_WIRES = 1 repairs the last misses of a routed layout on its own extraction and
+# keeps every wire that it does not change, so that only the changed nets are routed again.
+set keep_wires [expr {[info exists ::env(ECO_KEEP_WIRES)] && $::env(ECO_KEEP_WIRES) eq "1"}]
 set unwired 0
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+  if {$keep_wires || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
@@ -87,6 +91,18 @@ foreach inst [$block getInsts] {
 set edited {}
 if {[llength $added]} {
   foreach net [get_nets -of_objects [get_pins -of_objects [get_cells $added]]] {
+    est::estimate_parasitic_net $net
+    lappend edited $net
+  }
+}
+# A round that keeps its wires estimates again the nets whose pins its edits change (edit 14 of the
+# top: clock and scan-enable pins moved to nearer nets), since their extraction no longer fits their
+# pins. The rounds that route every signal net again keep the extraction on such nets: in record
+# 32's second round the nets of the registers that edit 6 moved kept their short extraction, so its
+# repair did not see their routed length.
+if {$keep_wires} {
+  foreach name [lsort -unique $::eco_changed_nets] {
+    set net [get_nets $name]
     est::estimate_parasitic_net $net
     lappend edited $net
   }
