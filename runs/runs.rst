@@ -622,6 +622,26 @@ violations that sign-off counts.
      - 1 from the 19th to the 42nd iteration (from 37,133; 1,003 after the 8th, 4 after the 14th), an M2 short at the third burst tracker
      - not read
      - 31
+   * - second ECO round again to its end, then its mend (commits 6f00d4c, 5be507e)
+     - cavally_pim
+     - GDS (flow's final report; not signed off)
+     - -101.0 (flow's report, its own constraints, a scan input)
+     - -137.4 (the same)
+     - not read
+     - 0 (the round's incremental global route)
+     - 1 after its 30th iteration, 0 after the mend's two nets
+     - not read
+     - 32
+   * - third ECO round on the second's routed wires, edit 14 (commit c21db65)
+     - cavally_pim
+     - GDS, sign-off
+     - -53.1 (2 of 16,072 endpoints)
+     - -55.6
+     - +15.2 (met in every mode and corner)
+     - 0 (the round's incremental global route)
+     - 0 after its 21st iteration; the kit's deck: see record 32
+     - not read
+     - 32
 
 The clock-tree run used RTL between the first and the restructured version, and was stopped when the
 RTL changed. Its repair log shows the sample-domain paths into the RX FIFO failing (-392.9 ps before

@@ -14,18 +14,16 @@ modes WIDE, DUAL and SHIFT.
 The design is not signed off. The partition `pim_part` is routed to GDS from this repository's flow
 and its sign-off gives SIGNOFF PASS (run 14, rebuilt from an empty folder to the same figures in run
 15 and on new machines in records 24 and 29), with every own clock target of the partition met. The
-top level `cavally_pim` on the RTL at this commit is routed to GDS as a base run and a first ECO
-round (record 30), whose sign-off gives SIGNOFF PARTIAL: setup misses by 293.7 ps at 68 endpoints on
-the window-to-status link across the die, recovery by 56.0 ps at 4 endpoints on the core reset, slew
-at 30 pins of the repair's wire buffers, and the two items where the sign-off command itself reads
-wrong (its point-load supply drop and its exception audit); hold is met in every mode and corner, and
-LVS, equivalence, routing, power, crossings, clocks and constraints pass, as does the kit's DRC deck.
-The second ECO round, which rebuilds every long link between units as a chain of repeaters
-(edits 6 to 11) and evens out cfg_clk's regions and the latest sample branch (edits 12 and 13),
-gives the top's final layout, which `make own-checks`, `make views` and `make signoff` read. On this
-RTL its router came down to one violation (an M2 short in the row channel) in record 31, whose
-session ended before the router did, so no database of it was written, and those targets read no
-finished result of this RTL's top. `signoff/pending` and the open items below give each miss with its
+top level `cavally_pim` on the RTL at this commit is routed to GDS as a base run and three ECO rounds
+(records 30 to 32); the third round's layout is the top's final one, which `make own-checks`,
+`make views` and `make signoff` read. Its sign-off gives SIGNOFF FAIL: clock slew at TT is over its 60 ps at 10 of
+7,142 clock pins (77.9 ps, a leaf of the third burst tracker in the row channel), setup misses by
+53.1 ps at 2 endpoints (the window-to-status link across the die), slew by 149.5 ps at 5 pins of two
+status links (469.5 ps against 320), and the supply drop and the exception audit stay open where the
+sign-off command itself reads wrong; hold and recovery are met in every mode and corner, and LVS,
+equivalence, routing, power, crossings and the other checks pass{DRC}. Flat timing adds a SHIFT
+hold miss at FF of 4.7 ps at 4 endpoints, and the top's own clock shares for its core_clk and
+sample registers stay missed. `signoff/pending` and the open items below give each miss with its
 figure; the history of the layouts is in `runs/runs.rst` and the records beside it.
 
 RTL freeze: the RTL was frozen at commit 474cded. After freeze an RTL change needs a reason from a
@@ -58,22 +56,22 @@ files' typical-only timing views are estimates, as the command notes.
 | pim_part size | 27,000 cells planned | 51,004 placed cells routed (48,921 synthesized), MAC_UNITS = 1 | 14 | over the estimate |
 | cavally_pim size | 18,000 cells planned | 41,588 placed cells of its own (13,533 tap cells besides) | 16 | over the estimate |
 | Placed setup, cavally_pim, WIDE and DUAL | >= -51 ps | core_clk +74.1 ps, cfg_clk +92.6 ps, smp_w/smp_d +137.2 ps | 06 | met at placement |
-| Top clock tree: insertion 595 ps (core) and 700 ps (sample) flat, skew 100 ps across the block, legs within 40 ps | see limits | record 30, first ECO round (SS / FF, flow extraction, flat, WIDE): core_clk 523.5 ps with 79.6 / 77.6 ps across the block, cfg_clk 506.4 ps with 47.1 / 74.4 ps, sample behind the muxes 604.6 and 600.6 ps with 52.9 / 45.9 ps (smp_w) and 55.8 / 48.5 ps (smp_d) across the block, legs within 13.0 / 14.0 ps: met; the top's own shares (SS): core_clk registers 518.6 ps with 74.7 ps skew (325 and 40), cfg_clk skew 47.1 ps (40), sample registers 587.4 ps (400): missed; the partitions' pins met | 30 | flat figures met; the top's own shares missed |
-| Top global route | no overflow | 0 on record 30's base (18 extra passes) and in each ECO round's incremental global route (records 30 and 31) | 30, 31 | met |
-| Top detailed routing | no violation | record 30: the base 0 after its 9th iteration, its first ECO round 0 after its 5th; the kit's DRC deck on that round 0 (399 of 1,995 windows). Record 31, second ECO round: 1 from its 19th to its 42nd iteration (37,133 after its first pass), an M2 short at the third burst tracker in the row channel, stopped in its 43rd with no database written | 30, 31 | met on the signed layout; the second round open |
-| Top setup and hold, routed (`signoff run`, extracted) | slack >= 0 | record 30, first ECO round: WIDE and DUAL setup -293.7 ps at 68 of 16,072 endpoints at SS (`u_window/ecc_uncorrectable[2]` to `u_status/uncorrectable_arrived[2]` across the die through the repair's wire buffers), recovery -56.0 ps at 4 (`core_rst_n` into `u_tx_ingress/u_smp_rst_sync`), hold +11.7 ps (met in every mode and corner), slew 623.5 ps at 30 pins (320) | 30 | open |
-| Top supply drop | 1% | `signoff run`: 3.03% (VDD), 3.10% (VSS) on record 30's first round, each partition's current at its centre; own check fed at the real crossings (partition grid only): 0.910% (VDD) and 0.816% (VSS) on record 28's second ECO round | 28, 30 | open (tool) |
+| Top clock tree: insertion 595 ps (core) and 700 ps (sample) flat, skew 100 ps across the block, legs within 40 ps | see limits | record 32, third ECO round (SS / FF, flow extraction, flat, WIDE): core_clk 525.5 / 388.4 ps with 82.0 / 84.3 ps across the block, cfg_clk 507.8 / 368.8 ps with 7.3 / 48.7 ps, sample behind the muxes 589.2 and 591.9 ps at SS with 39.8 / 47.6 ps (smp_w) and 44.7 / 42.9 ps (smp_d) across the block, legs within 15.6 / 16.0 ps: met; the top's own shares (SS): cfg_clk skew 7.3 ps (40): met (48.7 ps at FF: missed); core_clk registers 525.5 ps with 82.0 ps skew (325 and 40), sample registers 585.9 ps (400): missed; the partitions' pins met (314.1 and 374.6 ps) | 32 | flat figures and cfg_clk's share met; the top's own core_clk and sample shares missed |
+| Top global route | no overflow | 0 on record 30's base (18 extra passes) and in each ECO round's incremental global route (records 30 to 32) | 30, 32 | met |
+| Top detailed routing | no violation | record 32, third ECO round: 0 after its 21st iteration (11,073 after its first pass){DRCROW}; the second round 1 after its 30th iteration and 0 once the mend routed its two nets again | 32 | met |
+| Top setup and hold, routed (`signoff run`, extracted) | slack >= 0 | record 32, third ECO round: WIDE and DUAL setup -53.1 ps at 2 of 16,072 endpoints at SS (`u_window/ecc_uncorrectable[2]` to `u_status/uncorrectable_arrived[2]` across the die), hold +15.2 ps and recovery +291.1 ps (met in every mode and corner), slew 469.5 ps at 5 pins at SS (320; `u_status/reinit_link[4]`'s scan input and the first repeater of `u_status/missed_link[4]`'s output) | 32 | open |
+| Top supply drop | 1% | `signoff run`: 3.03% (VDD), 3.10% (VSS) on record 32's third round, each partition's current at its centre; own check fed at the real crossings (partition grid only): 0.910% (VDD) and 0.816% (VSS) on record 28's second ECO round | 28, 32 | open (tool) |
 | pim_part rebuild before the clock fixes | SIGNOFF PASS | FAIL: IR drop 1.31% (VDD) at a clock leaf buffer, clock slew 94.0 ps at 19 pins (register-file clock hung behind another file) | 12 | fixed in run 14 |
-| SLVT share | 32% | pim_part 18.5% of cells (16.1% of area); the top's own 21.9% of cells, overall 18.9% on record 30's first round | 14, 30 | met |
+| SLVT share | 32% | pim_part 18.5% of cells (16.1% of area); the top's own 20.2% of cells, overall 18.7% on record 32's third round | 14, 32 | met |
 | Chain update | 512 / MAC units + 96 = 608 cycles | 515 (partition bench), 509 (top bench) | signoff bench | met |
 | MAC units | 1 to 2 | 1 | ID register, top bench | met |
 | Bench, coverage, mutants, both levels | pass | pass | CI | pass |
 | Four-state reset simulation (own) | no unknown control output | passes; fails with +no_reset | `scripts/reset_x.sh` | pass |
-| Scan shift through every chain (own) | every chain | pim_part 4 chains (7,189 flops) routed; the top's 36 chains, 64,601 flops and 10 lockup latches on record 30's first round | 15, 30 | met |
-| Mode-switch netlist simulation (own) | no phase under half the smp_w period, no lost or repeated sample | pim_part routed: 720 switches, every phase at least 1,017 ps, 49,280 beats once each (record 29, its six bad cases fail); the top's netlists of record 30's base and first round: 80 switches each in zero and unit delay, shortest phase 1,017 ps. `make own-checks` runs it on both levels' final netlists, the top's from the second round | 29, 30 | met |
+| Scan shift through every chain (own) | every chain | pim_part 4 chains (7,189 flops) routed; the top's 36 chains, 64,601 flops and 10 lockup latches on record 32's third round | 15, 32 | met |
+| Mode-switch netlist simulation (own) | no phase under half the smp_w period, no lost or repeated sample | pim_part routed: 720 switches, every phase at least 1,017 ps, 49,280 beats once each (record 29, its six bad cases fail); the top's netlist of record 32's third round, which `make own-checks` reads: 8 runs in zero and unit delay, 80 switches, shortest phase 1,017 ps (records 30's base and first round the same) | 29, 32 | met |
 | `signoff --early` | pass at each level | pim_part on its placed database, cavally_pim on its synthesized netlist | CI | pass |
-| Flat timing across the hierarchy (own) | slack >= 0 | record 30, first ECO round: hold at SS met in every mode (lowest +11.3 ps, SHIFT scan_clk), hold at FF met in WIDE and DUAL (+7.6 ps) and missed in SHIFT by 1.6 ps at 2 endpoints; setup at SS core_clk -293.7 ps, cfg_clk -93.1 ps, bounded paths -239.7 ps; clock figures met. The bad input that slows one leaf at the slow corner alone fails at a register of that leaf on the base's inputs | 30 | open |
-| Hand-off views (own check `make views-check`) | GDS, LEF, Liberty, netlist, SPEF per corner, SDC per mode that loads without the sign-off library, for both levels | pim_part: written and checked, its three mode SDCs timed again in a fresh session to the same figures; nine bad inputs fail (record 29). cavally_pim: written from record 30's first ECO round and checked the same way (27 path groups each mode, loading in a fresh session); `make views` reads the second round, which has no routed result on this RTL | 29, 30 | partition met, top written from the first round |
+| Flat timing across the hierarchy (own) | slack >= 0 | record 32, third ECO round: hold at SS met in every mode (lowest +22.5 ps, SHIFT scan_clk), hold at FF met in WIDE and DUAL (+5.3 ps) and missed in SHIFT by 4.7 ps at 4 endpoints (`u_status/missed_link[3]`); setup at SS core_clk -53.1 ps at 2 endpoints, cfg_clk +40.9 ps, bounded paths +118.3 ps; clock figures met. The bad input that slows one leaf at the slow corner alone fails at a register of that leaf on record 30's base | 30, 32 | open |
+| Hand-off views (own check `make views-check`) | GDS, LEF, Liberty, netlist, SPEF per corner, SDC per mode that loads without the sign-off library, for both levels | pim_part: written and checked, its three mode SDCs timed again in a fresh session to the same figures; nine bad inputs fail (record 29). cavally_pim: written from record 32's third round and checked the same way (27 path groups each mode, loading in a fresh session); the write sessions found none of the nets of edits 6 to 8 in the flow's SPEF (their names hold a '/', which OpenROAD takes for a hierarchy divider), so the top's Liberty views leave those wires out | 29, 32 | partition met; top written and checked, its Liberty without the wires of edits 6 to 8 |
 
 `MAC_UNITS` is 1. The first synthesis with two MAC units gave 64,860 cells and one gave 48,045, so one
 unit comes nearer the 27,000-cell estimate; both are well over it. The largest parts of the partition
@@ -90,33 +88,39 @@ cells), 395 um2 of taps and 13,548 um2 of window SRAMs beside the eight partitio
 Open items
 ----------
 
-- The top's second ECO round on this RTL (record 31): with edits 6 to 13 its repair's estimate meets
-  setup and hold, and its detailed routing came down to one violation, an M2 short at x 615.4 um,
-  y 104.9 um between `bas_data[171]` and a chain of edit 7, in the 12 um row channel between the
-  partition rows where every link from west to east runs, at the cells of the third burst tracker
-  (`u_rank/g_tracker[2]`), which fill about 70% of the channel there. The session ended in the
-  router's 43rd iteration, before it wrote the round's database; the ECO stage's router now stops
-  after its 30th iteration. The round, its sign-off and the own checks on it are still to run.
-- Setup and recovery on the top's current layout (record 30's first ECO round): setup -293.7 ps at
-  68 of 16,072 endpoints at SS, `u_window/ecc_uncorrectable[2]` to `u_status/uncorrectable_arrived[2]`
-  through an inverter half way across the die and the repair's wire buffers; recovery -56.0 ps at 4
-  endpoints, `core_rst_n` through twelve wire buffers into `u_tx_ingress`'s synchronizers; slew over
-  at 30 pins (623.5 ps against 320). Flat timing adds cfg_clk -93.1 ps (`u_window/aligned` into
-  `u_regs/tx_aligned_q`, core_clk launch to the next cfg_clk edge across the die), the reset bounds
-  -239.7 ps at 35 endpoints and SHIFT hold at FF -1.6 ps at 2 endpoints. These are the links that the
-  second round rebuilds (edits 8 and 11) and the hold margin that it adds in SHIFT.
-- The top's own clock shares miss: core_clk registers 518.6 ps with 74.7 ps skew against 325 and 40 ps,
-  the sample registers behind the mux 587.4 ps against 400 ps, and cfg_clk's skew 47.1 ps against 40 ps
-  (record 30, first round, SS). The plan gives 325 ps and 400 ps to the top's trunks, which the
-  partitions' pins meet (312.4 ps and 391.1 ps); the top's own registers are balanced with the
-  partitions' registers behind those pins, about 270 ps later, so they cannot also stay within the
-  trunk's share. The check holds them to it as written. The cfg_clk skew comes from the two flops of
-  `u_cfg_rst_sync`, 47 ps ahead of the register file, which edit 12 pads; edit 13 splits the sample
-  tree's latest branch.
+- Setup on the top's final layout (record 32, third ECO round): -53.1 ps at 2 of 16,072 endpoints at
+  SS, `u_window/ecc_uncorrectable[2]` to `u_status/uncorrectable_arrived[2]`, the same in flat
+  timing. cfg_clk (+40.9 ps), the reset bounds (+118.3 ps) and recovery (+291.1 ps) are met.
+- Slew on the same layout: 5 pins over at SS, worst 469.5 ps (320), all at the link registers of
+  `u_part4`'s status outputs, which edit 6 moves west: the scan input of `u_status/reinit_link[4]`
+  comes over 169 um of wire from a buffer of the third round's repair, and `u_status/missed_link[4]`,
+  an SDFHx1, drives the first repeaters of its output's chains 22 and 76 um away. The third round's
+  repair judged these nets on the placement estimate and had no bound on wire length.
+- The nets and cells that edits 6 to 8 create carry names with a '/', which OpenROAD's SPEF reader
+  takes for a hierarchy divider: the ECO repair, the flow's final reports and the top's Liberty
+  views, which read the flow's SPEF into OpenROAD, find none of those nets (over 1,000 warnings),
+  so the repair and the reports see the placement estimate on them and the Liberty views no wire.
+  Sign-off extracts on its own, and flat timing in sta finds every driver annotated.
+- Clock slew at TT (sign-off): 77.9 ps against 60 ps at 10 of 7,142 clock pins, on a leaf of 31
+  registers of the third burst tracker and `u_basis_tx` in the row channel
+  (`clknet_leaf_3_core_clock_regs_c2`); SS and FF within their limits. Record 30's first round
+  passed it.
+- SHIFT hold at FF in flat timing: -4.7 ps at 4 endpoints (`u_status/missed_link[3]`'s data input),
+  on link registers whose clock pins edit 14 moved to a nearer leaf; the partitions' views carry no
+  scan_clk path, so the repair does not see these paths in SHIFT.
+- The top's own clock shares miss: core_clk registers 525.5 ps with 82.0 ps skew against 325 and
+  40 ps, the sample registers behind the mux 585.9 ps against 400 ps (record 32, SS; record 30's
+  first round: 518.6 ps, 74.7 ps and 587.4 ps). The plan gives 325 ps and 400 ps to the top's trunks,
+  which the partitions' pins meet (314.1 ps and 374.6 ps); the top's own registers are balanced with
+  the partitions' registers behind those pins, about 270 ps later, so they cannot also stay within
+  the trunk's share. The check holds them to it as written. cfg_clk's skew share is met at SS (7.3
+  ps against 40 ps, where record 30 had 47.1 ps: edit 12 pads the two flops of `u_cfg_rst_sync`)
+  and missed at FF (48.7 ps).
 - The top's supply drop as the sign-off command reads it (3.03% VDD, 3.10% VSS against 1%) puts each
   partition's current at one point at its centre. The project's check fed at the real crossings of
   the top's M7 columns gives 0.910% (VDD) and 0.816% (VSS) for the partition's grid (record 28's
-  layout), without the V6 vias and the top's own drop. The item stays open with a 'tool:' reason.
+  layout), without the V6 vias and the top's own drop; the command read the same 3.03% and 3.10% on
+  record 32's third round. The item stays open with a 'tool:' reason.
 - The sign-off command's exception audit finds no path for the bounds on the partitions' stream
   pins (DUAL) and outputs (SHIFT), while its slack check applies them: without them the first ECO
   round's layout missed by 120.5 ps and 2.55 ns (record 20). The item stays open with a 'tool:'
@@ -124,6 +128,12 @@ Open items
 
 Known weaknesses
 ----------------
+
+- The first two ECO rounds give the placement estimate only to the nets of the edits' new cells, so
+  a net whose pins an edit moves keeps its old extraction in the repair: in the second round, the
+  clock, scan-enable and scan-input nets of the link registers that edit 6 moves (record 32). The
+  third round estimates the nets that its edit changes; the first two are left as they ran, so that
+  `make` builds the same layouts again.
 
 - The top's mutant check leaves four survivors in the partition's RTL. Each changes no output that
   the top can reach (record 17 in runs/ gives the bound or the reset order behind each and a side-by-side bench
@@ -191,10 +201,13 @@ on the top's synthesized netlist, the scan shift simulation of the placed partit
 each own check on a bad input. `make signoff`
 rebuilds every level, runs the full sign-off of each and the own checks (`make own-checks`); it takes
 hours and runs outside CI. On the RTL at this commit its partition steps ran in record 29 (run 14's
-figures again), and its top step ran through the base and the first ECO round (record 30); the
-second round's router came down to one violation and had not ended when record 31's session did. The Makefile follows the content of each level's inputs
+figures again), and its top step ran through the base and the first ECO round (record 30) and the
+second and third rounds (record 32; the second round's mend, final report and GDS ran as commands
+of their own, the ones that the Makefile now runs after its routing); the full target was not run
+in one piece on this commit. The Makefile follows the content of each level's inputs
 (a hash under `build/flow/stamps`) and builds a level's base run again only where it changed. The ECO rounds run at 12 threads (`ECO_CORES`), the flow's
-stages at 8 (`NUM_CORES`). `make check-fails-layout` runs the bad inputs of the checks that read
+stages at 8 (`NUM_CORES`); each round ends by routing again, net by net, any violation that its
+router leaves (`flow/common/eco_mend.tcl`). `make check-fails-layout` runs the bad inputs of the checks that read
 routed designs. `make views` builds both levels and writes their hand-off views into
 `build/flow/views/LEVEL/` (GDS, netlist, abstract LEF, Liberty and SPEF per corner, an SDC per mode
 written out of the timer), and `make views-check` checks that folder; `make views-write` writes the
