@@ -87,7 +87,8 @@ lock,design,size,logic,timing,layout,lvs,levels`` and, beside it, ``--only drc -
 (``scripts/mode_switch.sh --top`` on the round's database); the hand-off views (``make NUM_CORES=3
 views-write views-check``); scan shift on the sign-off's netlist (``scripts/scan_shift.sh
 cavally_pim``). All read the round's final database, netlist and the flow's extraction, with the
-partition's final results of record 29.
+partition's final results of record 29. The sign-off's verdict: SIGNOFF FAIL, on its clocks item;
+slack, electrical, the supply drop and the exception audit open; the other items run pass.
 
 - Setup (sign-off, SS, WIDE and DUAL): -53.1 ps at 2 of 16,072 endpoints,
   ``u_window/ecc_uncorrectable[2]`` to ``u_status/uncorrectable_arrived[2]``; hold met in every
@@ -107,8 +108,19 @@ partition's final results of record 29.
   round's extraction (STA-1650 and STA-1648, over 1,000 warnings each before the timer stops
   printing them, in the round's log) and they kept the placement estimate that eco.tcl gives every
   net first. The flow's final reports of rounds two and three read the SPEF the same way.
-- Supply drop (sign-off): 3.03% (VDD), 3.10% (VSS), the same point-load figure as on every earlier
-  top layout.
+- The kit's DRC deck (``--only drc``, 47 minutes at 5 threads): pass (3 of 3 items) on 399 of the
+  die's 1,995 windows; the command leaves 134,755 markers in 18 rules that stock blocks break too
+  unjudged, as it notes.
+- The two items that stay open with a 'tool:' reason were run again with signoff 1.6d: the supply
+  drop read 3.03% (VDD) and 3.10% (VSS), the same point-load figure as on every earlier top layout,
+  and the exception audit found no path for the same 6 lines of dual.sdc and shift.sdc.
+- Clock slew (sign-off): 77.9 ps at TT at 10 of 7,142 clock pins (60 ps), worst
+  ``u_rank/g_tracker[2].u_tracker/frame[3]``, on ``clknet_leaf_3_core_clock_regs_c2``, a leaf of
+  31 registers of the third burst tracker and ``u_basis_tx`` over 60 um of the row channel (x 594 to
+  654 um), where the second and third rounds' routers found most of their violations; at SS and FF
+  within the item's limits. This item passed on record 30's first round. The net's capacitance in the
+  flow's extraction (its SPEF's D_NET line) rose from 14.3 fF on record 30's first round to 16.5 fF
+  on the second round and 17.8 fF on the third; its route itself was not read.
 - Flat timing at SS: setup core_clk -53.1 ps at 2 endpoints (the path above), cfg_clk +40.9 ps,
   bounded paths +118.3 ps, SHIFT scan_clk +452.7 ps; hold met in every mode (lowest: SHIFT scan_clk
   +22.5 ps, WIDE smp_w +23.1 ps, DUAL smp_d +23.7 ps). At FF: hold met in WIDE and DUAL (core_clk
@@ -149,7 +161,7 @@ listed for it. On round three, against record 30's first round and record 28's s
   (core_clk -53.1 ps against -103.2 ps; cfg_clk +40.9 ps and the bounded paths +118.3 ps, both now
   met), recovery (met), hold in sign-off (met), flat hold at SS (met in every mode), the top's own
   cfg_clk skew share at SS (7.3 ps, met; 48.7 ps at FF, missed), the sample skew across the block (39.8 ps at SS, against 52.9 ps).
-- Behind: slew (469.5 ps at 5 pins, against 361.8 ps at 2), the top's own sample register share
+- Behind: clock slew at TT (10 pins over 60 ps; met on record 30), slew (469.5 ps at 5 pins, against 361.8 ps at 2), the top's own sample register share
   (585.9 ps, against 583.2 ps; record 30: 587.4 ps), the top's own core_clk register share (525.5 ps,
   against record 30's 518.6 ps; record 28: 531.1 ps) and flat SHIFT hold at FF (-4.7 ps at 4
   endpoints, against record 30's -1.6 ps at 2).

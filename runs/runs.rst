@@ -639,7 +639,7 @@ violations that sign-off counts.
      - -55.6
      - +15.2 (met in every mode and corner)
      - 0 (the round's incremental global route)
-     - 0 after its 21st iteration; the kit's deck: see record 32
+     - 0 after its 21st iteration; the kit's deck 0 (399 of 1,995 windows)
      - not read
      - 32
 

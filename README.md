@@ -21,7 +21,7 @@ top level `cavally_pim` on the RTL at this commit is routed to GDS as a base run
 53.1 ps at 2 endpoints (the window-to-status link across the die), slew by 149.5 ps at 5 pins of two
 status links (469.5 ps against 320), and the supply drop and the exception audit stay open where the
 sign-off command itself reads wrong; hold and recovery are met in every mode and corner, and LVS,
-equivalence, routing, power, crossings and the other checks pass{DRC}. Flat timing adds a SHIFT
+equivalence, routing, power, crossings and the other checks pass, as does the kit's DRC deck (399 of 1,995 windows). Flat timing adds a SHIFT
 hold miss at FF of 4.7 ps at 4 endpoints, and the top's own clock shares for its core_clk and
 sample registers stay missed. `signoff/pending` and the open items below give each miss with its
 figure; the history of the layouts is in `runs/runs.rst` and the records beside it.
@@ -58,9 +58,9 @@ files' typical-only timing views are estimates, as the command notes.
 | Placed setup, cavally_pim, WIDE and DUAL | >= -51 ps | core_clk +74.1 ps, cfg_clk +92.6 ps, smp_w/smp_d +137.2 ps | 06 | met at placement |
 | Top clock tree: insertion 595 ps (core) and 700 ps (sample) flat, skew 100 ps across the block, legs within 40 ps | see limits | record 32, third ECO round (SS / FF, flow extraction, flat, WIDE): core_clk 525.5 / 388.4 ps with 82.0 / 84.3 ps across the block, cfg_clk 507.8 / 368.8 ps with 7.3 / 48.7 ps, sample behind the muxes 589.2 and 591.9 ps at SS with 39.8 / 47.6 ps (smp_w) and 44.7 / 42.9 ps (smp_d) across the block, legs within 15.6 / 16.0 ps: met; the top's own shares (SS): cfg_clk skew 7.3 ps (40): met (48.7 ps at FF: missed); core_clk registers 525.5 ps with 82.0 ps skew (325 and 40), sample registers 585.9 ps (400): missed; the partitions' pins met (314.1 and 374.6 ps) | 32 | flat figures and cfg_clk's share met; the top's own core_clk and sample shares missed |
 | Top global route | no overflow | 0 on record 30's base (18 extra passes) and in each ECO round's incremental global route (records 30 to 32) | 30, 32 | met |
-| Top detailed routing | no violation | record 32, third ECO round: 0 after its 21st iteration (11,073 after its first pass){DRCROW}; the second round 1 after its 30th iteration and 0 once the mend routed its two nets again | 32 | met |
+| Top detailed routing | no violation | record 32, third ECO round: 0 after its 21st iteration (11,073 after its first pass); the kit's DRC deck on it 0 (399 of 1,995 windows); the second round 1 after its 30th iteration and 0 once the mend routed its two nets again | 32 | met |
 | Top setup and hold, routed (`signoff run`, extracted) | slack >= 0 | record 32, third ECO round: WIDE and DUAL setup -53.1 ps at 2 of 16,072 endpoints at SS (`u_window/ecc_uncorrectable[2]` to `u_status/uncorrectable_arrived[2]` across the die), hold +15.2 ps and recovery +291.1 ps (met in every mode and corner), slew 469.5 ps at 5 pins at SS (320; `u_status/reinit_link[4]`'s scan input and the first repeater of `u_status/missed_link[4]`'s output) | 32 | open |
-| Top supply drop | 1% | `signoff run`: 3.03% (VDD), 3.10% (VSS) on record 32's third round, each partition's current at its centre; own check fed at the real crossings (partition grid only): 0.910% (VDD) and 0.816% (VSS) on record 28's second ECO round | 28, 32 | open (tool) |
+| Top supply drop | 1% | `signoff run`: 3.03% (VDD), 3.10% (VSS) on record 32's third round, each partition's current at its centre; own check fed at the real crossings (partition grid only): 0.910% (VDD) and 0.816% (VSS) on the same round | 32 | open (tool) |
 | pim_part rebuild before the clock fixes | SIGNOFF PASS | FAIL: IR drop 1.31% (VDD) at a clock leaf buffer, clock slew 94.0 ps at 19 pins (register-file clock hung behind another file) | 12 | fixed in run 14 |
 | SLVT share | 32% | pim_part 18.5% of cells (16.1% of area); the top's own 20.2% of cells, overall 18.7% on record 32's third round | 14, 32 | met |
 | Chain update | 512 / MAC units + 96 = 608 cycles | 515 (partition bench), 509 (top bench) | signoff bench | met |
@@ -118,13 +118,13 @@ Open items
   and missed at FF (48.7 ps).
 - The top's supply drop as the sign-off command reads it (3.03% VDD, 3.10% VSS against 1%) puts each
   partition's current at one point at its centre. The project's check fed at the real crossings of
-  the top's M7 columns gives 0.910% (VDD) and 0.816% (VSS) for the partition's grid (record 28's
-  layout), without the V6 vias and the top's own drop; the command read the same 3.03% and 3.10% on
-  record 32's third round. The item stays open with a 'tool:' reason.
+  the top's M7 columns gives 0.910% (VDD) and 0.816% (VSS) for the partition's grid (record 32's
+  third round, as on record 28's layout), without the V6 vias and the top's own drop; the command
+  read the same 3.03% and 3.10% on that round. The item stays open with a 'tool:' reason.
 - The sign-off command's exception audit finds no path for the bounds on the partitions' stream
   pins (DUAL) and outputs (SHIFT), while its slack check applies them: without them the first ECO
-  round's layout missed by 120.5 ps and 2.55 ns (record 20). The item stays open with a 'tool:'
-  reason.
+  round's layout missed by 120.5 ps and 2.55 ns (record 20). The command finds the same 6 lines on
+  record 32's third round. The item stays open with a 'tool:' reason.
 
 Known weaknesses
 ----------------
